@@ -1,0 +1,166 @@
+=======================
+Onida-RWB design review
+=======================
+
+The plan was reviewed against the requirements alone before design work
+began, by working concrete cases through it. Rows R1 to R8 are the faults that
+review showed. The plan was then fixed, and a second review of the fixed plan
+found S1 to S6. Each row gives the failing case, its severity, the fix and the
+test or run that covers it. The specification already describes every fix.
+
+No test or run in this table has been run yet, since the RTL, the testbench and
+the flow are still being written. The last column says what is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Sustained 90 degrees on incompressible 2,048-pixel lines. With whole
+       tiles drained, a band's 256 tiles complete in line 7 and need 2,048
+       beats in about 1,000 cycles, twice the W channel. The input stalls
+       about 850 cycles a band and the figure falls to about 3,300, and
+       ``P`` = 2 would stall a slice on its own.
+     - high
+     - Drain and free by half tile, with two scoreboard bits per column and a
+       fixed 64-byte place for every block. Each half-band moves 1,024 beats
+       in about 2,048 cycles, and ``P`` = 2 covers a slice. The floor is
+       3,990.
+     - bench runs workload, w1080 and w720, a ``P`` = 2 run outside the
+       signed-off configuration (``make bench-p2``), the assertion that no
+       write lands in a half before its drain notice
+     - not yet run
+   * - R2
+     - The kit's 256x128 and 256x32 models OR each write into the old word,
+       and the 64x256 has no model. Band 1 reads back as band 0 OR band 1,
+       and March C- fails on 17 of 19 macros.
+     - high
+     - Our own model of each macro, with plain overwrite and unknown read
+       data when ``ce_in`` is low, used in every simulation and named to
+       sign-off.
+     - SRAM model test (``tb/rwb_sram_model_tb.sv``, ``make test-models``),
+       bench runs bist and bist_fault
+     - not yet run
+   * - R3
+     - A 2,340-line frame ends on band line 3 and never completes a tile.
+       An early ``pix_sof`` strands the open band the same way. A line 4
+       words too long wraps to column 0 of slice 0 and overwrites a tile.
+     - high
+     - The configured geometry governs. Short lines are padded, extra words
+       dropped, the last line replicated and an early ``pix_sof`` pads the
+       open band, each event counted. FRAME_DONE rises once per frame.
+     - bench run geometry
+     - not yet run
+   * - R4
+     - ``rst_n`` falls after beat 3 of an 8-beat burst with two responses
+       owed. If the NoC port is not reset, the next burst's beats complete
+       the old one and stale responses end the next frame early.
+     - high
+     - ``rst_n`` is the AXI ARESETn, and the integration notes require the
+       NoC port to be reset with it. The bench's AXI slave is reset with it.
+     - bench run reset_core, under the bench's AXI protocol checker
+     - not yet run
+   * - R5
+     - After a frame both ends of the frame-done toggle are 1. A reset of
+       the APB side alone shows a frame that never finished, and a core
+       reset after an odd number of frames reports the aborted one as done.
+     - medium
+     - Every crossing is reset-aware. The final form is the handshake of S4.
+     - bench runs reset_apb, reset_core and reset_tap
+     - not yet run
+   * - R6
+     - Slice 0's coded stream crosses three flop stages each way. When the
+       packer lowers ready, up to six words arrive with no room.
+     - medium
+     - Credits. Each slice holds 8, the packer's input FIFO is 8 deep and
+       returns a credit per word taken.
+     - bench run stalls, the packer's FIFO overflow assertion in the RTL
+     - not yet run
+   * - R7
+     - Two 50 um bump arrays offset by 25 um put 88 bumps where a 50 um pitch
+       fits 44. With the true pitch the top's drop alone exceeds its share.
+     - high
+     - One 50 um lattice as a VDD and VSS checkerboard, each bump a source
+       of bump size, wide M8 and M9 straps. The split becomes 2.0% at the
+       top and 0.4% in a slice, 3% at 1.25 times the workload power.
+     - ``signoff run --only ir`` at both levels on the first routed
+       databases
+     - not yet run, no routed database
+   * - R8
+     - 4 x 27,000 + 16,000 is 124,000 cells at synthesis already, and taps
+       and hold buffers on 2,778 SRAM inputs bring the placed design near
+       158,000.
+     - medium
+     - Sizes are counted as ``placed_cells`` (no taps, fill or decap) and
+       ``P`` is set from the first placed count. The locked ``cells`` stays a
+       ceiling at twice each estimate.
+     - the floorplan check's ``placed_cells`` (``make check-floorplan``),
+       ``signoff run --only size`` on every synthesis
+     - not yet run
+   * - S1
+     - A START for frame 2 taken while frame 1 drains loads new shadows, and
+       frame 1's undrained tiles go out with frame 2's rotation and
+       addresses.
+     - high
+     - A START is taken only when the engine is idle, after the previous
+       frame's done, with one set of shadows. The input stalls between
+       frames, as specified.
+     - bench run rotations (back-to-back frames with a START written while
+       the previous frame drains)
+     - not yet run
+   * - S2
+     - Two error responses in adjacent cycles flip the error toggle twice,
+       so the APB side sees no change and AXI_ERROR never sets.
+     - high
+     - Accumulators on the clk side and a request and acknowledge status
+       transfer that carries counts. Errors arrive with or before
+       frame-done.
+     - bench run axi_errors (two adjacent error responses)
+     - not yet run
+   * - S3
+     - The top's clock gates see ``scan_en`` after one retiming flop and the
+       slices' after two, so in at-speed capture the levels leave shift in
+       different cycles.
+     - medium
+     - A second non-scan retiming flop at the top, so that both levels see
+       ``scan_en`` two cycles after the port. The integration notes state
+       the latency.
+     - the scan shift and capture simulation, which comes with the scan
+       chains
+     - not yet written
+   * - S4
+     - A 16-cycle core reset after an odd number of starts clears the clk
+       side of the start toggle while the APB side holds 1, and the core
+       starts a frame nobody asked for.
+     - high
+     - A four-phase handshake whose synchronizers reset to the busy value,
+       so a reset of either side creates no event.
+     - bench run reset_core (16-cycle core reset after an odd number of
+       starts)
+     - not yet run
+   * - S5
+     - TDO launched on TCK's rising edge changes while the next device in the
+       chain samples on that edge, against 1149.1.
+     - high
+     - TDO and its enable launch on the falling edge. The 20 ns output
+       budget is taken against the falling edge, and the customer is to
+       confirm that reference edge.
+     - bench run bist, which checks that TDO changes only after falling
+       edges
+     - not yet run, reference edge open
+   * - S6
+     - After an early ``pix_sof`` the open band is to be padded with a
+       repeated line, but no unit holds a written line. The banks spread it
+       over four slices and the distributor holds one word.
+     - high
+     - After an early ``pix_sof`` the missing lines are filled with the last
+       accepted pixel. Each word of a known last line is written to all
+       remaining lines of its band as it arrives.
+     - bench run geometry
+     - not yet run

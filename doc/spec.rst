@@ -1,0 +1,788 @@
+=======================
+Onida-RWB specification
+=======================
+
+Onida-RWB is the inline rotation writeback engine of the display controller.
+It takes composed output lines, four 32-bit pixels a cycle, and writes them to
+memory as 8x8 tiles turned by 0, 90, 180 or 270 degrees. Each 4x4 block of a
+tile is coded as predicted deltas when that fits and is written raw otherwise.
+The engine runs at 1.0 GHz in ASAP7 and keeps pace with its input, which is
+one tile every 16 cycles.
+
+The engine has two levels. ``rwb_slice`` is hardened once and placed four
+times at the top as ``u_slice0`` to ``u_slice3``, west to east, and
+``rwb_top`` holds everything else. The ports, registers, output format and
+test access port are specified in *Onida-RWB interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Level
+     - Units
+   * - rwb_top
+     - pixel input register slice, line distributor, tile completion
+       scoreboard (256 columns), broadcast pipeline, burst packer with two
+       staging SRAMs and the header SRAM, AXI write master, APB register
+       file, clock-domain crossings, TAP with its data registers, BIST
+       engines for its three SRAMs, reset synchronizers, two scan enable
+       retiming flops
+   * - rwb_slice
+     - write port and bank map, four bank wrappers, drain scheduler,
+       bank-to-lane crossbar, 4x4 transpose, compressor, coded stream output
+       with its credit counter, BIST engines for its four banks, one scan
+       enable retiming flop
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper of our own in
+``rtl/common``, so kit cells appear nowhere else in the RTL.
+
+
+Data flow
+=========
+
+Input and distribution
+----------------------
+
+A line enters on the west edge and is registered at once. The line distributor
+cuts it into tile columns of 8 pixels, which is two input words, and deals the
+columns round-robin to the slices. Global tile column ``g`` goes to slice
+``g mod 4`` as local column ``g / 4``, so a 2,048-pixel line gives each slice
+64 columns. Accepted words travel east along the spine with a write strobe for
+the target slice. The spine re-registers them so that no top-level path runs
+more than about 300 um between flops.
+
+The configured width and height govern the frame. The distributor pads or
+drops whatever the input gets wrong, counts each such event in status, and
+never writes outside the configured frame. How it does that is described
+under `Frames`_.
+
+Scoreboard
+----------
+
+Each slice holds only one band, so the next band's lines overwrite the
+previous band's tiles. Before the distributor writes the first word of a half
+column (band line 0 for the upper half, lines 0 to 3, and line 4 for the lower
+half, lines 4 to 7) it asks the tile completion scoreboard whether that half
+still holds undrained data. The scoreboard keeps two busy bits per column. A
+bit is set when the distributor writes word 1 of line 3 or line 7 of the
+column, and it is cleared within 4 cycles of the slice's drain notice for that
+half. If the half is still busy, the input stalls.
+
+The lookup and grant take one cycle, so the distributor keeps a two-entry skid
+buffer and never loses a word it has accepted. The top asserts that a grant
+never targets a busy half.
+
+Bank map
+--------
+
+A slice holds 8 lines of 512 pixels (16 KB) in four 256x128 single-port banks.
+Word ``w`` (0 to 127, four pixels) of band line ``L`` is stored in bank
+``(w + L) mod 4`` at address ``{L, w[6:2]}``, so each bank holds 32 words of
+each of the 8 lines. The map serves two access patterns. The write side stores
+a line one word at a time, and the drain reads a whole 4x4 block, one word from
+each of four consecutive lines, in a single cycle.
+
+As an example, take local column 3 (words 6 and 7) in band lines 4 to 7, the
+lower half of the column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band line
+     - Word 6: bank, address
+     - Word 7: bank, address
+   * - 4
+     - 2, 129
+     - 3, 129
+   * - 5
+     - 3, 161
+     - 0, 161
+   * - 6
+     - 0, 193
+     - 1, 193
+   * - 7
+     - 1, 225
+     - 2, 225
+
+Along a line the two words of the column fall in different banks. Down the
+column the four rows of the left block (word 6) fall in banks 2, 3, 0 and 1,
+and those of the right block in banks 3, 0, 1 and 2, so either block is read
+in one cycle. A write and a drain read can still meet on one bank, because the
+drain works on an earlier line while the write side moves on. The write wins
+and the read retries in the next cycle.
+
+Drain by half tile
+------------------
+
+When line 3 of a column has both words written, its upper half (two 4x4
+blocks) joins the slice's drain queue, and when line 7 has, the lower half
+joins. The queue keeps the order of completion. It holds at most 128 entries,
+one for each half in the slice, so it cannot overflow.
+
+For each block the drain reads the four bank words, turns them to lanes through
+the bank-to-lane crossbar, transposes the block for 90 and 270 degrees, and
+hands it to the compressor. When the last block of a half has been read from
+the banks, the slice sends a drain notice (``dr_valid``, ``dr_col``,
+``dr_lower``) to the scoreboard. The slice asserts that no write lands in a
+half that is queued or being drained.
+
+Rotation and coding
+-------------------
+
+The compressor takes ``P`` pixels a cycle (``rwb_pkg::PIXELS_PER_CYCLE``,
+between 2 and 4, first set to 4). It walks the rotated block in raster order
+and codes it as deltas when delta coding is enabled and every channel steps
+from one pixel to the next by an amount that fits in three signed bits. A
+delta block leaves as two 128-bit words, which is one AXI beat, and a raw block
+as four. The rotation, the delta test and the bit layouts are given in
+*Onida-RWB interface*, section Output format.
+
+Each block has a fixed 64-byte place in its tile's 256-byte slot, set by its
+position in the rotated tile. The order in which blocks leave therefore never
+changes the result, which is what lets a slice drain by half tile and lets the
+blocks of four slices interleave freely on AXI.
+
+Coded streams and the packer
+----------------------------
+
+Slice 0 is about 420 um from the packer, so its stream passes three flop
+stages each way along the spine, and a ready signal would arrive too late to
+stop it. The streams therefore use credits. Each slice starts with
+``CS_CREDITS`` = 8 credits after reset, sends a word only while it holds one,
+and gets one back for each word that the packer takes from the slice's input
+FIFO, which is 8 words deep. Eight credits carry one word a cycle over a round
+trip of up to eight cycles, and one word a cycle is a slice's peak at
+``P`` = 4 (a raw block of four words every four cycles). The top must keep the
+round trip from the slice's output through the FIFO and back to the slice's
+counter within eight cycles. The packer asserts that no input FIFO overflows.
+
+The burst packer takes blocks round-robin from the four FIFOs at block
+boundaries and turns each into one INCR burst, two beats for a raw block and
+one for a delta block. Beats are staged in the two 64x256 SRAMs as a 128-beat
+ring, even beats in one and odd beats in the other, so that one can be written
+while the other is read.
+
+The header SRAM (256x32) keeps one entry per global column for the tile in
+progress in that column: its band, the modes of the blocks seen so far and
+their count. Blocks of a column arrive in the order of their halves (upper
+half of band 0, lower half of band 0, upper half of band 1 and so on), so the
+entry always belongs to the band of the arriving block. With the fourth block
+the header is complete. It goes out as a one-beat burst right behind the
+tile's last data burst, and the entry moves on to the next band. The packer
+clears the whole SRAM before a frame's first word is accepted.
+
+The AXI master keeps at most 16 bursts outstanding. The frame is done when the
+input has finished, every tile of every band written has been sent, and every
+write response has come back. FRAME_DONE then sets once. An error response is
+counted and does not stop the frame.
+
+
+Frames
+======
+
+Engine states
+-------------
+
+Software sets each frame's geometry, rotation, delta coding and output
+addresses in APB registers and starts the frame by writing START. The register
+map is in *Onida-RWB interface*, section Registers. The core then runs the
+frame through four states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 33 55
+
+   * - State
+     - Entered
+     - Input
+   * - IDLE
+     - after reset, or when a frame is done
+     - ``pix_ready`` is low
+   * - ARMED
+     - when a START is taken
+     - ``pix_ready`` stays low while the header SRAM is cleared (256 cycles),
+       then words before the frame's ``pix_sof`` are taken and dropped
+   * - FRAME
+     - when the word with ``pix_sof`` is taken
+     - lines are written
+   * - DRAIN
+     - when the last line has been written, or at an early ``pix_sof``
+     - words of further lines are taken and dropped, and a word with
+       ``pix_sof`` waits
+
+DRAIN means that the input has finished while output is still going, so in
+practice most of a frame's output leaves while the engine is in FRAME. The
+engine returns to IDLE when the frame is done.
+
+A START is taken only in IDLE, after the previous frame is done, and the core
+keeps one set of configuration shadows, loaded as the START is taken. A START
+written while a frame runs waits, with START_PENDING set, until that frame is
+done. A START taken earlier would apply the new frame's rotation and addresses
+to the old frame's undrained tiles (design review S1).
+
+Stall between frames
+--------------------
+
+Because a START is taken only in IDLE, the input stalls between frames. The
+word that carries the next ``pix_sof`` waits at the port until the previous
+frame is done, the next START has been taken and the header SRAM has been
+cleared. At 2,048 pixels the last band's lower halves complete during its
+line 7 and carry 1,280 beats (1,024 data beats and 256 headers). About 512
+leave during line 7, so roughly 770 remain after the last word. With the clear
+that makes a gap of about 1,000 cycles plus the write response latency, two
+line times (an estimate, to be replaced by the bench's figure). Software should
+write the next START while the previous frame drains, so that the crossing
+adds nothing.
+
+Geometry
+--------
+
+The frame is processed as a padded frame of whole tiles, ``ceil(WIDTH / 8)``
+columns by ``ceil(HEIGHT / 8)`` bands. The exact rules and their counters are
+in *Onida-RWB interface*, section Frames. Here we explain how the distributor
+carries them out with what it has at hand.
+
+No unit of the engine can read back a line once it has been written. The banks
+spread each line over four slices, and the distributor holds only the current
+word. So all padding is made from the last accepted pixel or from the word in
+hand.
+
+* A short line is completed with its last pixel, one write a cycle, while the
+  input stalls.
+* When the width is 4 pixels past a multiple of 8, the last column's second
+  word is made of the line's last pixel.
+* When the frame's last line is not band line 7, the line is known to be last
+  as it arrives (line ``HEIGHT - 1``). Each of its words, real or padding, is
+  written to band lines ``L`` to 7 in turn, ``8 - L`` writes a word, with the
+  input stalled meanwhile. A 2,340-line frame, for example, ends on line 3 of
+  band 292, so each word of line 2,339 is written five times.
+* An early ``pix_sof`` cannot be foreseen. The distributor completes the open
+  line and every remaining line of the open band with the last accepted pixel,
+  and the frame then ends (design review S6).
+
+Words past the width of a line and lines past the height are taken and dropped,
+so a bad line can never reach another column or band.
+
+
+Sizes and budgets
+=================
+
+Throughput
+----------
+
+At four pixels a cycle a 2,048-pixel line takes 512 cycles and a band 4,096.
+A band holds 256 tiles, one every 16 cycles, and each slice gets one every 64
+cycles.
+
+The upper halves of a band complete during its line 3. The first of them is
+needed again when the next band's line 0 begins, about four line times after
+line 3 has ended, and every column gets exactly five line times between its
+completion and its reuse, since both move west to east at the same speed. In
+that time the 256 upper halves must leave as raw data, which is 512 blocks or
+1,024 beats in about 2,048 cycles, half of what the 256-bit W channel carries.
+The lower halves do the same between line 7 and the next band's line 4, with
+the 256 headers added (1,280 beats, 62% of the channel). Had whole tiles been
+drained, all 256 would complete in line 7 and need 2,048 beats within about
+1,000 cycles, twice the channel, and the input would stall about 850 cycles a
+band (design review R1).
+
+A slice's share of the upper halves is 64 columns of 32 pixels, 2,048 pixels
+in the same 2,048 cycles. At ``P`` = 2 the compressor needs 1,024 cycles for
+them, so ``P`` = 2 already covers a slice with a factor of two to spare, and
+throughput holds for ``P`` from 2 to 4.
+
+Sixteen outstanding bursts are enough as long as the write response comes back
+within about 40 cycles. The lower-half window needs 512 data bursts and 256
+header bursts in about 2,048 cycles, 0.375 bursts a cycle, and 16 / 0.375 is
+43 cycles. Beyond that the output slows, but the five line times of slack per
+column still absorb a good deal.
+
+Narrow lines behave differently. The slack per column is five line times,
+which is 80 cycles at 64 pixels, and the path from a half's completion to its
+release (queue, two block reads, the notice across the spine and the
+scoreboard's 4 cycles) takes a few tens of cycles (an estimate). At 8 pixels
+every word goes to slice 0, so its drain reads find no write-free cycle until
+the input stalls on the scoreboard. The input therefore stalls for widths below
+about 64 pixels. That is correct but slower, and the throughput floor applies
+only to wide lines.
+
+The testbench's sustained workload (90 degrees, incompressible content,
+2,048-pixel lines, six bands, AXI always ready) prints
+``FIGURE pixels_per_kcycle N``. N is the number of pixels accepted from the
+first word of the second band to the first word of the last band, times 1,000,
+over the cycles between them. The specification's floor is 3,990. The window
+is four bands, 16,384 cycles at full rate, and the floor allows 41 stall cycles
+in it, about 10 a band. The w1080 and w720 runs assert the same floor in the
+bench. No figure has been measured yet.
+
+Size and outline
+----------------
+
+The customer estimates 27,000 cells per slice and 16,000 at the top, about
+124,000 placed instances in all. We count them as the sign-off tool's
+``placed_cells`` (placed standard cells without taps, fill or decap), so repair
+and hold buffers count. The fakeram inputs alone (2,778 of them) need about
+five hold buffers each. ``P`` is set within 2 to 4 from the first placed count,
+so that the placed slice comes nearest 27,000. The locked ``cells`` of each
+level (54,000 and 32,000) is a ceiling at twice the estimate, so synthesis may
+reach three times the estimate before the size check fails.
+
+The first slice outline comes from the estimate. 27,000 cells at about
+0.11 um\ :sup:`2` give 2,970 um\ :sup:`2`, and the four banks
+(16.72 by 84 um each) 5,618 um\ :sup:`2`. At 54% utilization, counted as cells,
+taps and macros over the core, that needs 15,900 um\ :sup:`2`, so the first
+outline is about 126 by 128 um. This is an estimate. The outline is fixed at
+RTL freeze from the synthesized area and then joins the locked targets.
+
+A slice has 308 signal pins, all on its 126 um south edge, one every 0.41 um
+or about eight 48 nm tracks apart.
+
+The die is four slices and three channels of at most 10 um wide, about 536 um,
+and 200 um tall with the spine. The spine holds about 5,200 um\ :sup:`2` of
+cells and macros (1,760 um\ :sup:`2` of cells by the estimate, the two
+33.25 by 46.8 um staging SRAMs and the 8.36 by 42 um header SRAM). Its height
+is set by the staging SRAMs and its length by the slices, not by its logic.
+
+Vt and corners
+--------------
+
+We use LVT first and let SLVT take at most 25% of the cells at each level.
+Timing is signed off at the slow corner (SS, 0.63 V, 100 C, maximum RC) for
+setup and at the slow and fast corners (FF, minimum RC) for hold, with 5% OCV,
+30 ps of setup uncertainty and 8 ps of hold uncertainty, in all four modes.
+The SRAM views are typical only, so their timing carries a 10% derate and every
+figure that rests on it is an estimate.
+
+Port budgets
+------------
+
+The outside share of each port is the specification's. What is left inside,
+after 30 ps of uncertainty, decides where the port registers sit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside
+   * - pixel, each way
+     - clk, 1.0 ns
+     - 0.4 ns
+     - 0.57 ns
+   * - AXI, each way
+     - clk, 1.0 ns
+     - 0.55 ns
+     - 0.42 ns
+   * - APB and ``irq``
+     - pclk, 10 ns
+     - 4.5 ns
+     - 5.47 ns
+   * - TAP
+     - tck, 40 ns
+     - 20 ns
+     - 19.97 ns
+   * - ``scan_in``, ``scan_out`` (shift)
+     - clk, 10 ns
+     - 45%, 4.5 ns
+     - 5.47 ns
+   * - ``scan_en`` (capture)
+     - clk, 1.0 ns
+     - 45%, 0.45 ns
+     - 0.52 ns
+   * - slice ports, registered on both sides
+     - clk, 1.0 ns
+     - 0.6 ns for the top's wire
+     - 0.4 ns in the slice
+
+The pixel and AXI budgets leave little inside, so their registers sit at the
+west and east edges beside the pins, and every AXI output comes straight from a
+flop. The
+``scan_en`` port cannot reach thousands of scan flops in 0.52 ns, which is why
+it is retimed before its trees (see `Scan`_). The TAP figure for ``tap_tdo``
+counts from TCK's falling edge, as discussed under `Test access port`_.
+
+A slice has 0.4 ns between its pin and its own register. The top has 0.6 ns
+for the wire through the spine to the next register, which covers about
+300 um of buffered wire.
+
+Clock insertion and skew
+------------------------
+
+The clock enters at the southwest corner. Insertion delay must be at most
+595 ps from ``clk`` to any flop, and skew within 100 ps over the engine and
+80 ps within a slice, at every corner.
+
+The farthest slice pin is the clock pin of ``u_slice3``, at the middle of its
+south edge, about 470 um east and 70 um north of the corner. We give the top's
+tree about 350 ps to reach it and a slice about 200 ps from its pin to its
+flops, 550 ps in all, which leaves 45 ps under the cap. The top delays the
+three nearer slice pins to match the farthest. With 80 ps of skew inside a
+slice, the slices' flops then arrive between about 470 and 550 ps, so for
+100 ps over the engine the top's own flops must arrive between about 450 and
+570 ps. The top's tree is therefore deliberately long, even for flops near the
+corner.
+
+IR drop
+-------
+
+Static IR drop must be at most 3% on each rail at 1.25 times the power of the
+sustained workload (90 degrees, incompressible content, full rate). A slice's
+rails hang from the top's grid, so its drops add to the top's. Static drop is
+linear in current, so we split the limit at workload power, 2.0% for the top
+and 0.4% for a slice. Their sum, 2.4%, becomes 3.0% at 1.25 times the power.
+
+Bumps sit on one 50 um lattice over the whole outline, VDD and VSS alternating
+as a checkerboard. A 536 by 200 um die has 44 sites, 22 for each rail, so each
+VDD bump serves about 4,900 um\ :sup:`2`, and a rail's nearest bumps are 71 um
+apart on the diagonal. Sign-off takes each bump as a source of bump size,
+because M9 is thin and a bump's width counts. The macros alone draw 74 mW by
+the specification's estimates (4 mW for each 256x128 and 64x256, 2 mW for the
+256x32). The rest of the power comes from the workload run.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro (ASAP7)
+     - Count
+     - Where
+     - Use
+   * - fakeram_256x128
+     - 16
+     - four in each slice
+     - band banks
+   * - fakeram7_64x256
+     - 2
+     - top
+     - burst staging, even and odd beats
+   * - fakeram7_256x32
+     - 1
+     - top
+     - tile headers
+
+Read data is registered right after each macro, because the macro's
+clock-to-output is 218 ps on a typical-only view. The kit's simulation models
+cannot be used. The 256x128 and 256x32 models OR each write into the old word,
+and the 64x256 has none, so we wrote our own model of each macro with plain
+overwrite and unknown read data when ``ce_in`` is low or after a write
+(design review R2). Every simulation uses them.
+
+Each wrapper muxes the macro's inputs between the function and its BIST
+engine. In test mode it loads the read register from the macro's write-data
+input every cycle instead of its output, so no SRAM output reaches a scan flop
+as unknown while the logic around the macro is still tested.
+
+
+Floorplan
+=========
+
+The slices stand in a row along the north edge, west to east, with channels of
+at most 10 um. Their pins face the spine along their south edge, with ``clk``
+at the middle of that edge.
+
+Inside a slice the four banks stand in a row along the north edge as two
+facing pairs. The macro pins are all on one side, so bank 0 is flipped to face
+bank 1 and bank 2 to face bank 3. Each pair shares a channel of about 20 um
+that holds the bank wrappers and read registers. The crossbar, transpose and
+compressor fill the region south of the banks, and the write port and stream
+output sit at the south edge beside the pins.
+
+The spine along the south follows the data. The input register slice is at the
+west end beside the pixel pins, then come the distributor and scoreboard, the
+broadcast pipeline under the slices, and at the east end the packer with the
+two staging SRAMs and the header SRAM beside the AXI pins. The APB registers
+and the TAP sit near the south edge with their pins. The core clock enters at
+the southwest corner, where the clock generator sits.
+
+Slices route up to M6 and the top up to M7. The top's grid uses wide M8 and M9
+straps fed from the bump lattice and drops to each slice's M6 straps through
+M7.
+
+
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Port
+     - Period
+   * - clk
+     - ``clk``
+     - 1.0 ns in func, bist and capture, 10 ns in shift
+   * - pclk
+     - ``apb_pclk``
+     - 10 ns
+   * - tck
+     - ``tap_tck``
+     - 40 ns
+
+The three clocks are asynchronous to each other. No clock is divided or
+forwarded.
+
+Resets
+------
+
+Each clock has its own reset: ``rst_n`` for clk, ``apb_presetn`` for pclk and
+``tap_trst_n`` for tck. Each is asserted asynchronously and released through a
+two-flop synchronizer in its own domain. Core logic uses synchronous reset from
+the synchronized ``rst_n``, because no ASAP7 scan flop has an asynchronous
+reset. The pclk and tck flops use asynchronous reset from their own
+synchronizer and are not scanned. In test mode the core reset comes straight
+from ``rst_n``, so that the tester controls it.
+
+While a domain is in reset, its ports accept nothing. ``pix_ready``,
+``axi_bready`` and ``apb_pready`` are low and the AXI valids are low.
+``pix_ready`` and ``axi_bready`` are gated by the synchronizer output, which
+drops asynchronously, so they fall at once. ``rst_n`` is also the AXI
+interface's ARESETn, and the NoC port must be reset with it so that no burst is
+left half written (design review R4).
+
+A reset of one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - Reset
+     - Its own domain
+     - What the other domains see
+   * - ``rst_n``
+     - The frame in progress is abandoned and the engine returns to IDLE.
+       Distributor, scoreboard, slices, packer, AXI master and BIST engines
+       go idle, and nothing is outstanding afterwards. The banks and staging
+       SRAMs keep stale data, which is never read.
+     - A START that is pending when the reset is asserted is dropped and
+       START_PENDING falls. The configuration registers and counters keep
+       their values, and no FRAME_DONE is reported for the abandoned frame.
+       The first status transfer after the reset sets CORE_RESET and clears
+       BUSY. Events not yet transferred when the reset came may be lost.
+       TEST_CTRL keeps its value, and a BIST run is abandoned, so
+       BIST_STATUS shows done 0 until the next start.
+   * - ``apb_presetn``
+     - Every register returns to its reset value, which clears the
+       configuration, IRQ_EN, the sticky status bits and the counters.
+       ``irq`` falls.
+     - The core finishes its frame with the configuration it took at its
+       START. It keeps counting events while the APB side is in reset and
+       reports them once the reset ends. Only the events of the one status
+       transfer in flight when the reset came may be lost. A START pending
+       when the reset came is either taken, with the configuration written
+       before the reset, or dropped. The TAP is not affected.
+   * - ``tap_trst_n``, or Test-Logic-Reset
+     - The TAP controller goes to Test-Logic-Reset, the instruction to
+       IDCODE and TEST_CTRL to 0. ``tap_tdo_en`` is low.
+     - ``test_mode`` and ``bist_mode`` fall. A BIST run ends, with done
+       left at 0, and the SRAM wrappers return to the function. A BIST start
+       in flight is either delivered or dropped, and with ``bist_mode`` at 0
+       it does nothing. In functional mode nothing changes, and APB is not
+       affected.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Method
+   * - START with the configuration
+     - pclk to clk
+     - handshake, the configuration registers as its data
+   * - status counts and levels
+     - clk to pclk
+     - handshake, repeated continuously
+   * - ``test_mode``, ``bist_mode``
+     - tck to clk
+     - static levels without synchronizer
+   * - BIST start
+     - tck to clk
+     - handshake
+   * - BIST done and fail bits
+     - clk to tck
+     - two-flop synchronizers, fail bits qualified by done
+
+Every event crossing uses one primitive, a four-phase request and acknowledge
+handshake whose synchronizers reset to 1. The source raises ``req`` only when
+its synchronized ``ack`` is 0 and drops it when that ``ack`` is 1. The
+destination takes a 0 to 1 change of its synchronized ``req`` as the event and
+returns ``ack`` equal to its synchronized ``req``. For START, ``ack`` also
+waits until the core has taken the start, so that START_PENDING stays set on
+the APB side until then. Data that travels with a request is held stable by the
+source from before ``req`` rises until ``ack`` arrives. The configuration
+registers are held by refusing writes to them while START_PENDING is set. An
+APB reset clears those registers, so the control logic must keep the values
+that travel with a START stable until its acknowledge even across an APB
+reset. Otherwise a START in flight could be taken with a mix of old and
+cleared values.
+
+A reset of either side alone never creates an event. Reset forces the
+destination's synchronized ``req`` to 1, which is not a rising edge, and it
+forces the source's synchronized ``ack`` to 1, so a source just out of reset
+waits until the destination has seen ``req`` low before it starts. An event in
+flight across a reset can be delivered or dropped, but never duplicated.
+Toggle synchronizers, which an earlier version of this design used, failed
+here. After an odd number of starts a 16-cycle core reset cleared the clk side
+of the start toggle while the APB side still held 1, and the core saw a start
+that nobody had written (design review S4).
+
+The status crossing runs without pause. Each transfer carries the core's event
+counts since the previous transfer, from 8-bit saturating accumulators that are
+cleared as they are captured, and the levels BUSY and core reset seen. A full
+handshake takes at most about 70 core cycles (two pclk synchronizer passes of
+up to 30 ns and two short clk passes), so even an event every cycle fits in
+8 bits and the counts are exact, except across an APB reset. Two events close
+together are both counted, where a toggle would have hidden the pair
+(design review S2). An error response is counted in the same transfer as
+the frame's done or in an earlier one, never later.
+
+``test_mode`` and ``bist_mode`` enter the clk domain without synchronizers,
+because they are static during each mode and are changed only while the core
+is idle. In test mode every synchronizer output that the core uses as an event
+is forced inactive, so no APB-side or TAP flop reaches a scan flop as an
+unknown.
+
+
+Test
+====
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk
+     - Controls
+   * - func
+     - 1.0 GHz
+     - ``test_mode`` 0, ``bist_mode`` 0, ``scan_en`` 0
+   * - bist
+     - 1.0 GHz
+     - ``bist_mode`` 1, ``scan_en`` 0
+   * - shift
+     - 100 MHz
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - capture
+     - 1.0 GHz
+     - ``test_mode`` 1, ``scan_en`` timed at speed
+
+Every static test control comes from the TAP's TEST_CTRL register, so the
+tester never has to drive an internal control. Only ``scan_en`` is a port,
+because it changes within a pattern. In test mode the core reset comes
+straight from ``rst_n``, the crossings from pclk and tck are forced to fixed
+values, the clock gates are enabled by the retimed ``scan_en``, and SRAM read
+data is replaced as described under `Memories`_. APB-side and TAP flops are
+not scanned.
+
+Scan
+----
+
+Each level has four placement-ordered chains, and no two chains of a level
+differ in length by more than 2%. A clock branch is the set of flops behind one
+clock gate, or the ungated flops of a level. Wherever a chain passes from one
+branch to another it goes through a lockup latch (DLLx1). The slice's chains
+stay inside the slice, and the top passes their ends straight to the scan
+ports.
+
+In capture ``scan_en`` is timed at 1 GHz, and it drives every scan flop and
+clock gate of a level, so it is retimed before its trees. The top has two
+non-scan flops in series. The first drives each slice's ``scan_en`` port, and
+the slice retimes it once more before its own tree. The second drives the
+top's own tree. Both levels therefore see ``scan_en`` two clk cycles
+after the port. With one flop at the top, the slices would have switched a
+cycle later than the top (design review S3). The scan shift and capture
+simulation through every chain covers this once the chains exist.
+
+Test access port
+----------------
+
+The TAP follows the IEEE 1149.1 state machine and instruction protocol with a
+4-bit instruction register. It offers BYPASS, IDCODE, TEST_CTRL, BIST_CTRL and
+BIST_STATUS. The engine has no boundary pins of its own, so SAMPLE/PRELOAD and
+EXTEST select BYPASS. The codes and data registers are listed in
+*Onida-RWB interface*, section Test access port.
+
+TDO and its enable are launched on TCK's falling edge, as 1149.1 requires,
+because the next device in a chain samples on the rising edge (design review
+S5). The specification's 20 ns output budget leaves nothing if it counts
+against the rising edge that follows, half a period after launch. We therefore
+take it against the falling edge, which leaves 19.97 ns inside. The customer
+still has to confirm that reference edge.
+
+BIST
+----
+
+BIST runs March C- on all 19 macros at once, with one engine beside each macro
+(16 in the slices and 3 at the top). The sequence is up(w0), up(r0, w1),
+up(r1, w0), down(r0, w1), down(r1, w0), up(r0), ten operations per word. A fail
+bit is sticky until the next start, and done means that every engine has
+finished. With ``bist_mode`` at 0 the engines are idle.
+
+The whole procedure through the TAP, from the first TAP access to the status
+read that shows done, must finish in under 40,000 core cycles in simulation on
+the final netlists. Our estimate is about 10,000. The 256-word macros take at
+most about 5,200 cycles if each read waits for its registered data, and the TAP
+accesses take about 77 TCK cycles, which is about 3,100 core cycles, plus the
+status polls. The bench's bist run measures the figure, which has not been
+measured yet.
+
+
+Verification
+============
+
+A SystemVerilog reference model and this specification come before the RTL.
+The self-checking top-level testbench drives frames through the pixel port,
+models the AXI slave and checks every write against the model. The slices are
+tested where they stand, by this bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - workload
+     - sustained 90 degrees, incompressible, 2,048 pixels, six bands, prints
+       the throughput figure and gives the activity for power
+   * - w1080, w720
+     - the same at 1,080 and 720 pixels, with the floor asserted
+   * - rotations
+     - all four rotations with raw and delta content, widths 8 and 64, a
+       height that is not a multiple of 8, back-to-back frames with the next
+       START written while the previous frame drains
+   * - geometry
+     - bad configuration, heights 2,340 and 12, early ``pix_sof`` (among them
+       a 2,048-pixel frame cut after line 1), a short line 7, a long line,
+       extra lines, dropped words, a width 4 past a multiple of 8, each
+       followed by a frame that must be written exactly
+   * - stalls
+     - ``axi_wready`` low about half the time, AW and B delays, gaps in
+       ``pix_valid``, at 90 degrees with incompressible 2,048-pixel lines
+   * - axi_errors
+     - error responses, two of them adjacent
+   * - reset_core, reset_apb, reset_tap
+     - each reset alone in mid-traffic, with an access in the first cycle
+       after it ends, and for the core a 16-cycle reset after an odd number of
+       starts
+   * - bist
+     - BIST through the TAP with IDCODE and BYPASS, TDO changing only after
+       falling TCK edges, and the cycle count
+   * - bist_fault
+     - a stuck bit in one macro's model sets only that macro's fail bit
+
+Assertions in the RTL check that no write lands in a half before its drain
+notice, that no packer FIFO overflows and that the scoreboard never grants a
+busy half. Outside CI, the SRAM model test checks our macro models, and a
+bench run at ``P`` = 2 shows that throughput holds outside the signed-off
+configuration.
