@@ -1,0 +1,44 @@
+# Onida-RWB: simulation, flow and sign-off entry points
+SHELL := bash
+.DEFAULT_GOAL := help
+
+THREADS ?= 8
+SIGNOFF := signoff run -j $(THREADS)
+
+include flow/flow.mk
+
+.PHONY: help ci test-models bench bench-slice mutants mutants-slice bench-p2 picture
+
+help:
+	@echo "make ci            landing checks (the test command of the README)"
+	@echo "make test-models   directed test of the SRAM simulation models"
+	@echo "make bench         sign-off's design and bench checks of rwb_top"
+	@echo "make bench-p2      the bench with the compressor at 2 pixels a cycle"
+	@echo "make place-slice   slice through detailed placement; place-top for the top"
+	@echo "make early         sign-off's early checks on each placed level"
+
+ci:
+	scripts/run_checks.sh
+
+# SRAM models, in Icarus with four-state values
+MODEL_TB_FILES := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_256x32.sv \
+  rtl/common/rwb_sram_64x256.sv rtl/common/rwb_bist_march.sv tb/rwb_sram_model_tb.sv
+
+test-models:
+	@mkdir -p build/models
+	iverilog -g2012 -o build/models/tb.vvp $(MODEL_TB_FILES)
+	vvp -n build/models/tb.vvp +ram_stuck=rwb_sram_model_tb.u_faulty.u_macro > build/models/run.log 2>&1 || true
+	@grep -E "^BENCH (PASS|FAIL)" build/models/run.log
+	@test "$$(grep -E '^BENCH (PASS|FAIL)' build/models/run.log)" = "BENCH PASS"
+
+bench:
+	$(SIGNOFF) signoff/rwb_top.toml --only lock,design,bench --out build/signoff/rwb_top.bench
+
+bench-slice:
+	$(SIGNOFF) signoff/rwb_slice.toml --only lock,design,bench --out build/signoff/rwb_slice.bench
+
+mutants:
+	$(SIGNOFF) signoff/rwb_top.toml --only mutants --out build/signoff/rwb_top.mutants
+
+mutants-slice:
+	$(SIGNOFF) signoff/rwb_slice.toml --only mutants --out build/signoff/rwb_slice.mutants
