@@ -1,0 +1,39 @@
+# rwb_top power grid: rails and M5/M6 straps in the spine, M7 over everything down to the
+# slices' M6 straps, and wide M8/M9 straps for the bump lattice
+
+read_db $::env(RWB_IN)
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, spine straps and the upper mesh
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The deck wants V6 cuts 45 nm apart and V8 cuts wider apart than pdngen's default arrays.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The slices' M6 straps take the M7 straps that cross them.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells rwb_slice -halo {2 2 2 2}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# The SRAMs' M4 rails meet the M5 straps that cross them.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_256x32} -halo {2 2 2 2}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+write_db $::env(RWB_OUT)
