@@ -20,13 +20,18 @@ package rwb_pkg;
   localparam int MAX_OUTSTANDING = 16;
   localparam int RING_BEATS = 128;
 
+  // block tag of a coded stream word
+  typedef struct packed {
+    logic       delta;
+    logic       block;
+    logic       lower;
+    logic [5:0] column;
+    logic       last;
+  } coded_tag_t;
+
   // coded stream word with its block tag, as it crosses the spine
   typedef struct packed {
-    logic         delta;
-    logic         block;
-    logic         lower;
-    logic [5:0]   column;
-    logic         last;
+    coded_tag_t   tag;
     logic [127:0] data;
   } coded_word_t;
 

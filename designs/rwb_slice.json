@@ -1,0 +1,104 @@
+{
+  "top": "rwb_slice",
+  "files": [
+    "rtl/rwb_pkg.sv",
+    "rtl/common/rwb_bist_march.sv",
+    "rtl/common/rwb_clock_gate.sv",
+    "rtl/common/rwb_sram_256x128.sv",
+    "rtl/slice/rwb_slice.sv",
+    "rtl/slice/rwb_slice_bist.sv",
+    "rtl/slice/rwb_slice_compress.sv",
+    "rtl/slice/rwb_slice_crossbar.sv",
+    "rtl/slice/rwb_slice_drain.sv",
+    "rtl/slice/rwb_slice_drain_queue.sv",
+    "rtl/slice/rwb_slice_rotate.sv",
+    "rtl/slice/rwb_slice_stream.sv",
+    "rtl/slice/rwb_slice_write_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rwb_tb",
+    "files": [
+      "rtl/common/rwb_reset_sync.sv",
+      "rtl/common/rwb_sram_256x32.sv",
+      "rtl/common/rwb_sram_64x256.sv",
+      "rtl/common/rwb_sync.sv",
+      "rtl/top/rwb_address_unit.sv",
+      "rtl/top/rwb_apb_regs.sv",
+      "rtl/top/rwb_axi_master.sv",
+      "rtl/top/rwb_beat_ring.sv",
+      "rtl/top/rwb_bist_crossing.sv",
+      "rtl/top/rwb_ctrl.sv",
+      "rtl/top/rwb_distributor.sv",
+      "rtl/top/rwb_handshake_dst.sv",
+      "rtl/top/rwb_handshake_src.sv",
+      "rtl/top/rwb_header_unit.sv",
+      "rtl/top/rwb_packer.sv",
+      "rtl/top/rwb_packer_fifo.sv",
+      "rtl/top/rwb_pipe.sv",
+      "rtl/top/rwb_pixel_input.sv",
+      "rtl/top/rwb_scoreboard.sv",
+      "rtl/top/rwb_start_crossing.sv",
+      "rtl/top/rwb_status_crossing.sv",
+      "rtl/top/rwb_tap.sv",
+      "rtl/top/rwb_tap_fsm.sv",
+      "rtl/top/rwb_top.sv",
+      "rtl/top/rwb_write_stage.sv",
+      "model/rwb_model_pkg.sv",
+      "tb/rwb_tb_pkg.sv",
+      "tb/rwb_axi_slave.sv",
+      "tb/rwb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=w1080",
+      "+test=w720",
+      "+test=rotations",
+      "+test=geometry",
+      "+test=stalls",
+      "+test=axi_errors",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_tap",
+      "+test=bist",
+      "+test=bist_fault +ram_stuck=PATH"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rwb_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rwb_slice/config.mk",
+    "sdc": [
+      "flow/sdc/rwb_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "placed_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

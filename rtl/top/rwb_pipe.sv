@@ -1,0 +1,35 @@
+// Spine register stage for a valid-qualified bus
+module rwb_pipe #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic gclk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+    end
+  end
+
+  rwb_clock_gate u_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gclk(gclk)
+  );
+
+  always_ff @(posedge gclk) begin
+    out_data <= in_data;
+  end
+
+endmodule
