@@ -1,0 +1,54 @@
+====
+Runs
+====
+
+Every figure is at SS with the SDC of the mode. Placement figures use ideal
+clocks and placement parasitics. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS func / capture (ps)
+     - TNS func / capture (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - *Slice placement: scan-enable tree*
+     - bc07a9b
+     - rwb_slice
+     - detailed placement
+     - +241 / +241
+     - 0 / 0
+     - not judged
+     - -
+     - -
+     - 20,753 cells, 54.0% of 128.7 x 128.8 um
+   * - *Top placement: reset and pixel ready*
+     - a1b88b5
+     - rwb_top
+     - detailed placement
+     - -497 / -279
+     - -190,517 / -77,068
+     - not judged
+     - -
+     - -
+     - 36,587 cells, 70.0% of 547.3 x 205.2 um
+   * - *Scan chains, first run*
+     - a1b88b5
+     - both
+     - chains on copies of the placed databases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4 chains a level, 7 and 56 lockups
+
+.. image:: rwb_slice_placed.png
+
+.. image:: rwb_top_placed.png

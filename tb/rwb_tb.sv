@@ -1,0 +1,1696 @@
+`timescale 1ns / 1ps
+// Self-checking top-level testbench of rwb_top. Frames go in at the pixel port, every write burst
+// is checked against the reference model, and registers, interrupt and TAP are driven as a host
+// would. The run is picked with +test=NAME.
+module rwb_tb;
+
+  import rwb_model_pkg::*;
+  import rwb_tb_pkg::*;
+
+  // Register map
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_IRQ_EN = 12'h00C;
+  localparam bit [11:0] REG_WIDTH = 12'h010;
+  localparam bit [11:0] REG_HEIGHT = 12'h014;
+  localparam bit [11:0] REG_FORMAT = 12'h018;
+  localparam bit [11:0] REG_OUT_BASE_LO = 12'h020;
+  localparam bit [11:0] REG_OUT_BASE_HI = 12'h024;
+  localparam bit [11:0] REG_OUT_PITCH = 12'h028;
+  localparam bit [11:0] REG_HDR_BASE_LO = 12'h030;
+  localparam bit [11:0] REG_HDR_BASE_HI = 12'h034;
+  localparam bit [11:0] REG_HDR_PITCH = 12'h038;
+  localparam bit [11:0] REG_FRAME_COUNT = 12'h040;
+  localparam bit [11:0] REG_AXI_ERRORS = 12'h044;
+  localparam bit [11:0] REG_SHORT_LINES = 12'h048;
+  localparam bit [11:0] REG_LONG_LINES = 12'h04C;
+  localparam bit [11:0] REG_EARLY_SOF = 12'h050;
+  localparam bit [11:0] REG_EXTRA_LINES = 12'h054;
+  localparam bit [11:0] REG_DROPPED_WORDS = 12'h058;
+
+  localparam int START_PENDING = 0;
+  localparam int BUSY = 1;
+  localparam int FRAME_DONE = 8;
+  localparam int AXI_ERROR = 9;
+  localparam int GEOMETRY = 10;
+  localparam int BAD_CONFIG = 11;
+  localparam int CORE_RESET = 12;
+
+  localparam bit [31:0] ID_VALUE = 32'h5257_0100;
+  localparam bit [31:0] IDCODE_VALUE = 32'h1525_7001;
+
+  // TAP instructions
+  localparam bit [3:0] IR_EXTEST = 4'b0000;
+  localparam bit [3:0] IR_IDCODE = 4'b0001;
+  localparam bit [3:0] IR_SAMPLE = 4'b0010;
+  localparam bit [3:0] IR_TEST_CTRL = 4'b1000;
+  localparam bit [3:0] IR_BIST_CTRL = 4'b1001;
+  localparam bit [3:0] IR_BIST_STATUS = 4'b1010;
+  localparam bit [3:0] IR_BYPASS = 4'b1111;
+
+  // Clocks
+  real clk_period = 1.0;
+  logic clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic tap_tck = 1'b0;
+  longint unsigned cycle = 0;
+  longint unsigned watchdog_cycles = 200000;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    #0.37;
+    forever begin
+      clk = 1'b1;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+      #(clk_period / 2.0);
+    end
+  end
+
+  initial begin
+    #3.13;
+    forever begin
+      apb_pclk = 1'b1;
+      #5.0;
+      apb_pclk = 1'b0;
+      #5.0;
+    end
+  end
+
+  initial begin
+    #7.71;
+    forever begin
+      tap_tck = 1'b1;
+      #20.0;
+      tap_tck = 1'b0;
+      #20.0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle == watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", cycle));
+      finish_bench();
+    end
+  end
+
+  // Ports
+  logic rst_n = 1'b1;
+  logic pix_valid = 1'b0;
+  logic pix_ready;
+  logic [127:0] pix_data = '0;
+  logic pix_sof = 1'b0;
+  logic pix_eol = 1'b0;
+  logic [3:0] axi_awid;
+  logic [39:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic [3:0] axi_awcache;
+  logic [2:0] axi_awprot;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [255:0] axi_wdata;
+  logic [31:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [3:0] axi_bid;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic apb_presetn = 1'b1;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic irq;
+  logic tap_trst_n = 1'b1;
+  logic tap_tms = 1'b1;
+  logic tap_tdi = 1'b0;
+  logic tap_tdo;
+  logic tap_tdo_en;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  rwb_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .pix_data(pix_data),
+    .pix_sof(pix_sof),
+    .pix_eol(pix_eol),
+    .axi_awid(axi_awid),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_awcache(axi_awcache),
+    .axi_awprot(axi_awprot),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .tap_tck(tap_tck),
+    .tap_trst_n(tap_trst_n),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .tap_tdo_en(tap_tdo_en),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  rwb_axi_slave u_axi (
+    .clk(clk),
+    .rst_n(rst_n),
+    .awid(axi_awid),
+    .awaddr(axi_awaddr),
+    .awlen(axi_awlen),
+    .awsize(axi_awsize),
+    .awburst(axi_awburst),
+    .awcache(axi_awcache),
+    .awprot(axi_awprot),
+    .awvalid(axi_awvalid),
+    .awready(axi_awready),
+    .wdata(axi_wdata),
+    .wstrb(axi_wstrb),
+    .wlast(axi_wlast),
+    .wvalid(axi_wvalid),
+    .wready(axi_wready),
+    .bid(axi_bid),
+    .bresp(axi_bresp),
+    .bvalid(axi_bvalid),
+    .bready(axi_bready)
+  );
+
+  function automatic bit chance(int unsigned percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  task automatic finish_bench();
+    if (u_axi.completed.size() > 0)
+      fail($sformatf("%0d write bursts never checked", u_axi.completed.size()));
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic wait_cycles(int unsigned count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Frames and their write bursts
+
+  rwb_frame_record frames[$];
+  int unsigned check_index = 0;
+
+  function automatic bit frame_complete(int unsigned index);
+    rwb_frame_record record;
+    record = frames[index];
+    if (record.aborted)
+      return 1'b1;
+    return record.bursts_left == 0 && u_axi.responses_done > record.last_serial;
+  endfunction
+
+  // The memory image of a finished frame
+  function automatic void compare_memory(rwb_frame_record record);
+    int unsigned mismatches;
+    bit [39:0] line_address;
+    bit [39:0] byte_address;
+    bit [7:0] expected;
+    mismatches = 0;
+    foreach (record.model.bursts[address]) begin
+      rwb_burst_t burst;
+      burst = record.model.bursts[address];
+      for (int k = 0; k < burst.beats; k++) begin
+        line_address = {burst.addr[39:5], 5'd0} + 40'(32 * k);
+        for (int lane = 0; lane < 32; lane++) begin
+          byte_address = line_address + 40'(lane);
+          if ((k == 0 ? burst.strb0[lane] : burst.strb1[lane])) begin
+            expected = k == 0 ? burst.data0[8 * lane +: 8] : burst.data1[8 * lane +: 8];
+            if (!u_axi.memory.exists(byte_address) || u_axi.memory[byte_address] != expected) begin
+              if (mismatches < 4)
+                fail($sformatf("frame %0d: memory byte %h differs from the model", record.index, byte_address));
+              mismatches++;
+            end
+          end
+        end
+      end
+    end
+    if (record.bytes_written != record.expected_bytes())
+      fail($sformatf("frame %0d: %0d bytes written, model expects %0d", record.index, record.bytes_written,
+                     record.expected_bytes()));
+  endfunction
+
+  // Each burst must be one the current frame still owes, with the model's data
+  function automatic void check_burst(axi_record_t received);
+    rwb_frame_record record;
+    rwb_burst_t expected;
+    string message;
+    string kind;
+    int unsigned tile;
+    int unsigned half;
+    while (check_index < frames.size() && (frames[check_index].aborted || frames[check_index].bursts_left == 0))
+      check_index++;
+    if (check_index >= frames.size() || !frames[check_index].start_written) begin
+      fail($sformatf("write burst at %h with no frame started", received.burst.addr));
+      return;
+    end
+    record = frames[check_index];
+    if (!record.model.bursts.exists(received.burst.addr) || record.seen.exists(received.burst.addr)) begin
+      fail($sformatf("frame %0d: unexpected or repeated burst at %h (%0d beats)", record.index,
+                     received.burst.addr, received.burst.beats));
+      return;
+    end
+    expected = record.model.bursts[received.burst.addr];
+    kind = expected.header ? "header" : expected.half ? "lower block" : "upper block";
+    message = record.model.compare(expected, received.burst.addr, received.burst.beats, received.burst.data0,
+                                   received.burst.strb0, received.burst.data1, received.burst.strb1);
+    if (message != "")
+      fail($sformatf("frame %0d tile (%0d, %0d) %s: %s", record.index, expected.column, expected.band,
+                     kind, message));
+    record.seen[received.burst.addr] = 1'b1;
+    record.bursts_left--;
+    record.last_serial = received.serial;
+    record.bytes_written += $countones(received.burst.strb0);
+    if (received.burst.beats > 1)
+      record.bytes_written += $countones(received.burst.strb1);
+
+    // Block and header order within a column
+    tile = expected.band * 256 + expected.column;
+    if (expected.header) begin
+      if (!record.blocks_seen.exists(tile) || record.blocks_seen[tile] != 4)
+        fail($sformatf("frame %0d: header of tile (%0d, %0d) written before its four blocks", record.index,
+                       expected.column, expected.band));
+    end else begin
+      if (!record.blocks_seen.exists(tile))
+        record.blocks_seen[tile] = 0;
+      record.blocks_seen[tile]++;
+      half = 2 * expected.band + expected.half;
+      if (record.half_seen.exists(expected.column) && record.half_seen[expected.column] > half)
+        fail($sformatf("frame %0d: column %0d sent band %0d half %0d after a later half", record.index,
+                       expected.column, expected.band, expected.half));
+      record.half_seen[expected.column] = half;
+    end
+
+    if (record.bursts_left == 0)
+      compare_memory(record);
+  endfunction
+
+  always @(posedge clk) begin
+    while (u_axi.completed.size() > 0)
+      check_burst(u_axi.completed.pop_front());
+  end
+
+  // ------------------------------------------------------------------
+  // Pixel source
+
+  source_word_t source_q[$];
+  int unsigned pix_gap_percent = 0;
+  longint unsigned accepted_words = 0;
+  longint unsigned queued_words = 0;
+  longint unsigned pause_before = '1;
+  longint unsigned mark_cycle[3] = '{0, 0, 0};
+  longint unsigned mark_words[3] = '{0, 0, 0};
+  longint unsigned mark_time[3] = '{0, 0, 0};
+  bit reset_checks = 1'b0;
+
+  function automatic void word_accepted(source_word_t word);
+    rwb_frame_record record;
+    if (word.frame >= 0) begin
+      record = frames[word.frame];
+      if (!record.start_written)
+        fail($sformatf("pixel word of frame %0d accepted before its START", word.frame));
+      if (word.frame > 0 && !frame_complete(word.frame - 1))
+        fail($sformatf("pixel word of frame %0d accepted before frame %0d finished", word.frame, word.frame - 1));
+      if (!record.first_word_seen) begin
+        record.first_word_seen = 1'b1;
+        record.first_word_cycle = cycle;
+      end
+      record.last_word_cycle = cycle;
+    end
+    if (word.mark > 0) begin
+      mark_cycle[word.mark] = cycle;
+      mark_words[word.mark] = accepted_words;
+      mark_time[word.mark] = longint'($time);
+    end
+    accepted_words++;
+  endfunction
+
+  // A word once offered stays until it is taken, and junk is driven between words
+  always @(posedge clk) begin
+    bit holding;
+    holding = pix_valid && !pix_ready;
+    if (pix_valid && pix_ready && source_q.size() > 0)
+      word_accepted(source_q.pop_front());
+    if (source_q.size() == 0 || (!holding && (accepted_words >= pause_before || chance(pix_gap_percent)))) begin
+      pix_valid <= 1'b0;
+      pix_data <= {$urandom, $urandom, $urandom, $urandom};
+      pix_sof <= 1'($urandom);
+      pix_eol <= 1'($urandom);
+    end else begin
+      pix_valid <= 1'b1;
+      pix_data <= source_q[0].data;
+      pix_sof <= source_q[0].sof;
+      pix_eol <= source_q[0].eol;
+    end
+  end
+
+  // Nothing is taken while the core is in reset
+  always @(posedge clk) begin
+    if (reset_checks && !rst_n && pix_ready)
+      fail("pix_ready high while rst_n is asserted");
+  end
+
+  // ------------------------------------------------------------------
+  // APB master
+
+  int unsigned apb_waits = 0;
+  int unsigned apb_reset_edges = 0;
+
+  always @(posedge apb_pclk) begin
+    if (!apb_presetn) begin
+      apb_reset_edges++;
+      if (reset_checks && apb_reset_edges >= 2 && apb_pready)
+        fail("apb_pready high while apb_presetn is asserted");
+    end else begin
+      apb_reset_edges = 0;
+    end
+  end
+
+  task automatic apb_idle();
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'($urandom);
+    apb_paddr <= 12'($urandom);
+    apb_pwdata <= $urandom;
+    apb_pstrb <= 4'($urandom);
+  endtask
+
+  // The transfers run in one process, and callers queue a request and wait for it, so that the
+  // bus code is not copied into every caller.
+  bit request_write = 1'b0;
+  bit [11:0] request_addr = '0;
+  bit [31:0] request_data = '0;
+  bit [3:0] request_strb = '0;
+  bit request_at_once = 1'b0;
+  bit [31:0] response_data = '0;
+  bit response_error = 1'b0;
+  int unsigned apb_requests = 0;
+  int unsigned apb_served = 0;
+
+  always begin
+    bit ready;
+    begin
+      wait (apb_requests != apb_served);
+      if (request_at_once) begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = request_write;
+        apb_paddr = request_addr;
+        apb_pwdata = request_data;
+        apb_pstrb = request_write ? request_strb : 4'h0;
+      end else begin
+        @(posedge apb_pclk);
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= request_write;
+        apb_paddr <= request_addr;
+        apb_pwdata <= request_data;
+        apb_pstrb <= request_write ? request_strb : 4'h0;
+      end
+      @(posedge apb_pclk);
+      apb_penable <= 1'b1;
+      apb_waits = 0;
+      forever begin
+        @(posedge apb_pclk);
+        ready = apb_pready;
+        if (ready || apb_waits == 64)
+          break;
+        apb_waits++;
+      end
+      response_data = apb_prdata;
+      response_error = apb_pslverr;
+      apb_idle();
+      if (!ready)
+        fail($sformatf("APB %s at %h never completed", request_write ? "write" : "read", request_addr));
+      else if (apb_waits > 0 && !request_at_once)
+        fail($sformatf("APB %s at %h took %0d wait states", request_write ? "write" : "read", request_addr,
+                       apb_waits));
+      apb_served++;
+    end
+  end
+
+  // One transfer; with at_once the setup phase starts now rather than at the next edge
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb,
+                            output bit [31:0] rdata, output bit slverr, input bit at_once = 1'b0);
+    request_write = write;
+    request_addr = addr;
+    request_data = data;
+    request_strb = strb;
+    request_at_once = at_once;
+    apb_requests++;
+    wait (apb_served == apb_requests);
+    rdata = response_data;
+    slverr = response_error;
+  endtask
+
+  task automatic apb_write(input bit [11:0] addr, input bit [31:0] data, input bit expect_error = 1'b0,
+                           input bit [3:0] strb = 4'hF);
+    bit [31:0] rdata;
+    bit slverr;
+    apb_access(1'b1, addr, data, strb, rdata, slverr);
+    if (slverr != expect_error)
+      fail($sformatf("APB write %h to %h: pslverr %0b, expected %0b", data, addr, slverr, expect_error));
+  endtask
+
+  task automatic apb_read(input bit [11:0] addr, output bit [31:0] data, input bit expect_error = 1'b0);
+    bit slverr;
+    apb_access(1'b0, addr, 32'h0, 4'h0, data, slverr);
+    if (slverr != expect_error)
+      fail($sformatf("APB read of %h: pslverr %0b, expected %0b", addr, slverr, expect_error));
+  endtask
+
+  task automatic apb_check(input bit [11:0] addr, input bit [31:0] expected, input bit [31:0] mask = '1,
+                           input string name = "");
+    bit [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register %s (%h) reads %h, expected %h (mask %h)", name, addr, data, expected, mask));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Expected status
+
+  bit [12:8] expected_sticky = '0;
+  bit [12:8] irq_enable = '0;
+  int unsigned expected_frame_count = 0;
+  int unsigned expected_axi_errors = 0;
+  rwb_counts_t expected_counts = '{default: 0};
+
+  function automatic bit [31:0] sticky_word(bit [12:8] sticky);
+    return {19'd0, sticky, 8'd0};
+  endfunction
+
+  task automatic set_irq_enable(input bit [12:8] enable);
+    irq_enable = enable;
+    apb_write(REG_IRQ_EN, {$urandom} & ~32'h1F00 | sticky_word(enable));
+  endtask
+
+  task automatic check_irq(input string where);
+    repeat (3) @(posedge apb_pclk);
+    if (irq != |(expected_sticky & irq_enable))
+      fail($sformatf("%s: irq %0b with sticky %b and enables %b", where, irq, expected_sticky, irq_enable));
+  endtask
+
+  task automatic check_counters(input string where);
+    bit [11:0] addresses[7] = '{REG_FRAME_COUNT, REG_AXI_ERRORS, REG_SHORT_LINES, REG_LONG_LINES, REG_EARLY_SOF,
+                                REG_EXTRA_LINES, REG_DROPPED_WORDS};
+    int unsigned expected[7];
+    expected = '{expected_frame_count, expected_axi_errors, expected_counts.short_lines, expected_counts.long_lines,
+                 expected_counts.early_sof, expected_counts.extra_lines, expected_counts.dropped_words};
+    foreach (addresses[i])
+      apb_check(addresses[i], 32'(expected[i]), '1, {where, " counter"});
+  endtask
+
+  // Clear the counters one at a time, and check that each write clears only its own
+  task automatic clear_counters();
+    for (int i = 0; i < 7; i++) begin
+      apb_write(REG_FRAME_COUNT + 12'(4 * i), $urandom);
+      case (i)
+        0: expected_frame_count = 0;
+        1: expected_axi_errors = 0;
+        2: expected_counts.short_lines = 0;
+        3: expected_counts.long_lines = 0;
+        4: expected_counts.early_sof = 0;
+        5: expected_counts.extra_lines = 0;
+        default: expected_counts.dropped_words = 0;
+      endcase
+      check_counters($sformatf("after clearing counter %0d", i));
+    end
+  endtask
+
+  // Poll STATUS until bit is at value
+  task automatic wait_status(input int bit_index, input bit value, input int unsigned reads, input string where,
+                             output bit [31:0] status);
+    for (int unsigned i = 0; i < reads; i++) begin
+      apb_read(REG_STATUS, status);
+      if (status[bit_index] == value)
+        return;
+    end
+    fail($sformatf("%s: STATUS bit %0d not %0b after %0d reads (STATUS %h)", where, bit_index, value, reads, status));
+  endtask
+
+  // ------------------------------------------------------------------
+  // TAP driver
+
+  typedef enum int {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TEST_LOGIC_RESET;
+  bit tdo_edge_check = 1'b0;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit tms);
+    case (state)
+      TEST_LOGIC_RESET: return tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR: return tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR: return tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return tms ? UPDATE_IR : SHIFT_IR;
+      default: return tms ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  always @(negedge tap_trst_n)
+    tap_state = TEST_LOGIC_RESET;
+
+  // TDO and its enable are launched on the falling edge of TCK
+  always @(tap_tdo or tap_tdo_en) begin
+    if (tdo_edge_check && tap_trst_n && tap_tck)
+      fail($sformatf("tap_tdo or tap_tdo_en changed while TCK was high (tdo %0b en %0b)", tap_tdo, tap_tdo_en));
+  end
+
+  // Scans run in one process, like the APB transfers. Every scan starts and ends in Run-Test/Idle.
+  typedef enum int {SCAN_IDLE, SCAN_RESET, SCAN_IR, SCAN_DR} scan_kind_t;
+
+  scan_kind_t scan_kind = SCAN_IDLE;
+  int unsigned scan_length = 0;
+  bit [31:0] scan_in_bits = '0;
+  bit [31:0] scan_out_bits = '0;
+  int unsigned tap_requests = 0;
+  int unsigned tap_served = 0;
+
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    bit shifting;
+    @(negedge tap_tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tap_tck);
+    tdo = tap_tdo;
+    shifting = tap_state == SHIFT_DR || tap_state == SHIFT_IR;
+    if (tap_trst_n && tap_tdo_en != shifting)
+      fail($sformatf("tap_tdo_en %0b in TAP state %s", tap_tdo_en, tap_state.name()));
+    if (tap_trst_n)
+      tap_state = tap_next(tap_state, tms);
+  endtask
+
+  initial begin
+    bit tdo;
+    forever begin
+      wait (tap_requests != tap_served);
+      scan_out_bits = '0;
+      case (scan_kind)
+        SCAN_IDLE: begin
+          for (int unsigned i = 0; i < scan_length; i++)
+            tap_step(1'b0, 1'($urandom), tdo);
+        end
+        SCAN_RESET: begin
+          for (int i = 0; i < 5; i++)
+            tap_step(1'b1, 1'($urandom), tdo);
+          if (tap_state != TEST_LOGIC_RESET)
+            fail("TAP model not in Test-Logic-Reset after five TMS ones");
+          tap_step(1'b0, 1'b0, tdo);
+        end
+        default: begin
+          tap_step(1'b1, 1'b0, tdo);
+          if (scan_kind == SCAN_IR)
+            tap_step(1'b1, 1'b0, tdo);
+          tap_step(1'b0, 1'b0, tdo);
+          tap_step(1'b0, 1'b0, tdo);
+          for (int unsigned i = 0; i < scan_length; i++) begin
+            tap_step(i == scan_length - 1, scan_in_bits[i], tdo);
+            scan_out_bits[i] = tdo;
+          end
+          tap_step(1'b1, 1'b0, tdo);
+          tap_step(1'b0, 1'b0, tdo);
+        end
+      endcase
+      tap_served++;
+    end
+  end
+
+  task automatic tap_request(input scan_kind_t kind, input int unsigned length, input bit [31:0] data_in,
+                             output bit [31:0] data_out);
+    scan_kind = kind;
+    scan_length = length;
+    scan_in_bits = data_in;
+    tap_requests++;
+    wait (tap_served == tap_requests);
+    data_out = scan_out_bits;
+  endtask
+
+  task automatic tap_idle(input int unsigned steps);
+    bit [31:0] data;
+    tap_request(SCAN_IDLE, steps, '0, data);
+  endtask
+
+  task automatic tap_reset();
+    bit [31:0] data;
+    tap_request(SCAN_RESET, 0, '0, data);
+  endtask
+
+  task automatic tap_ir(input bit [3:0] instruction);
+    bit [31:0] captured;
+    tap_request(SCAN_IR, 4, 32'(instruction), captured);
+    if (captured[3:0] != 4'b0101)
+      fail($sformatf("IR capture shifted out %b, expected 0101", captured[3:0]));
+  endtask
+
+  task automatic tap_dr(input int unsigned length, input bit [31:0] data_in, output bit [31:0] data_out);
+    tap_request(SCAN_DR, length, data_in, data_out);
+  endtask
+
+  task automatic check_idcode(input string where);
+    bit [31:0] data;
+    tap_dr(32, $urandom, data);
+    if (data != IDCODE_VALUE)
+      fail($sformatf("%s: IDCODE %h, expected %h", where, data, IDCODE_VALUE));
+  endtask
+
+  task automatic check_bypass(input bit [3:0] instruction);
+    bit [31:0] pattern;
+    bit [31:0] data;
+    pattern = $urandom;
+    tap_ir(instruction);
+    tap_dr(12, pattern, data);
+    if (data[11:0] != {pattern[10:0], 1'b0})
+      fail($sformatf("instruction %b: bypass shifted %h for %h", instruction, data[11:0], pattern[11:0]));
+  endtask
+
+  task automatic read_bist_status(output bit [20:0] status);
+    bit [31:0] data;
+    tap_dr(21, 32'h0, data);
+    status = data[20:0];
+  endtask
+
+  // A full BIST through the TAP; cycles counts from the first TAP step to done read back
+  task automatic run_bist(output bit [20:0] status, output longint unsigned cycles);
+    bit [31:0] data;
+    longint unsigned start_cycle;
+    int unsigned polls;
+    start_cycle = cycle;
+    tap_ir(IR_TEST_CTRL);
+    tap_dr(4, 32'b0010, data);
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, 32'b1, data);
+    tap_ir(IR_BIST_STATUS);
+    polls = 0;
+    forever begin
+      tap_dr(1, 32'h0, data);
+      if (polls == 0 && data[0])
+        fail("BIST_STATUS shows done right after the start");
+      if (data[0] || polls == 400)
+        break;
+      polls++;
+    end
+    read_bist_status(status);
+    cycles = cycle - start_cycle;
+    if (!status[0])
+      fail($sformatf("BIST not done after %0d polls", polls));
+    if (status[1] != |status[20:2])
+      fail($sformatf("BIST_STATUS any-fail %0b disagrees with fail bits %b", status[1], status[20:2]));
+  endtask
+
+  task automatic leave_bist_mode();
+    bit [31:0] data;
+    tap_ir(IR_TEST_CTRL);
+    tap_dr(4, 32'b0000, data);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Frame content and streams
+
+  typedef struct {
+    int content;
+    int unsigned seed;
+    int unsigned dropped_words;
+    int short_line;
+    int unsigned short_words;
+    int long_line;
+    int unsigned long_extra;
+    int unsigned extra_lines;
+    int cut_after;
+    bit marks;
+  } frame_plan_t;
+
+  localparam int CONTENT_RANDOM = 0;
+  localparam int CONTENT_SMOOTH = 1;
+
+  function automatic frame_plan_t plain_plan(int content);
+    frame_plan_t plan;
+    plan.content = content;
+    plan.seed = $urandom;
+    plan.dropped_words = 0;
+    plan.short_line = -1;
+    plan.short_words = 0;
+    plan.long_line = -1;
+    plan.long_extra = 0;
+    plan.extra_lines = 0;
+    plan.cut_after = -1;
+    plan.marks = 1'b0;
+    return plan;
+  endfunction
+
+  function automatic bit [31:0] mix(bit [31:0] a, bit [31:0] b, bit [31:0] c);
+    bit [31:0] h;
+    h = a * 32'h9E37_79B1 ^ b * 32'h85EB_CA6B ^ c * 32'hC2B2_AE35;
+    h = h ^ (h >> 15);
+    h = h * 32'h2C1B_3C6D;
+    h = h ^ (h >> 12);
+    h = h * 32'h297A_2D39;
+    return h ^ (h >> 15);
+  endfunction
+
+  // Smooth tiles step every channel by the same small amount along x and y, so many blocks
+  // fit the delta code, and one tile in five carries noise.
+  function automatic bit [31:0] pixel_value(frame_plan_t plan, int unsigned x, int unsigned y);
+    bit [31:0] tile_hash;
+    bit [31:0] value;
+    int step_x;
+    int step_y;
+    if (plan.content == CONTENT_RANDOM)
+      return $urandom;
+    tile_hash = mix(plan.seed, x / 8, y / 8);
+    step_x = int'(tile_hash[2:0] % 5) - 2;
+    step_y = int'(tile_hash[5:3] % 5) - 2;
+    for (int ch = 0; ch < 4; ch++)
+      value[8 * ch +: 8] = 8'(int'(tile_hash[8 + 6 * ch +: 6]) * 4 + step_x * int'(x % 8) + step_y * int'(y % 8));
+    if (tile_hash[31:29] == 3'd0 && mix(plan.seed, x, y)[1:0] == 2'd0)
+      value = value ^ mix(y, x, plan.seed);
+    return value;
+  endfunction
+
+  function automatic bit [39:0] random_base(bit [7:0] high_base);
+    return {high_base + 8'($urandom_range(15)), 24'($urandom), 8'd0};
+  endfunction
+
+  function automatic rwb_frame_cfg_t make_cfg(int unsigned width, int unsigned height, bit [1:0] rotation,
+                                              bit delta_en);
+    rwb_frame_cfg_t cfg;
+    int unsigned tile_columns;
+    int unsigned bands;
+    int unsigned out_columns;
+    tile_columns = (width + 7) / 8;
+    bands = (height + 7) / 8;
+    out_columns = rotation[0] ? bands : tile_columns;
+    cfg.width = width;
+    cfg.height = height;
+    cfg.rotation = rotation;
+    cfg.delta_en = delta_en;
+    cfg.out_base = random_base(8'h10);
+    cfg.out_pitch = 24'(256 * (out_columns + $urandom_range(3)));
+    cfg.hdr_base = random_base(8'h80) | 40'(4 * $urandom_range(63));
+    cfg.hdr_pitch = 20'(4 * (out_columns + $urandom_range(9)));
+    return cfg;
+  endfunction
+
+  function automatic void add_word(rwb_frame_model model, int frame, bit [127:0] data, bit sof, bit eol, int mark);
+    source_word_t word;
+    word.data = data;
+    word.sof = sof;
+    word.eol = eol;
+    word.frame = frame;
+    word.mark = mark;
+    source_q.push_back(word);
+    queued_words++;
+    model.push(data, sof, eol);
+  endfunction
+
+  // Queue a frame's words at the pixel port and build its expected bursts
+  function automatic rwb_frame_record queue_frame(rwb_frame_cfg_t cfg, frame_plan_t plan);
+    rwb_frame_model model;
+    rwb_frame_record record;
+    int frame;
+    int unsigned lines;
+    int unsigned words;
+    int unsigned bands;
+    int mark;
+    bit [127:0] data;
+    longint unsigned first_index;
+    longint unsigned last_index;
+    model = new(cfg);
+    frame = frames.size();
+    first_index = queued_words;
+    bands = (cfg.height + 7) / 8;
+    lines = plan.cut_after >= 0 ? plan.cut_after : cfg.height;
+    for (int unsigned i = 0; i < plan.dropped_words; i++)
+      add_word(model, frame, {$urandom, $urandom, $urandom, $urandom}, 1'b0, 1'($urandom), 0);
+    for (int unsigned line = 0; line < lines; line++) begin
+      words = cfg.width / 4;
+      if (int'(line) == plan.short_line)
+        words = plan.short_words;
+      if (int'(line) == plan.long_line)
+        words = words + plan.long_extra;
+      for (int unsigned w = 0; w < words; w++) begin
+        for (int k = 0; k < 4; k++)
+          data[32 * k +: 32] = pixel_value(plan, 4 * w + k, line);
+        mark = 0;
+        if (plan.marks && w == 0 && line == 8)
+          mark = 1;
+        if (plan.marks && w == 0 && line == 8 * (bands - 1))
+          mark = 2;
+        add_word(model, frame, data, line == 0 && w == 0, w == words - 1, mark);
+      end
+    end
+    last_index = queued_words - 1;
+    for (int unsigned i = 0; i < plan.extra_lines; i++) begin
+      words = 1 + $urandom_range(2);
+      for (int unsigned w = 0; w < words; w++)
+        add_word(model, frame, {$urandom, $urandom, $urandom, $urandom}, 1'b0, w == words - 1, 0);
+    end
+    if (plan.cut_after >= 0)
+      model.cut();
+    model.build();
+    if (model.usage_error)
+      fail($sformatf("frame %0d: the model was used outside its rules", frame));
+    record = new(model, frame);
+    record.first_index = first_index;
+    record.last_index = last_index;
+    frames.push_back(record);
+    return record;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Frame control
+
+  function automatic bit [31:0] junk(bit [31:0] used);
+    return $urandom & ~used;
+  endfunction
+
+  // Every field is written with junk in its unused bits, which must read back as zero
+  task automatic program_frame(rwb_frame_cfg_t cfg);
+    bit [11:0] addresses[9] = '{REG_WIDTH, REG_HEIGHT, REG_FORMAT, REG_OUT_BASE_LO, REG_OUT_BASE_HI, REG_OUT_PITCH,
+                                REG_HDR_BASE_LO, REG_HDR_BASE_HI, REG_HDR_PITCH};
+    bit [31:0] masks[9] = '{32'h0000_0FFF, 32'h0000_3FFF, 32'h0000_0013, 32'hFFFF_FF00, 32'h0000_00FF,
+                            32'h00FF_FF00, 32'hFFFF_FFFC, 32'h0000_00FF, 32'h000F_FFFC};
+    bit [31:0] values[9];
+    values = '{32'(cfg.width), 32'(cfg.height), {27'd0, cfg.delta_en, 2'd0, cfg.rotation}, cfg.out_base[31:0],
+               32'(cfg.out_base[39:32]), 32'(cfg.out_pitch), cfg.hdr_base[31:0], 32'(cfg.hdr_base[39:32]),
+               32'(cfg.hdr_pitch)};
+    foreach (addresses[i])
+      apb_write(addresses[i], values[i] | junk(masks[i]));
+    foreach (addresses[i])
+      apb_check(addresses[i], values[i], '1, "frame configuration");
+  endtask
+
+  task automatic start_frame(rwb_frame_record record);
+    apb_write(REG_CTRL, 32'h1 | junk(32'h1));
+    record.start_written = 1'b1;
+  endtask
+
+  task automatic wait_taken(input string where);
+    bit [31:0] status;
+    wait_status(START_PENDING, 1'b0, 200, where, status);
+  endtask
+
+  // Frame done: interrupt, responses, STATUS and counters
+  task automatic finish_frame(rwb_frame_record record, input bit next_pending = 1'b0,
+                              input int unsigned timeout_cycles = 100000);
+    bit [31:0] status;
+    longint unsigned limit;
+    limit = cycle + timeout_cycles;
+    while (!irq && cycle < limit)
+      @(posedge apb_pclk);
+    if (!irq) begin
+      fail($sformatf("frame %0d: no frame-done interrupt (%0d bursts owed)", record.index, record.bursts_left));
+      return;
+    end
+    if (!frame_complete(record.index))
+      fail($sformatf("frame %0d: frame-done interrupt before the last write response (%0d bursts owed)",
+                     record.index, record.bursts_left));
+    $display("frame %0d: %0dx%0d, rotation %0d, delta %0b, input in %0d cycles, %0d bursts checked", record.index,
+             record.model.cfg.width, record.model.cfg.height, record.model.cfg.rotation * 90, record.model.cfg.delta_en,
+             record.last_word_cycle - record.first_word_cycle, record.model.bursts.size() - record.bursts_left);
+
+    expected_frame_count++;
+    expected_counts.short_lines += record.model.counts.short_lines;
+    expected_counts.long_lines += record.model.counts.long_lines;
+    expected_counts.early_sof += record.model.counts.early_sof;
+    expected_counts.extra_lines += record.model.counts.extra_lines;
+    expected_counts.dropped_words += record.model.counts.dropped_words;
+    expected_sticky[FRAME_DONE] = 1'b1;
+    if (record.model.counts.short_lines + record.model.counts.long_lines + record.model.counts.early_sof
+        + record.model.counts.extra_lines + record.model.counts.dropped_words > 0)
+      expected_sticky[GEOMETRY] = 1'b1;
+
+    apb_read(REG_STATUS, status);
+    if (status[12:8] != expected_sticky)
+      fail($sformatf("frame %0d: STATUS %h at frame done, expected sticky bits %b", record.index, status,
+                     expected_sticky));
+    if (!next_pending && status[START_PENDING])
+      fail($sformatf("frame %0d: START_PENDING set at frame done", record.index));
+    if (!next_pending && status[BUSY])
+      wait_status(BUSY, 1'b0, 8, "after frame done", status);
+    check_counters($sformatf("frame %0d", record.index));
+
+    apb_write(REG_STATUS, sticky_word(5'b00001) | junk(32'h1F00));
+    expected_sticky[FRAME_DONE] = 1'b0;
+    check_irq("FRAME_DONE cleared");
+  endtask
+
+  // One frame from programming to its last check
+  task automatic run_frame(rwb_frame_cfg_t cfg, frame_plan_t plan, output rwb_frame_record record);
+    program_frame(cfg);
+    record = queue_frame(cfg, plan);
+    start_frame(record);
+    finish_frame(record);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Reset and bring-up
+
+  task automatic power_up();
+    bit [31:0] status;
+    #0.1;
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    tap_trst_n = 1'b0;
+    tap_tms = 1'b1;
+    #40.3;
+    apb_presetn = 1'b1;
+    #7.9;
+    rst_n = 1'b1;
+    #43.7;
+    tap_trst_n = 1'b1;
+    reset_checks = 1'b1;
+    tdo_edge_check = 1'b1;
+
+    apb_check(REG_ID, ID_VALUE, '1, "ID");
+    wait_status(CORE_RESET, 1'b1, 40, "power-up", status);
+    if (status != sticky_word(5'b10000))
+      fail($sformatf("STATUS %h after power-up, expected %h", status, sticky_word(5'b10000)));
+    apb_write(REG_STATUS, sticky_word(5'b10000));
+    apb_check(REG_STATUS, 32'h0, '1, "STATUS");
+    set_irq_enable(5'b00001);
+  endtask
+
+  // Reset of one domain alone, asserted now and held for a time in ns
+  task automatic pulse_core_reset(input real length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Frames of the current core stop where they are
+  task automatic abort_frames();
+    while (u_axi.completed.size() > 0)
+      check_burst(u_axi.completed.pop_front());
+    foreach (frames[i])
+      if (!frame_complete(i))
+        frames[i].aborted = 1'b1;
+    source_q.delete();
+    queued_words = accepted_words;
+    pause_before = '1;
+  endtask
+
+  task automatic wait_accepted(input longint unsigned words, input string where);
+    longint unsigned limit;
+    limit = cycle + 50000;
+    while (accepted_words < words && cycle < limit)
+      @(posedge clk);
+    if (accepted_words < words)
+      fail($sformatf("%s: only %0d of %0d words accepted", where, accepted_words, words));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  task automatic check_throughput(input string name, input bit report_figures);
+    longint unsigned pixels;
+    longint unsigned cycles;
+    longint unsigned rate;
+    pixels = 4 * (mark_words[2] - mark_words[1]);
+    cycles = mark_cycle[2] - mark_cycle[1];
+    if (cycles == 0) begin
+      fail($sformatf("%s: throughput window not seen", name));
+      return;
+    end
+    rate = pixels * 1000 / cycles;
+    $display("%s: %0d pixels in %0d cycles from the second band to the last", name, pixels, cycles);
+    if (report_figures) begin
+      $display("FIGURE pixels_per_kcycle %0d", rate);
+      $display("FIGURE steady_start_ns %0d", mark_time[1]);
+      $display("FIGURE steady_end_ns %0d", mark_time[2]);
+    end
+    if (rate < 3990)
+      fail($sformatf("%s: %0d pixels per kcycle, below the specification's 3990", name, rate));
+  endtask
+
+  task automatic test_throughput(input string name, input int unsigned width, input int unsigned height,
+                                 input bit [1:0] rotation, input int content, input bit report_figures);
+    rwb_frame_cfg_t cfg;
+    frame_plan_t plan;
+    rwb_frame_record record;
+    cfg = make_cfg(width, height, rotation, content == CONTENT_SMOOTH);
+    plan = plain_plan(content);
+    plan.marks = 1'b1;
+    run_frame(cfg, plan, record);
+    check_throughput(name, report_figures);
+    if (report_figures)
+      $display("FIGURE cycles %0d", u_axi.last_response_cycle - record.first_word_cycle);
+    $display("%s: %0d raw and %0d delta blocks", name, record.model.raw_blocks, record.model.delta_blocks);
+  endtask
+
+  // Every read-write register with byte strobes, and the unmapped holes
+  task automatic test_registers();
+    bit [11:0] addresses[10] = '{REG_IRQ_EN, REG_WIDTH, REG_HEIGHT, REG_FORMAT, REG_OUT_BASE_LO, REG_OUT_BASE_HI,
+                                 REG_OUT_PITCH, REG_HDR_BASE_LO, REG_HDR_BASE_HI, REG_HDR_PITCH};
+    bit [31:0] masks[10] = '{32'h0000_1F00, 32'h0000_0FFF, 32'h0000_3FFF, 32'h0000_0013, 32'hFFFF_FF00,
+                             32'h0000_00FF, 32'h00FF_FF00, 32'hFFFF_FFFC, 32'h0000_00FF, 32'h000F_FFFC};
+    bit [11:0] holes[6] = '{12'h01C, 12'h02C, 12'h03C, 12'h05C, 12'h100, 12'hFFC};
+    bit [31:0] values[10];
+    bit [31:0] data;
+    bit [31:0] strobe_mask;
+    bit [3:0] strobes;
+    bit [31:0] rdata;
+    bit slverr;
+
+    foreach (addresses[i])
+      apb_check(addresses[i], i == 0 ? sticky_word(irq_enable) : 32'h0, '1, "reset value");
+    for (int round = 0; round < 3; round++) begin
+      foreach (addresses[i]) begin
+        if (addresses[i] == REG_IRQ_EN)
+          continue;
+        data = $urandom;
+        strobes = round == 0 ? 4'hF : 4'($urandom);
+        for (int b = 0; b < 4; b++)
+          strobe_mask[8 * b +: 8] = {8{strobes[b]}};
+        apb_write(addresses[i], data, 1'b0, strobes);
+        values[i] = (values[i] & ~strobe_mask | data & strobe_mask) & masks[i];
+        if (round == 0)
+          values[i] = data & masks[i];
+      end
+      foreach (addresses[i])
+        if (addresses[i] != REG_IRQ_EN)
+          apb_check(addresses[i], values[i], '1, "read-write register");
+    end
+
+    foreach (holes[i]) begin
+      apb_read(holes[i], rdata, 1'b1);
+      if (rdata != 32'h0)
+        fail($sformatf("unmapped address %h reads %h", holes[i], rdata));
+      apb_access(1'b1, holes[i], $urandom, 4'hF, rdata, slverr);
+      if (!slverr)
+        fail($sformatf("write to unmapped address %h gave no pslverr", holes[i]));
+    end
+    apb_check(REG_ID, ID_VALUE, '1, "ID");
+    apb_check(REG_STATUS, 32'h0, '1, "STATUS");
+    check_counters("registers");
+  endtask
+
+  // All four rotations, raw and delta, widths 8 and 64, back to back. The first frames hold their
+  // last word back until the next START is pending, the later ones take it while draining.
+  task automatic test_rotations();
+    int unsigned widths[8] = '{64, 8, 64, 8, 8, 64, 72, 64};
+    int unsigned heights[8] = '{13, 21, 5, 1, 11, 19, 9, 7};
+    rwb_frame_cfg_t cfg;
+    frame_plan_t plan;
+    rwb_frame_record record;
+    rwb_frame_record previous;
+    bit [31:0] status;
+
+    test_registers();
+    apb_write(REG_CTRL, 32'h0 | junk(32'h1));
+    wait_cycles(400);
+    apb_check(REG_STATUS, 32'h0, '1, "STATUS after CTRL write of 0");
+
+    previous = null;
+    for (int i = 0; i < 8; i++) begin
+      cfg = make_cfg(widths[i], heights[i], 2'(i), i >= 4);
+      plan = plain_plan(i >= 4 ? CONTENT_SMOOTH : CONTENT_RANDOM);
+      program_frame(cfg);
+      record = queue_frame(cfg, plan);
+      if (i < 3)
+        pause_before = record.last_index;
+      if (previous != null) begin
+        if (i <= 3) begin
+          wait_accepted(previous.last_index, "rotations");
+          wait_cycles(20);
+        end else begin
+          wait_accepted(previous.last_index + 1, "rotations");
+        end
+      end
+      start_frame(record);
+      if (previous != null && i <= 3) begin
+        // Configuration is locked while a START waits
+        apb_read(REG_STATUS, status);
+        if (!status[START_PENDING] || !status[BUSY])
+          fail($sformatf("frame %0d: STATUS %h while frame %0d waits for its last word", record.index, status,
+                         previous.index));
+        apb_write(REG_WIDTH, 32'd16, 1'b1);
+        apb_write(REG_HDR_PITCH, 32'h40, 1'b1);
+        apb_write(REG_CTRL, 32'h1, 1'b1);
+        apb_check(REG_WIDTH, 32'(cfg.width), '1, "WIDTH while pending");
+        apb_check(REG_HDR_PITCH, 32'(cfg.hdr_pitch), '1, "HDR_PITCH while pending");
+        if (i == 3)
+          pause_before = '1;
+        else
+          pause_before = record.last_index;
+      end
+      if (previous != null)
+        finish_frame(previous, 1'b1);
+      wait_taken($sformatf("frame %0d", record.index));
+      apb_read(REG_STATUS, status);
+      if (!status[BUSY] && !status[FRAME_DONE])
+        fail($sformatf("frame %0d: BUSY clear after its START was taken", record.index));
+      previous = record;
+    end
+    finish_frame(previous);
+  endtask
+
+  // A frame whose START is written now, and the frame that its first word cuts short
+  task automatic run_cut_frame(rwb_frame_cfg_t cfg, frame_plan_t plan, rwb_frame_cfg_t next_cfg, int next_content);
+    rwb_frame_record cut_record;
+    rwb_frame_record record;
+    program_frame(cfg);
+    cut_record = queue_frame(cfg, plan);
+    start_frame(cut_record);
+    wait_taken("cut frame");
+    program_frame(next_cfg);
+    record = queue_frame(next_cfg, plain_plan(next_content));
+    finish_frame(cut_record);
+    start_frame(record);
+    finish_frame(record);
+  endtask
+
+  task automatic test_geometry();
+    rwb_frame_cfg_t cfg;
+    frame_plan_t plan;
+    rwb_frame_record record;
+    int unsigned bad_widths[4] = '{10, 4, 2052, 0};
+
+    // Bad configuration is refused
+    set_irq_enable(5'b01001);
+    foreach (bad_widths[i]) begin
+      apb_write(REG_WIDTH, bad_widths[i]);
+      apb_write(REG_HEIGHT, 32'd8);
+      apb_write(REG_CTRL, 32'h1, 1'b1);
+      expected_sticky[BAD_CONFIG] = 1'b1;
+      apb_check(REG_STATUS, sticky_word(expected_sticky), '1, $sformatf("STATUS after START with width %0d",
+                bad_widths[i]));
+      check_irq("BAD_CONFIG");
+      apb_write(REG_STATUS, sticky_word(5'b01000));
+      expected_sticky[BAD_CONFIG] = 1'b0;
+      check_irq("BAD_CONFIG cleared");
+    end
+    apb_write(REG_WIDTH, 32'd64);
+    apb_write(REG_HEIGHT, 32'd0);
+    apb_write(REG_CTRL, 32'h1, 1'b1);
+    apb_check(REG_STATUS, sticky_word(5'b01000), '1, "STATUS after START with height 0");
+    apb_write(REG_STATUS, sticky_word(5'b01000));
+    wait_cycles(300);
+    apb_check(REG_STATUS, 32'h0, '1, "STATUS after refused STARTs");
+    if (u_axi.aw_count != 0)
+      fail("a refused START wrote to memory");
+    set_irq_enable(5'b00001);
+
+    // Dropped words, short line 7, a line four words long, extra lines, width 68
+    cfg = make_cfg(68, 12, 2'd1, 1'b1);
+    plan = plain_plan(CONTENT_SMOOTH);
+    plan.dropped_words = 3;
+    plan.short_line = 7;
+    plan.short_words = 5;
+    plan.long_line = 9;
+    plan.long_extra = 4;
+    plan.extra_lines = 2;
+    run_frame(cfg, plan, record);
+
+    // Interrupt enables one by one, with GEOMETRY set
+    apb_write(REG_STATUS, 32'h3 | junk(32'h1F03));
+    apb_check(REG_STATUS, sticky_word(expected_sticky), 32'h1F00, "STATUS before the enable sweep");
+    for (int b = 0; b < 6; b++) begin
+      set_irq_enable(b < 5 ? 5'(1 << b) : 5'b00000);
+      apb_check(REG_IRQ_EN, sticky_word(irq_enable), '1, "IRQ_EN");
+      check_irq("enable sweep");
+    end
+    apb_write(REG_STATUS, sticky_word(5'b11111));
+    expected_sticky = '0;
+    set_irq_enable(5'b00001);
+    clear_counters();
+
+    // Tall frames and short ones at all four rotations
+    for (int r = 0; r < 4; r++) begin
+      run_frame(make_cfg(8, 2340, 2'(r), r[0]), plain_plan(r[0] ? CONTENT_SMOOTH : CONTENT_RANDOM), record);
+      run_frame(make_cfg(16, 12, 2'(r), !r[0]), plain_plan(r[0] ? CONTENT_RANDOM : CONTENT_SMOOTH), record);
+    end
+
+    // 2048 pixels cut after line 1, then a cut on a band boundary, which pads nothing
+    plan = plain_plan(CONTENT_RANDOM);
+    plan.cut_after = 2;
+    run_cut_frame(make_cfg(2048, 16, 2'd1, 1'b0), plan, make_cfg(64, 24, 2'd2, 1'b1), CONTENT_SMOOTH);
+    plan = plain_plan(CONTENT_SMOOTH);
+    plan.cut_after = 8;
+    run_cut_frame(make_cfg(64, 24, 2'd0, 1'b1), plan, make_cfg(32, 8, 2'd3, 1'b0), CONTENT_RANDOM);
+    clear_counters();
+  endtask
+
+  task automatic test_stalls();
+    rwb_frame_cfg_t cfg;
+    rwb_frame_record record;
+    u_axi.aw_ready_percent = 60;
+    u_axi.w_ready_percent = 50;
+    u_axi.b_delay_max = 60;
+    pix_gap_percent = 20;
+    run_frame(make_cfg(2048, 16, 2'd1, 1'b0), plain_plan(CONTENT_RANDOM), record);
+    $display("stalls: at most %0d bursts outstanding", u_axi.max_outstanding);
+    pix_gap_percent = 50;
+    u_axi.w_ready_percent = 30;
+    u_axi.aw_ready_percent = 30;
+    run_frame(make_cfg(200, 20, 2'd2, 1'b1), plain_plan(CONTENT_SMOOTH), record);
+
+    // Output far slower than input, so that the second band waits for the drains
+    pix_gap_percent = 0;
+    u_axi.w_ready_percent = 15;
+    u_axi.aw_ready_percent = 100;
+    u_axi.b_delay_max = 0;
+    run_frame(make_cfg(2048, 16, 2'd0, 1'b0), plain_plan(CONTENT_RANDOM), record);
+
+    // The W channel stops until the input has caught up with the drains, so that each half of
+    // bands 1 and 2 then follows the drain of the band before it column by column.
+    u_axi.w_ready_percent = 0;
+    cfg = make_cfg(2048, 24, 2'd0, 1'b0);
+    program_frame(cfg);
+    record = queue_frame(cfg, plain_plan(CONTENT_RANDOM));
+    start_frame(record);
+    for (int line = 8; line < 24; line += 4) begin
+      wait_accepted(record.first_index + 512 * line + 1, "held line");
+      wait_cycles(200);
+      $display("stalls: line %0d held at column %0d", line, (accepted_words - record.first_index - 512 * line) / 2);
+      u_axi.w_ready_percent = 100;
+      wait_accepted(record.first_index + 512 * (line + 1), "line after the held one");
+      u_axi.w_ready_percent = 0;
+    end
+    u_axi.w_ready_percent = 100;
+    finish_frame(record);
+  endtask
+
+  task automatic test_axi_errors();
+    rwb_frame_cfg_t cfg;
+    rwb_frame_record record;
+    int unsigned base;
+    int unsigned total;
+
+    // Errors spread over a frame, two of them taken on adjacent cycles
+    cfg = make_cfg(64, 16, 2'd0, 1'b0);
+    program_frame(cfg);
+    record = queue_frame(cfg, plain_plan(CONTENT_RANDOM));
+    base = u_axi.burst_count;
+    total = record.model.bursts.size();
+    u_axi.error_at[base + 5] = 2'b01;
+    u_axi.error_at[base + 20] = 2'b11;
+    u_axi.error_at[base + 21] = 2'b10;
+    u_axi.error_at[base + total - 1] = 2'b10;
+    u_axi.pair_hold = int'(base + 20);
+    start_frame(record);
+    expected_axi_errors += 4;
+    expected_sticky[AXI_ERROR] = 1'b1;
+    finish_frame(record);
+    if (u_axi.error_responses != 4)
+      fail($sformatf("axi_errors: slave returned %0d errors, expected 4", u_axi.error_responses));
+    else if (u_axi.error_cycles[2] != u_axi.error_cycles[1] + 1)
+      fail($sformatf("axi_errors: error responses taken on cycles %0d and %0d, not adjacent",
+                     u_axi.error_cycles[1], u_axi.error_cycles[2]));
+
+    // AXI_ERROR raises the interrupt, and clears alone
+    set_irq_enable(5'b00010);
+    check_irq("AXI_ERROR");
+    apb_write(REG_STATUS, sticky_word(5'b00010));
+    expected_sticky[AXI_ERROR] = 1'b0;
+    check_irq("AXI_ERROR cleared");
+    apb_write(REG_AXI_ERRORS, 32'h1);
+    expected_axi_errors = 0;
+    check_counters("AXI_ERRORS cleared");
+    set_irq_enable(5'b00001);
+
+    // One error on the frame's very last response, counted by frame done
+    u_axi.pair_hold = -1;
+    cfg = make_cfg(64, 8, 2'd3, 1'b1);
+    program_frame(cfg);
+    record = queue_frame(cfg, plain_plan(CONTENT_SMOOTH));
+    u_axi.error_at[u_axi.burst_count + record.model.bursts.size() - 1] = 2'b11;
+    u_axi.b_delay_max = 20;
+    start_frame(record);
+    expected_axi_errors += 1;
+    expected_sticky[AXI_ERROR] = 1'b1;
+    finish_frame(record);
+    apb_write(REG_STATUS, sticky_word(5'b00010));
+    expected_sticky[AXI_ERROR] = 1'b0;
+    check_irq("end of axi_errors");
+  endtask
+
+  task automatic test_reset_core();
+    rwb_frame_cfg_t cfg;
+    rwb_frame_record record;
+    rwb_frame_record aborted;
+    rwb_frame_record waiting;
+    bit [31:0] status;
+    longint unsigned words_before;
+    longint unsigned limit;
+
+    set_irq_enable(5'b10001);
+    run_frame(make_cfg(64, 16, 2'd0, 1'b1), plain_plan(CONTENT_SMOOTH), record);
+    run_frame(make_cfg(32, 8, 2'd1, 1'b0), plain_plan(CONTENT_RANDOM), record);
+
+    // Third start: reset with two responses owed and a burst half written
+    u_axi.w_ready_percent = 50;
+    u_axi.b_delay_max = 60;
+    cfg = make_cfg(256, 16, 2'd1, 1'b0);
+    program_frame(cfg);
+    aborted = queue_frame(cfg, plain_plan(CONTENT_RANDOM));
+    start_frame(aborted);
+    limit = cycle + 20000;
+    while (!(u_axi.outstanding >= 2 && u_axi.beats_pending() > 0) && cycle < limit)
+      @(posedge clk);
+    if (cycle >= limit)
+      fail("reset_core: never saw two responses owed with a burst half written");
+    $display("reset_core: rst_n asserted with %0d bursts outstanding and %0d beats of an open burst",
+             u_axi.outstanding, u_axi.beats_pending());
+    #0.29;
+    abort_frames();
+    cfg = make_cfg(64, 16, 2'd2, 1'b1);
+    waiting = queue_frame(cfg, plain_plan(CONTENT_SMOOTH));
+    pulse_core_reset(16.0);
+    u_axi.w_ready_percent = 100;
+    u_axi.b_delay_max = 0;
+
+    // No false start: the next frame's first word, offered since the reset, waits at the port
+    words_before = accepted_words;
+    expected_sticky[CORE_RESET] = 1'b1;
+    wait_status(CORE_RESET, 1'b1, 40, "after core reset", status);
+    if (status[FRAME_DONE] || status[START_PENDING])
+      fail($sformatf("STATUS %h after the core reset", status));
+    check_irq("CORE_RESET");
+    wait_cycles(1500);
+    apb_read(REG_STATUS, status);
+    if (status[BUSY] || status[START_PENDING])
+      fail($sformatf("core busy after its reset without a START (STATUS %h)", status));
+    if (accepted_words != words_before)
+      fail("pixel word accepted after a core reset without a new START");
+    check_counters("after core reset");
+    apb_write(REG_STATUS, sticky_word(5'b10000));
+    expected_sticky[CORE_RESET] = 1'b0;
+    check_irq("CORE_RESET cleared");
+
+    program_frame(cfg);
+    start_frame(waiting);
+    finish_frame(waiting);
+
+    // A START waiting behind a running frame is dropped by a core reset
+    cfg = make_cfg(128, 16, 2'd3, 1'b0);
+    program_frame(cfg);
+    aborted = queue_frame(cfg, plain_plan(CONTENT_RANDOM));
+    pause_before = aborted.first_index + 100;
+    start_frame(aborted);
+    wait_taken("before the second core reset");
+    cfg = make_cfg(64, 8, 2'd0, 1'b0);
+    program_frame(cfg);
+    apb_write(REG_CTRL, 32'h1);
+    apb_read(REG_STATUS, status);
+    if (!status[START_PENDING])
+      fail($sformatf("START not pending behind a running frame (STATUS %h)", status));
+    #0.61;
+    abort_frames();
+    waiting = queue_frame(cfg, plain_plan(CONTENT_RANDOM));
+    pulse_core_reset(5.0);
+    words_before = accepted_words;
+    wait_status(START_PENDING, 1'b0, 40, "pending START after core reset", status);
+    wait_cycles(1000);
+    if (accepted_words != words_before)
+      fail("dropped START still started a frame");
+    apb_read(REG_STATUS, status);
+    if (status[BUSY])
+      fail($sformatf("core busy after a dropped START (STATUS %h)", status));
+    apb_write(REG_STATUS, sticky_word(5'b10000));
+    expected_sticky[CORE_RESET] = 1'b0;
+    start_frame(waiting);
+    finish_frame(waiting);
+  endtask
+
+  task automatic test_reset_apb();
+    rwb_frame_cfg_t cfg;
+    rwb_frame_record record;
+    bit [31:0] rdata;
+    bit slverr;
+
+    set_irq_enable(5'b11111);
+    run_frame(make_cfg(64, 8, 2'd2, 1'b1), plain_plan(CONTENT_SMOOTH), record);
+
+    // APB reset while a frame runs; the frame carries on
+    cfg = make_cfg(512, 16, 2'd1, 1'b0);
+    program_frame(cfg);
+    record = queue_frame(cfg, plain_plan(CONTENT_RANDOM));
+    start_frame(record);
+    while (accepted_words < 300)
+      @(posedge clk);
+    #1.7;
+    apb_presetn = 1'b0;
+    #23.3;
+    apb_presetn = 1'b1;
+    apb_access(1'b0, REG_STATUS, 32'h0, 4'h0, rdata, slverr, 1'b1);
+    if (slverr || rdata[12:8] != 5'b00000 || rdata[START_PENDING])
+      fail($sformatf("first read after APB reset: STATUS %h pslverr %0b", rdata, slverr));
+    if (apb_waits > 3)
+      fail($sformatf("first access after APB reset waited %0d cycles", apb_waits));
+    $display("reset_apb: first access after the reset waited %0d cycles", apb_waits);
+    irq_enable = 5'b00000;
+    expected_sticky = '0;
+    expected_frame_count = 0;
+    expected_axi_errors = 0;
+    expected_counts = '{default: 0};
+    check_irq("after APB reset");
+    apb_check(REG_FRAME_COUNT, 32'h0, '1, "FRAME_COUNT after APB reset");
+    apb_check(REG_WIDTH, 32'h0, '1, "WIDTH after APB reset");
+    set_irq_enable(5'b11111);
+    finish_frame(record);
+
+    // Frame done already reported, then APB reset alone
+    apb_write(REG_STATUS, sticky_word(5'b11111));
+    apb_presetn = 1'b0;
+    #31.1;
+    apb_presetn = 1'b1;
+    apb_access(1'b1, REG_IRQ_EN, sticky_word(5'b11111), 4'hF, rdata, slverr, 1'b1);
+    irq_enable = 5'b11111;
+    expected_frame_count = 0;
+    wait_cycles(600);
+    apb_check(REG_STATUS, 32'h0, '1, "STATUS after APB reset with frame done reported");
+    check_irq("APB reset after frame done");
+    check_counters("after APB reset");
+
+    set_irq_enable(5'b00001);
+    run_frame(make_cfg(64, 16, 2'd3, 1'b1), plain_plan(CONTENT_SMOOTH), record);
+  endtask
+
+  task automatic test_reset_tap();
+    rwb_frame_cfg_t cfg;
+    rwb_frame_record record;
+    bit [20:0] bist_status;
+    longint unsigned bist_cycles;
+    bit [31:0] data;
+
+    tap_reset();
+    check_idcode("before TAP reset");
+
+    // TAP reset during traffic
+    cfg = make_cfg(256, 16, 2'd2, 1'b1);
+    program_frame(cfg);
+    record = queue_frame(cfg, plain_plan(CONTENT_SMOOTH));
+    start_frame(record);
+    while (accepted_words < 200)
+      @(posedge clk);
+    #3.3;
+    tap_trst_n = 1'b0;
+    #57.0;
+    tap_trst_n = 1'b1;
+    tap_idle(4);
+    check_idcode("first scan after TAP reset");
+    finish_frame(record);
+
+    // TAP reset during BIST
+    tap_ir(IR_TEST_CTRL);
+    tap_dr(4, 32'b0010, data);
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, 32'b1, data);
+    tap_ir(IR_BIST_STATUS);
+    read_bist_status(bist_status);
+    if (bist_status[0])
+      fail("BIST done straight after its start");
+    #11.0;
+    tap_trst_n = 1'b0;
+    #45.0;
+    tap_trst_n = 1'b1;
+    tap_idle(4);
+    check_idcode("first scan after TAP reset in BIST");
+    run_bist(bist_status, bist_cycles);
+    if (bist_status != 21'b1)
+      fail($sformatf("BIST after an interrupted run: BIST_STATUS %b", bist_status));
+    leave_bist_mode();
+    run_frame(make_cfg(64, 16, 2'd0, 1'b0), plain_plan(CONTENT_RANDOM), record);
+  endtask
+
+  task automatic test_bist(input bit with_fault);
+    bit [20:0] bist_status;
+    bit [20:0] expected;
+    longint unsigned bist_cycles;
+    bit [31:0] data;
+    int fault_macro;
+    rwb_frame_record record;
+
+    tap_reset();
+    check_idcode("after Test-Logic-Reset");
+
+    if (with_fault) begin
+      if (!$test$plusargs("ram_stuck=") || !$value$plusargs("fault_macro=%d", fault_macro)) begin
+        fail("bist_fault needs +ram_stuck=PATH and +fault_macro=INDEX");
+        return;
+      end
+      expected = 21'b11 | 21'(1) << (2 + fault_macro);
+    end else begin
+      // Instruction register and data registers
+      tap_ir(IR_IDCODE);
+      check_idcode("IDCODE instruction");
+      check_bypass(IR_BYPASS);
+      check_bypass(IR_EXTEST);
+      check_bypass(IR_SAMPLE);
+      check_bypass(4'b0111);
+      check_bypass(4'b1100);
+
+      // TEST_CTRL is cleared by Test-Logic-Reset, and BIST_CTRL needs bist_mode
+      tap_ir(IR_TEST_CTRL);
+      tap_dr(4, 32'b0010, data);
+      tap_reset();
+      tap_ir(IR_BIST_CTRL);
+      tap_dr(1, 32'b1, data);
+      tap_ir(IR_BIST_STATUS);
+      wait_cycles(3000);
+      read_bist_status(bist_status);
+      if (bist_status != 21'b0)
+        fail($sformatf("BIST_STATUS %b after a start without bist_mode", bist_status));
+      expected = 21'b1;
+    end
+
+    run_bist(bist_status, bist_cycles);
+    $display("FIGURE bist_core_cycles %0d", bist_cycles);
+    if (bist_cycles >= 40000)
+      fail($sformatf("BIST took %0d core cycles, the specification allows under 40000", bist_cycles));
+    if (bist_status != expected)
+      fail($sformatf("BIST_STATUS %b, expected %b", bist_status, expected));
+    read_bist_status(bist_status);
+    if (bist_status != expected)
+      fail($sformatf("BIST_STATUS %b on a second read, expected %b", bist_status, expected));
+
+    leave_bist_mode();
+    if (!with_fault)
+      run_frame(make_cfg(64, 16, 2'd1, 1'b1), plain_plan(CONTENT_SMOOTH), record);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+
+  // Each run is its own process, which keeps the simulator's code for each one small
+  string test = "";
+  bit running = 1'b0;
+  bit run_done = 1'b0;
+
+  `define RWB_RUN(NAME, BODY) \
+    initial begin \
+      wait (running); \
+      if (test == NAME) begin \
+        BODY; \
+        run_done = 1'b1; \
+      end \
+    end
+
+  `RWB_RUN("workload", test_throughput("workload", 2048, 48, 2'd1, CONTENT_RANDOM, 1'b1))
+  `RWB_RUN("w1080", test_throughput("w1080", 1080, 40, 2'd0, CONTENT_SMOOTH, 1'b0))
+  `RWB_RUN("w720", test_throughput("w720", 720, 40, 2'd3, CONTENT_RANDOM, 1'b0))
+  `RWB_RUN("rotations", test_rotations())
+  `RWB_RUN("geometry", test_geometry())
+  `RWB_RUN("stalls", test_stalls())
+  `RWB_RUN("axi_errors", test_axi_errors())
+  `RWB_RUN("reset_core", test_reset_core())
+  `RWB_RUN("reset_apb", test_reset_apb())
+  `RWB_RUN("reset_tap", test_reset_tap())
+  `RWB_RUN("bist", test_bist(1'b0))
+  `RWB_RUN("bist_fault", test_bist(1'b1))
+
+  initial begin
+    int unsigned seed;
+    $timeformat(-9, 3, " ns", 0);
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    case (test)
+      "workload", "w1080", "w720", "rotations", "geometry", "stalls", "axi_errors", "reset_core", "reset_apb":
+        watchdog_cycles = 120000;
+      "reset_tap", "bist", "bist_fault":
+        watchdog_cycles = 150000;
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        finish_bench();
+      end
+    endcase
+
+    power_up();
+    running = 1'b1;
+    wait (run_done);
+
+    wait_cycles(50);
+    if (u_axi.outstanding != 0 || u_axi.aw_count != u_axi.burst_count)
+      fail($sformatf("AXI not idle at the end: %0d outstanding, %0d addresses for %0d bursts", u_axi.outstanding,
+                     u_axi.aw_count, u_axi.burst_count));
+    if (source_q.size() != 0)
+      fail($sformatf("%0d pixel words never accepted", source_q.size()));
+    foreach (frames[i])
+      if (!frame_complete(i))
+        fail($sformatf("frame %0d never completed (%0d bursts owed)", i, frames[i].bursts_left));
+    finish_bench();
+  end
+
+endmodule
