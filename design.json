@@ -32,6 +32,7 @@
     "rtl/top/rwb_packer_fifo.sv",
     "rtl/top/rwb_pipe.sv",
     "rtl/top/rwb_pixel_input.sv",
+    "rtl/top/rwb_port_reset.sv",
     "rtl/top/rwb_scoreboard.sv",
     "rtl/top/rwb_start_crossing.sv",
     "rtl/top/rwb_status_crossing.sv",
@@ -98,13 +99,14 @@
       "+test=reset_apb",
       "+test=reset_tap",
       "+test=bist",
-      "+test=bist_fault +ram_stuck=PATH"
+      "+test=bist_fault +fault_macro=6 +ram_stuck=rwb_tb.dut.u_slice1.u_bank2.u_macro"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/rwb_model_pkg.sv",
   "macros": [
+    "rwb_slice",
     "fakeram_256x128",
     "fakeram7_64x256",
     "fakeram7_256x32"

@@ -128,9 +128,9 @@ the flow are still being written. The last column says what is still open.
        slices' after two, so in at-speed capture the levels leave shift in
        different cycles.
      - medium
-     - A second non-scan retiming flop at the top, so that both levels see
-       ``scan_en`` two cycles after the port. The integration notes state
-       the latency.
+     - A second non-scan retiming stage at the top (one flop in each unit),
+       so that both levels see ``scan_en`` two cycles after the port. The
+       integration notes state the latency.
      - the scan shift and capture simulation, which comes with the scan
        chains
      - not yet written

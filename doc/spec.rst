@@ -25,8 +25,8 @@ test access port are specified in *Onida-RWB interface*.
        scoreboard (256 columns), broadcast pipeline, burst packer with two
        staging SRAMs and the header SRAM, AXI write master, APB register
        file, clock-domain crossings, TAP with its data registers, BIST
-       engines for its three SRAMs, reset synchronizers, two scan enable
-       retiming flops
+       engines for its three SRAMs, reset synchronizers, scan enable
+       retiming flops (one in the control block, one in each unit)
    * - rwb_slice
      - write port and bank map, four bank wrappers, drain scheduler,
        bank-to-lane crossbar, 4x4 transpose, compressor, coded stream output
@@ -541,10 +541,11 @@ from ``rst_n``, so that the tester controls it.
 
 While a domain is in reset, its ports accept nothing. ``pix_ready``,
 ``axi_bready`` and ``apb_pready`` are low and the AXI valids are low.
-``pix_ready`` and ``axi_bready`` are gated by the synchronizer output, which
-drops asynchronously, so they fall at once. ``rst_n`` is also the AXI
-interface's ARESETn, and the NoC port must be reset with it so that no burst is
-left half written (design review R4).
+``pix_ready`` and ``axi_bready`` are gated by a reset flop at each port edge,
+which ``rst_n`` clears asynchronously, so they fall at once. The flop is set
+again in the cycle after the unit behind the port leaves reset. ``rst_n`` is
+also the AXI interface's ARESETn, and the NoC port must be reset with it so that
+no burst is left half written (design review R4).
 
 A reset of one domain alone does the following.
 
@@ -696,11 +697,13 @@ stay inside the slice, and the top passes their ends straight to the scan
 ports.
 
 In capture ``scan_en`` is timed at 1 GHz, and it drives every scan flop and
-clock gate of a level, so it is retimed before its trees. The top has two
-non-scan flops in series. The first drives each slice's ``scan_en`` port, and
-the slice retimes it once more before its own tree. The second drives the
-top's own tree. Both levels therefore see ``scan_en`` two clk cycles
-after the port. With one flop at the top, the slices would have switched a
+clock gate of a level, so it is retimed before its trees. The top retimes
+it first in the control block. That flop drives each slice's ``scan_en``
+port, and the slice retimes it once more before its own tree. At the top the
+second stage is one non-scan flop in each unit (14 in all), placed near that
+unit's scan flops and clock gates, because a single flop could not reach the
+top's 10,000 SE pins within the cycle. Both levels therefore see ``scan_en``
+two clk cycles after the port. With one flop at the top, the slices would have switched a
 cycle later than the top (design review S3). The scan shift and capture
 simulation through every chain covers this once the chains exist.
 

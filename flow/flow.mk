@@ -23,6 +23,10 @@ TOP_MAX_LAYER ?= M7
 SLICE_PLACE_DENSITY ?= 0.60
 TOP_PLACE_DENSITY ?= 0.60
 
+# Setup repair after placement. The slice meets timing without it.
+SLICE_REPAIR_SETUP ?= 0
+TOP_REPAIR_SETUP ?= 1
+
 # Levels that check-floorplan holds to their targets.
 FLOORPLAN_LEVELS ?= rwb_slice rwb_top
 
@@ -132,7 +136,7 @@ $(eval $(call openroad_stage,$(SLICE_DIR),2_2_scan,scan_swap.tcl,$(SLICE_DIR)/2_
 $(eval $(call openroad_stage,$(SLICE_DIR),2_3_tapcell,tapcell.tcl,$(SLICE_DIR)/2_2_scan.odb,,$(SLICE_ENV)))
 $(eval $(call openroad_stage,$(SLICE_DIR),2_4_pdn,pdn_slice.tcl,$(SLICE_DIR)/2_3_tapcell.odb,,$(SLICE_ENV)))
 $(eval $(call openroad_stage,$(SLICE_DIR),3_1_global_place,global_place.tcl,$(SLICE_DIR)/2_4_pdn.odb,flow/sdc/rwb_slice.sdc,\
-  $(SLICE_ENV) RWB_PLACE_DENSITY=$(SLICE_PLACE_DENSITY)))
+  $(SLICE_ENV) RWB_PLACE_DENSITY=$(SLICE_PLACE_DENSITY) RWB_REPAIR_SETUP=$(SLICE_REPAIR_SETUP)))
 $(eval $(call openroad_stage,$(SLICE_DIR),3_2_detail_place,detail_place.tcl,$(SLICE_DIR)/3_1_global_place.odb,,$(SLICE_ENV)))
 
 $(eval $(call placement_reports,$(SLICE_DIR),rwb_slice,$(SLICE_ENV)))
@@ -193,7 +197,7 @@ $(eval $(call openroad_stage,$(TOP_DIR),2_2_scan,scan_swap.tcl,$(TOP_DIR)/2_1_fl
 $(eval $(call openroad_stage,$(TOP_DIR),2_3_tapcell,tapcell.tcl,$(TOP_DIR)/2_2_scan.odb,,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),2_4_pdn,pdn_top.tcl,$(TOP_DIR)/2_3_tapcell.odb,,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),3_1_global_place,global_place.tcl,$(TOP_DIR)/2_4_pdn.odb,\
-  flow/sdc/rwb_top.sdc $(SLICE_DIR)/views/rwb_slice_SS.lib,$(TOP_ENV) RWB_PLACE_DENSITY=$(TOP_PLACE_DENSITY)))
+  flow/sdc/rwb_top.sdc $(SLICE_DIR)/views/rwb_slice_SS.lib,$(TOP_ENV) RWB_PLACE_DENSITY=$(TOP_PLACE_DENSITY) RWB_REPAIR_SETUP=$(TOP_REPAIR_SETUP)))
 $(eval $(call openroad_stage,$(TOP_DIR),3_2_detail_place,detail_place.tcl,$(TOP_DIR)/3_1_global_place.odb,,$(TOP_ENV)))
 
 $(eval $(call placement_reports,$(TOP_DIR),rwb_top,$(TOP_ENV)))

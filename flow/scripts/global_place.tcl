@@ -24,6 +24,41 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
 global_placement -density $::env(RWB_PLACE_DENSITY)
 
+# Pixel port gate at its pins
+# pix_sof reaches pix_ready within the cycle and has 0.17 ns inside the engine, so the gate
+# that drives pix_ready and the flops behind it go next to the pins. Wirelength alone pulls
+# them toward the distributor.
+set block [ord::get_db_block]
+set ready_port [$block findBTerm pix_ready]
+if {$ready_port ne "NULL"} {
+  set micron [$block getDbUnitsPerMicron]
+  set pin_box [$ready_port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {[$core xMin] + 2 * $micron}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gate NULL
+  foreach iterm [[$ready_port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set offset 0
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach source [[$iterm getNet] getITerms] {
+      set flop [$source getInst]
+      if {[$source isOutputSignal] && [regexp {^(DFF|SDF)} [[$flop getMaster] getName]]} {
+        incr offset
+        $flop setLocation [expr {$x + 3 * $micron}] [expr {$y + ($offset - 2) * 2 * $micron}]
+        $flop setPlacementStatus PLACED
+      }
+    }
+  }
+  puts "pixel port gate [$gate getName] and $offset flops at the pins"
+}
+
 # Nets of a hundred loads or more, the retimed scan enable above all, get a timing-driven
 # tree. Left to repair_design, they get a chain of slew buffers, 2.8 ns long at the top.
 estimate_parasitics -placement
@@ -55,6 +90,13 @@ foreach net [[ord::get_db_block] getNets] {
 
 estimate_parasitics -placement
 repair_design
+
+# Setup repair, for the top only. Without it, input ports such as axi_awready drive their
+# fanout trees through the x1 cells of synthesis.
+if {$::env(RWB_REPAIR_SETUP)} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_last_gasp
+}
 
 # Tie cells and buffers from repair join the supply nets.
 global_connect

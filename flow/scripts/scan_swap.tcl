@@ -62,16 +62,19 @@ while {[llength $todo]} {
 }
 
 # The scan-enable pipeline flops stay plain. The first is fed by the scan_en port, a later one by
-# the one before it. The net into the clock gates' SE pins is the retimed enable of this level.
+# the one before it. Each unit holds a copy of the last stage, whose output drives its clock gates.
 set pipeline {}
+set copies {}
 set front [list [[$block findBTerm scan_en] getNet]]
+set depth 0
 while {[llength $front]} {
+  incr depth
   set next {}
   foreach net $front {
     foreach iterm [sinks_through_buffers $net] {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "D" && [dict exists $clock_flops [$inst getName]]} {
-        dict set pipeline [$inst getName] 1
+        dict set pipeline [$inst getName] $depth
         foreach pin {Q QN} {
           set out [net_of $inst $pin]
           if {$out ne "NULL"} {
@@ -83,48 +86,79 @@ while {[llength $front]} {
   }
   set front $next
 }
+dict for {name stage} $pipeline {
+  if {$stage == $depth - 1} {
+    lappend copies $name
+  }
+}
 puts "scan-enable pipeline: [dict keys $pipeline]"
 
-# Back through buffers to the net that the enable's own gate drives.
-proc root_net {net} {
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return $net
-    }
-    set net [net_of $driver A]
+# The enable of a copy, at the polarity of its clock gates' SE. A QN-only flop drives it
+# through an inverter.
+proc enable_of {name} {
+  global block
+  set inst [$block findInst $name]
+  set out [net_of $inst Q]
+  if {$out ne "NULL"} {
+    return $out
   }
-  return $net
+  foreach iterm [[net_of $inst QN] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match INV* [[$load getMaster] getName]]} {
+      return [net_of $load Y]
+    }
+  }
+  error "scan-enable copy $name drives no inverter"
 }
 
-set enable_nets {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set net [net_of $inst SE]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      set net [root_net $net]
-      dict set enable_nets [$net getName] $net
-    }
+# Each copy serves the scan flops of its own unit, the one named by the instance prefix
+# before its last dot. A flop takes the copy with the longest prefix in common, the
+# shallowest on a tie. Units without clock gates have no copy, and their flops take the
+# distributor's, as do the few loose flops of the top.
+# A slice has a single copy.
+set copy_parts {}
+set copy_enable {}
+foreach name $copies {
+  set parts [lrange [split $name .] 0 end-1]
+  dict set copy_parts $name $parts
+  dict set copy_enable $name [enable_of $name]
+}
+set default_copy [lindex $copies 0]
+foreach name $copies {
+  if {[dict get $copy_parts $name] eq {u_distributor}} {
+    set default_copy $name
   }
 }
-if {[dict size $enable_nets] == 1} {
-  set scan_enable [lindex [dict values $enable_nets] 0]
-  puts "scan enable net: [$scan_enable getName]"
-} else {
-  # No single gated enable to follow, so hold SE low from one tie cell until the chains are stitched.
-  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] scan_enable_tie]
-  set scan_enable [odb::dbNet_create $block scan_enable_tied]
-  [$tie findITerm L] connect $scan_enable
-  puts "scan enable net: tied low ([dict size $enable_nets] clock-gate enables found)"
+if {[llength $copies] > 1 && [dict get $copy_parts $default_copy] ne {u_distributor}} {
+  error "no scan-enable copy in u_distributor among: $copies"
+}
+puts "scan-enable copies: [llength $copies], default $default_copy"
+
+proc enable_for {name} {
+  global copies copy_parts copy_enable default_copy
+  set parts [split $name .]
+  set best $default_copy
+  set best_common 0
+  set best_depth 0
+  foreach copy $copies {
+    set unit [dict get $copy_parts $copy]
+    set common 0
+    foreach a $parts b $unit {
+      if {$a ne $b || $a eq {}} break
+      incr common
+    }
+    if {$common > $best_common || ($common == $best_common && $common > 0 && [llength $unit] < $best_depth)} {
+      set best $copy
+      set best_common $common
+      set best_depth [llength $unit]
+    }
+  }
+  return [dict get $copy_enable $best]
 }
 
 # Swap by hand, since swapMaster needs equal pin lists. SI takes the flop's own D for now,
 # so the flop captures the same data whatever SE does until the chains are stitched.
+set served {}
 set swapped 0
 foreach name [dict keys $clock_flops] {
   set inst [$block findInst $name]
@@ -139,11 +173,15 @@ foreach name [dict keys $clock_flops] {
   [$twin findITerm CLK] connect $clock
   [$twin findITerm D] connect $data
   [$twin findITerm SI] connect $data
-  [$twin findITerm SE] connect $scan_enable
+  [$twin findITerm SE] connect [enable_for $name]
   if {$output ne "NULL"} {
     [$twin findITerm QN] connect $output
   }
+  dict incr served [[[$twin findITerm SE] getNet] getName]
   incr swapped
+}
+dict for {net count} $served {
+  puts "  $count scan flops on $net"
 }
 puts "scan flops: $swapped of [dict size $clock_flops] core flops, [dict size $pipeline] left plain in the scan-enable pipeline"
 

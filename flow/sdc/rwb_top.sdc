@@ -46,12 +46,13 @@ if {$rwb_mode ne "capture" && ![info exists ::rwb_every_mode]} {
   set_case_analysis $scan_en_value [get_ports scan_en]
 }
 
-# Outside scan both retiming flops hold the low level too. Their only output is QN, so QN is held
-# high. In shift they stay free, because OpenSTA passes no clock through a gate whose SE is held
-# high, and that would leave the gated registers untimed.
+# Outside scan the retiming flops hold the low level too, the first in u_ctrl and the second
+# in every unit. Their only output is QN, so QN is held high. In shift they stay free, because
+# OpenSTA passes no clock through a gate whose SE is held high, and that would leave the gated
+# registers untimed.
 if {$rwb_mode in {func bist} && ![info exists ::rwb_every_mode]} {
   set_case_analysis 1 [get_pins {u_ctrl.scan_en_q1$*/QN}]
-  set_case_analysis 1 [get_pins {u_ctrl.scan_en_q2$*/QN}]
+  set_case_analysis 1 [get_pins {*.scan_en_q$*/QN}]
 }
 
 # drivers and loads

@@ -111,6 +111,7 @@ module rwb_axi_master (
   logic [4:0]   outstanding_fire;
   logic [40:0]  aw_incoming;
   logic [40:0]  aw_next_head;
+  logic [40:0]  aw_held_head;
   desc_t        w_head;
   logic         w_has;
   logic         room;
@@ -129,6 +130,16 @@ module rwb_axi_master (
   logic         fifo_pop;
   logic         out_gclk;
 
+  // Scan enable retiming
+  // Each unit retimes scan_en next to its own loads. The flop is kept, or synthesis would
+  // merge the copies of every unit into one.
+  logic scan_en_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    scan_en_q <= scan_en;
+  end
+
   // Descriptor queue
   for (genvar i = 0; i < QUEUE; i++) begin : g_queue
     logic  gclk;
@@ -137,7 +148,7 @@ module rwb_axi_master (
     rwb_clock_gate u_gate (
       .clk(clk),
       .enable(desc_valid && (put_ptr_q[2:0] == 3'(i))),
-      .test_enable(scan_en),
+      .test_enable(scan_en_q),
       .gclk(gclk)
     );
 
@@ -185,6 +196,7 @@ module rwb_axi_master (
   assign outstanding_fire = outstanding_q + 5'd1 - 5'(response_q);
   assign aw_incoming = {desc_address, desc_len};
   assign aw_next_head = (aw_count == 4'd1) ? aw_incoming : queue_aw[3'(aw_ptr_q + 4'd1)];
+  assign aw_held_head = ((aw_count == 4'd0) && desc_valid) ? aw_incoming : aw_head_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,10 +216,8 @@ module rwb_axi_master (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_head_q <= '0;
-    end else if (aw_fire) begin
-      aw_head_q <= aw_next_head;
-    end else if ((aw_count == 4'd0) && desc_valid) begin
-      aw_head_q <= aw_incoming;
+    end else begin
+      aw_head_q <= aw_fire ? aw_next_head : aw_held_head;
     end
   end
 
@@ -289,7 +299,7 @@ module rwb_axi_master (
     rwb_clock_gate u_gate (
       .clk(clk),
       .enable(fifo_push && (fifo_write_q == 2'(i))),
-      .test_enable(scan_en),
+      .test_enable(scan_en_q),
       .gclk(gclk)
     );
 
@@ -323,7 +333,7 @@ module rwb_axi_master (
   rwb_clock_gate u_out_gate (
     .clk(clk),
     .enable(out_load),
-    .test_enable(scan_en),
+    .test_enable(scan_en_q),
     .gclk(out_gclk)
   );
 

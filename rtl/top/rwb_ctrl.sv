@@ -9,7 +9,6 @@ module rwb_ctrl (
   output logic        test_mode,
   output logic        bist_mode,
   output logic        scan_en_q1,
-  output logic        scan_en_q2,
   input  logic        apb_pclk,
   input  logic        apb_presetn,
   input  logic        apb_psel,
@@ -97,11 +96,12 @@ module rwb_ctrl (
     .rst_n(tap_rst_n)
   );
 
-  // Scan enable is retimed twice for the capture timing. Both flops must stay out of the
-  // chains and have no reset, so that scan_en still reaches the clock gates in reset.
+  // Scan enable is retimed twice for the capture timing. This first flop feeds the slices and
+  // every unit of the top, and each unit holds its own second flop next to its loads. Both
+  // stay out of the chains and have no reset, so that scan_en still reaches the clock gates
+  // in reset.
   always_ff @(posedge clk) begin
     scan_en_q1 <= scan_en;
-    scan_en_q2 <= scan_en_q1;
   end
 
   // APB

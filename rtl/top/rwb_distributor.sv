@@ -119,6 +119,16 @@ module rwb_distributor (
   logic         frame_complete;
   logic         pixel_gclk;
 
+  // Scan enable retiming
+  // Each unit retimes scan_en next to its own loads. The flop is kept, or synthesis would
+  // merge the copies of every unit into one.
+  logic scan_en_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    scan_en_q <= scan_en;
+  end
+
   // Line position
   // On the frame's last line target_q walks band lines line_q..7 for every word, while the
   // word waits at the head of the input.
@@ -294,7 +304,7 @@ module rwb_distributor (
   rwb_clock_gate u_pixel_gate (
     .clk(clk),
     .enable(emit_word),
-    .test_enable(scan_en),
+    .test_enable(scan_en_q),
     .gclk(pixel_gclk)
   );
 
@@ -331,7 +341,7 @@ module rwb_distributor (
     rwb_clock_gate u_gate (
       .clk(clk),
       .enable(emit && (skid_write_q == 1'(i))),
-      .test_enable(scan_en),
+      .test_enable(scan_en_q),
       .gclk(gclk)
     );
 

@@ -95,6 +95,16 @@ module rwb_packer
   logic                     update_complete;
   logic [3:0]               update_modes;
 
+  // Scan enable retiming
+  // Each unit retimes scan_en next to its own loads. The flop is kept, or synthesis would
+  // merge the copies of every unit into one.
+  logic scan_en_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    scan_en_q <= scan_en;
+  end
+
   // Input FIFOs
   for (genvar s = 0; s < SLICES; s++) begin : g_fifo
     rwb_packer_fifo u_fifo (
@@ -170,7 +180,7 @@ module rwb_packer
   rwb_clock_gate u_low_gate (
     .clk(clk),
     .enable(word_q && word_even_q),
-    .test_enable(scan_en),
+    .test_enable(scan_en_q),
     .gclk(low_gclk)
   );
 
@@ -181,7 +191,7 @@ module rwb_packer
   rwb_clock_gate u_beat_gate (
     .clk(clk),
     .enable(word_q && !word_even_q),
-    .test_enable(scan_en),
+    .test_enable(scan_en_q),
     .gclk(beat_gclk)
   );
 

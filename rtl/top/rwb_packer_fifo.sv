@@ -32,6 +32,16 @@ module rwb_packer_fifo
   logic               block_in;
   logic               block_out;
 
+  // Scan enable retiming
+  // Each unit retimes scan_en next to its own loads. The flop is kept, or synthesis would
+  // merge the copies of every unit into one.
+  logic scan_en_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    scan_en_q <= scan_en;
+  end
+
   // Storage
   // A popped entry cannot be written again before its credit has been to the slice and
   // back, so its data is still there when the packer reads it in the next cycle.
@@ -42,7 +52,7 @@ module rwb_packer_fifo
     rwb_clock_gate u_gate (
       .clk(clk),
       .enable(in_valid && (write_ptr_q == PTR_W'(i))),
-      .test_enable(scan_en),
+      .test_enable(scan_en_q),
       .gclk(gclk)
     );
 

@@ -13,6 +13,16 @@ module rwb_pipe #(
 
   logic gclk;
 
+  // Scan enable retiming
+  // Each unit retimes scan_en next to its own loads. The flop is kept, or synthesis would
+  // merge the copies of every unit into one.
+  logic scan_en_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    scan_en_q <= scan_en;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -24,7 +34,7 @@ module rwb_pipe #(
   rwb_clock_gate u_gate (
     .clk(clk),
     .enable(in_valid),
-    .test_enable(scan_en),
+    .test_enable(scan_en_q),
     .gclk(gclk)
   );
 

@@ -46,6 +46,7 @@ module rwb_start_crossing (
   logic        ack;
   logic        finish;
   logic        arrived;
+  logic        arrived_q;
   logic        active;
   logic [2:0]  confirm_count;
   logic        pending;
@@ -92,7 +93,7 @@ module rwb_start_crossing (
   /* verilator lint_on PINCONNECTEMPTY */
 
   // clk side
-  assign hold = (confirm_count != 3'd0) || pending || (report != REPORT_IDLE);
+  assign hold = arrived_q || (confirm_count != 3'd0) || pending || (report != REPORT_IDLE);
 
   rwb_handshake_dst u_dst (
     .clk(clk),
@@ -105,12 +106,23 @@ module rwb_start_crossing (
     .ack(ack)
   );
 
+  // The arrival is registered before it loads some 130 staging flops, and everything below
+  // counts from the registered copy. The configuration is held until the acknowledge, which
+  // hold keeps low through this extra cycle.
+  always_ff @(posedge clk) begin
+    if (!crst_n) begin
+      arrived_q <= 1'b0;
+    end else begin
+      arrived_q <= arrived;
+    end
+  end
+
   // The request must still be up four cycles after its arrival. A pclk reset just before the
   // staging copy drops req within that time, so a half-reset copy is never used.
   always_ff @(posedge clk) begin
     if (!crst_n) begin
       confirm_count <= 3'd0;
-    end else if (arrived) begin
+    end else if (arrived_q) begin
       confirm_count <= CONFIRM_CYCLES;
     end else if (!active) begin
       confirm_count <= 3'd0;
@@ -137,7 +149,7 @@ module rwb_start_crossing (
 
   // staging set
   always_ff @(posedge clk) begin
-    if (arrived) begin
+    if (arrived_q) begin
       width_stage <= width;
       height_stage <= height;
       rotation_stage <= rotation;

@@ -72,12 +72,15 @@ module rwb_top
   logic         core_rst_n;
   logic         pixel_port_rst_n;
   logic         axi_port_rst_n;
-  logic         west_rst_n;
-  logic         east_rst_n;
+  logic         pixel_rst_n;
+  logic         distributor_rst_n;
+  logic         scoreboard_rst_n;
+  logic         packer_rst_n;
+  logic         ring_rst_n;
+  logic         axi_rst_n;
   logic         test_mode;
   logic         bist_mode;
   logic         scan_en_q1;
-  logic         scan_en_q2;
   logic         start_pending;
   logic         start_take;
   logic [11:0]  cfg_width;
@@ -178,7 +181,6 @@ module rwb_top
     .test_mode(test_mode),
     .bist_mode(bist_mode),
     .scan_en_q1(scan_en_q1),
-    .scan_en_q2(scan_en_q2),
     .apb_pclk(apb_pclk),
     .apb_presetn(apb_presetn),
     .apb_psel(apb_psel),
@@ -220,29 +222,65 @@ module rwb_top
     .bist_fail(bist_fail_q)
   );
 
+  // Core reset copies
+  // Every unit registers the core reset next to its own flops from a tap of the spine's
+  // delay line, so no reset net crosses the die within a cycle. The west units leave reset
+  // with slice 0 and the east units with slice 3. Each copy is kept, or synthesis would
+  // merge it with the delay line stage on the same tap.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    pixel_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    distributor_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    scoreboard_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    packer_rst_n <= stage_rst_n[SLICES-1];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    ring_rst_n <= stage_rst_n[SLICES-1];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    axi_rst_n <= stage_rst_n[SLICES-1];
+  end
+
   // Port reset
-  // Each port edge has its own reset synchroniser, so the port closes as soon as rst_n
-  // falls without waiting for the core's reset tree. The tester holds rst_n high in scan.
-  rwb_reset_sync u_pixel_port_reset (
+  // Each port edge has its own reset flop, so the port closes as soon as rst_n falls without
+  // waiting for the core's reset tree, and opens only after the unit behind it is out of reset.
+  // The tester holds rst_n high in scan.
+  rwb_port_reset u_pixel_port_reset (
     .clk(clk),
     .arst_n(rst_n),
-    .test_mode(1'b0),
+    .unit_rst_n(pixel_rst_n),
     .rst_n(pixel_port_rst_n)
   );
 
-  rwb_reset_sync u_axi_port_reset (
+  rwb_port_reset u_axi_port_reset (
     .clk(clk),
     .arst_n(rst_n),
-    .test_mode(1'b0),
+    .unit_rst_n(axi_rst_n),
     .rst_n(axi_port_rst_n)
   );
 
   // Pixel input
   rwb_pixel_input u_pixel_input (
     .clk(clk),
-    .rst_n(west_rst_n),
+    .rst_n(pixel_rst_n),
     .port_rst_n(pixel_port_rst_n),
-    .scan_en(scan_en_q2),
+    .scan_en(scan_en_q1),
     .pix_valid(pix_valid),
     .pix_ready(pix_ready),
     .pix_data(pix_data),
@@ -261,8 +299,8 @@ module rwb_top
   // Line distributor and scoreboard
   rwb_distributor u_distributor (
     .clk(clk),
-    .rst_n(west_rst_n),
-    .scan_en(scan_en_q2),
+    .rst_n(distributor_rst_n),
+    .scan_en(scan_en_q1),
     .in_valid(in_valid),
     .in_data(in_data),
     .in_sof(in_sof),
@@ -299,7 +337,7 @@ module rwb_top
 
   rwb_scoreboard u_scoreboard (
     .clk(clk),
-    .rst_n(west_rst_n),
+    .rst_n(scoreboard_rst_n),
     .request_valid(head_valid),
     .request_column(head_column),
     .request_column_high(head_column_high),
@@ -324,6 +362,28 @@ module rwb_top
   assign stage_rotation[0] = cfg_rotation;
   assign stage_delta_en[0] = cfg_delta_en;
   assign stage_bist_start[0] = bist_start;
+
+  // Slice ports, by slice
+  logic [SLICES-1:0] slice_port_rst_n;
+  logic [SLICES-1:0] slice_port_wr_valid;
+  logic [SLICES-1:0][127:0] slice_port_wr_data;
+  logic [SLICES-1:0][5:0] slice_port_wr_col;
+  logic [SLICES-1:0] slice_port_wr_word;
+  logic [SLICES-1:0][2:0] slice_port_wr_line;
+  logic [SLICES-1:0][1:0] slice_port_cfg_rotation;
+  logic [SLICES-1:0] slice_port_cfg_delta_en;
+  logic [SLICES-1:0] slice_port_cs_credit;
+  logic [SLICES-1:0] slice_port_bist_start;
+  logic [SLICES-1:0] slice_port_dr_valid;
+  logic [SLICES-1:0][5:0] slice_port_dr_col;
+  logic [SLICES-1:0] slice_port_dr_lower;
+  logic [SLICES-1:0] slice_port_cs_valid;
+  logic [SLICES-1:0][127:0] slice_port_cs_data;
+  logic [SLICES-1:0] slice_port_cs_last;
+  logic [SLICES-1:0][5:0] slice_port_cs_col;
+  logic [SLICES-1:0] slice_port_cs_lower;
+  logic [SLICES-1:0] slice_port_cs_block;
+  logic [SLICES-1:0] slice_port_cs_delta;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     logic         wr_valid;
@@ -353,7 +413,7 @@ module rwb_top
     ) u_stage (
       .clk(clk),
       .rst_n(stage_rst_n[s]),
-      .scan_en(scan_en_q2),
+      .scan_en(scan_en_q1),
       .in_present(stage_present[s]),
       .in_valid(stage_valid[s]),
       .in_slice(stage_slice[s]),
@@ -388,36 +448,27 @@ module rwb_top
     assign stage_delta_en[s+1] = slice_delta_en;
     assign stage_bist_start[s+1] = slice_bist_start;
 
-    rwb_slice u_slice (
-      .clk(clk),
-      .rst_n(slice_rst_n),
-      .wr_valid(wr_valid),
-      .wr_data(wr_data),
-      .wr_col(wr_col),
-      .wr_word(wr_word),
-      .wr_line(wr_line),
-      .cfg_rotation(slice_rotation),
-      .cfg_delta_en(slice_delta_en),
-      .dr_valid(dr_valid),
-      .dr_col(dr_col),
-      .dr_lower(dr_lower),
-      .cs_valid(out_cs_valid),
-      .cs_data(out_cs_data),
-      .cs_last(out_cs_last),
-      .cs_col(out_cs_col),
-      .cs_lower(out_cs_lower),
-      .cs_block(out_cs_block),
-      .cs_delta(out_cs_delta),
-      .cs_credit(in_cs_credit),
-      .test_mode(test_mode),
-      .scan_en(scan_en_q1),
-      .bist_mode(bist_mode),
-      .bist_start(slice_bist_start),
-      .bist_done(slice_bist_done[s]),
-      .bist_fail(slice_bist_fail[4*s+3:4*s]),
-      .scan_in(scan_in[4*s+7:4*s+4]),
-      .scan_out(scan_out[4*s+7:4*s+4])
-    );
+    // Slice port signals, instanced below the loop
+    assign slice_port_rst_n[s] = slice_rst_n;
+    assign slice_port_wr_valid[s] = wr_valid;
+    assign slice_port_wr_data[s] = wr_data;
+    assign slice_port_wr_col[s] = wr_col;
+    assign slice_port_wr_word[s] = wr_word;
+    assign slice_port_wr_line[s] = wr_line;
+    assign slice_port_cfg_rotation[s] = slice_rotation;
+    assign slice_port_cfg_delta_en[s] = slice_delta_en;
+    assign slice_port_cs_credit[s] = in_cs_credit;
+    assign slice_port_bist_start[s] = slice_bist_start;
+    assign dr_valid = slice_port_dr_valid[s];
+    assign dr_col = slice_port_dr_col[s];
+    assign dr_lower = slice_port_dr_lower[s];
+    assign out_cs_valid = slice_port_cs_valid[s];
+    assign out_cs_data = slice_port_cs_data[s];
+    assign out_cs_last = slice_port_cs_last[s];
+    assign out_cs_col = slice_port_cs_col[s];
+    assign out_cs_lower = slice_port_cs_lower[s];
+    assign out_cs_block = slice_port_cs_block[s];
+    assign out_cs_delta = slice_port_cs_delta[s];
 
     // Coded stream and credits
     assign out_cs_word = {out_cs_delta, out_cs_block, out_cs_lower, out_cs_col, out_cs_last, out_cs_data};
@@ -430,7 +481,7 @@ module rwb_top
       ) u_stream (
         .clk(clk),
         .rst_n(slice_rst_n),
-        .scan_en(scan_en_q2),
+        .scan_en(scan_en_q1),
         .in_valid(out_cs_valid),
         .in_data(out_cs_word),
         .out_valid(cs_valid[s]),
@@ -481,12 +532,130 @@ module rwb_top
     end
   end
 
-  // Core reset of the spine's two ends
-  // Both ends take the core reset from the spine's delay line, so no reset net spans the die
-  // in one cycle. The east end enters and leaves reset three cycles after the west end, and
-  // the ports close at once through their own synchronisers.
-  assign west_rst_n = stage_rst_n[1];
-  assign east_rst_n = stage_rst_n[SLICES];
+  // The four slices, west to east
+  rwb_slice u_slice0 (
+    .clk(clk),
+    .rst_n(slice_port_rst_n[0]),
+    .wr_valid(slice_port_wr_valid[0]),
+    .wr_data(slice_port_wr_data[0]),
+    .wr_col(slice_port_wr_col[0]),
+    .wr_word(slice_port_wr_word[0]),
+    .wr_line(slice_port_wr_line[0]),
+    .cfg_rotation(slice_port_cfg_rotation[0]),
+    .cfg_delta_en(slice_port_cfg_delta_en[0]),
+    .dr_valid(slice_port_dr_valid[0]),
+    .dr_col(slice_port_dr_col[0]),
+    .dr_lower(slice_port_dr_lower[0]),
+    .cs_valid(slice_port_cs_valid[0]),
+    .cs_data(slice_port_cs_data[0]),
+    .cs_last(slice_port_cs_last[0]),
+    .cs_col(slice_port_cs_col[0]),
+    .cs_lower(slice_port_cs_lower[0]),
+    .cs_block(slice_port_cs_block[0]),
+    .cs_delta(slice_port_cs_delta[0]),
+    .cs_credit(slice_port_cs_credit[0]),
+    .test_mode(test_mode),
+    .scan_en(scan_en_q1),
+    .bist_mode(bist_mode),
+    .bist_start(slice_port_bist_start[0]),
+    .bist_done(slice_bist_done[0]),
+    .bist_fail(slice_bist_fail[3:0]),
+    .scan_in(scan_in[7:4]),
+    .scan_out(scan_out[7:4])
+  );
+
+  rwb_slice u_slice1 (
+    .clk(clk),
+    .rst_n(slice_port_rst_n[1]),
+    .wr_valid(slice_port_wr_valid[1]),
+    .wr_data(slice_port_wr_data[1]),
+    .wr_col(slice_port_wr_col[1]),
+    .wr_word(slice_port_wr_word[1]),
+    .wr_line(slice_port_wr_line[1]),
+    .cfg_rotation(slice_port_cfg_rotation[1]),
+    .cfg_delta_en(slice_port_cfg_delta_en[1]),
+    .dr_valid(slice_port_dr_valid[1]),
+    .dr_col(slice_port_dr_col[1]),
+    .dr_lower(slice_port_dr_lower[1]),
+    .cs_valid(slice_port_cs_valid[1]),
+    .cs_data(slice_port_cs_data[1]),
+    .cs_last(slice_port_cs_last[1]),
+    .cs_col(slice_port_cs_col[1]),
+    .cs_lower(slice_port_cs_lower[1]),
+    .cs_block(slice_port_cs_block[1]),
+    .cs_delta(slice_port_cs_delta[1]),
+    .cs_credit(slice_port_cs_credit[1]),
+    .test_mode(test_mode),
+    .scan_en(scan_en_q1),
+    .bist_mode(bist_mode),
+    .bist_start(slice_port_bist_start[1]),
+    .bist_done(slice_bist_done[1]),
+    .bist_fail(slice_bist_fail[7:4]),
+    .scan_in(scan_in[11:8]),
+    .scan_out(scan_out[11:8])
+  );
+
+  rwb_slice u_slice2 (
+    .clk(clk),
+    .rst_n(slice_port_rst_n[2]),
+    .wr_valid(slice_port_wr_valid[2]),
+    .wr_data(slice_port_wr_data[2]),
+    .wr_col(slice_port_wr_col[2]),
+    .wr_word(slice_port_wr_word[2]),
+    .wr_line(slice_port_wr_line[2]),
+    .cfg_rotation(slice_port_cfg_rotation[2]),
+    .cfg_delta_en(slice_port_cfg_delta_en[2]),
+    .dr_valid(slice_port_dr_valid[2]),
+    .dr_col(slice_port_dr_col[2]),
+    .dr_lower(slice_port_dr_lower[2]),
+    .cs_valid(slice_port_cs_valid[2]),
+    .cs_data(slice_port_cs_data[2]),
+    .cs_last(slice_port_cs_last[2]),
+    .cs_col(slice_port_cs_col[2]),
+    .cs_lower(slice_port_cs_lower[2]),
+    .cs_block(slice_port_cs_block[2]),
+    .cs_delta(slice_port_cs_delta[2]),
+    .cs_credit(slice_port_cs_credit[2]),
+    .test_mode(test_mode),
+    .scan_en(scan_en_q1),
+    .bist_mode(bist_mode),
+    .bist_start(slice_port_bist_start[2]),
+    .bist_done(slice_bist_done[2]),
+    .bist_fail(slice_bist_fail[11:8]),
+    .scan_in(scan_in[15:12]),
+    .scan_out(scan_out[15:12])
+  );
+
+  rwb_slice u_slice3 (
+    .clk(clk),
+    .rst_n(slice_port_rst_n[3]),
+    .wr_valid(slice_port_wr_valid[3]),
+    .wr_data(slice_port_wr_data[3]),
+    .wr_col(slice_port_wr_col[3]),
+    .wr_word(slice_port_wr_word[3]),
+    .wr_line(slice_port_wr_line[3]),
+    .cfg_rotation(slice_port_cfg_rotation[3]),
+    .cfg_delta_en(slice_port_cfg_delta_en[3]),
+    .dr_valid(slice_port_dr_valid[3]),
+    .dr_col(slice_port_dr_col[3]),
+    .dr_lower(slice_port_dr_lower[3]),
+    .cs_valid(slice_port_cs_valid[3]),
+    .cs_data(slice_port_cs_data[3]),
+    .cs_last(slice_port_cs_last[3]),
+    .cs_col(slice_port_cs_col[3]),
+    .cs_lower(slice_port_cs_lower[3]),
+    .cs_block(slice_port_cs_block[3]),
+    .cs_delta(slice_port_cs_delta[3]),
+    .cs_credit(slice_port_cs_credit[3]),
+    .test_mode(test_mode),
+    .scan_en(scan_en_q1),
+    .bist_mode(bist_mode),
+    .bist_start(slice_port_bist_start[3]),
+    .bist_done(slice_bist_done[3]),
+    .bist_fail(slice_bist_fail[15:12]),
+    .scan_in(scan_in[19:16]),
+    .scan_out(scan_out[19:16])
+  );
 
   // The top's own scan chains are stitched by the flow.
   assign scan_out[3:0] = 4'd0;
@@ -494,8 +663,8 @@ module rwb_top
   // Burst packer, staging ring and AXI master
   rwb_packer u_packer (
     .clk(clk),
-    .rst_n(east_rst_n),
-    .scan_en(scan_en_q2),
+    .rst_n(packer_rst_n),
+    .scan_en(scan_en_q1),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
     .bist_start(bist_start),
@@ -533,7 +702,7 @@ module rwb_top
 
   rwb_beat_ring u_ring (
     .clk(clk),
-    .rst_n(east_rst_n),
+    .rst_n(ring_rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
     .bist_start(bist_start),
@@ -553,9 +722,9 @@ module rwb_top
 
   rwb_axi_master u_axi (
     .clk(clk),
-    .rst_n(east_rst_n),
+    .rst_n(axi_rst_n),
     .port_rst_n(axi_port_rst_n),
-    .scan_en(scan_en_q2),
+    .scan_en(scan_en_q1),
     .reserve(desc_reserve),
     .reserve_two(desc_reserve_two),
     .refund(desc_refund),

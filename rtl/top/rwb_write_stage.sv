@@ -49,6 +49,16 @@ module rwb_write_stage #(
   logic         load;
   logic         gclk;
 
+  // Scan enable retiming
+  // Each unit retimes scan_en next to its own loads. The flop is kept, or synthesis would
+  // merge the copies of every unit into one.
+  logic scan_en_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    scan_en_q <= scan_en;
+  end
+
   // Strobes
   // A write travels east only as far as its own slice.
   always_ff @(posedge clk) begin
@@ -85,7 +95,7 @@ module rwb_write_stage #(
   rwb_clock_gate u_gate (
     .clk(clk),
     .enable(load),
-    .test_enable(scan_en),
+    .test_enable(scan_en_q),
     .gclk(gclk)
   );
 
@@ -97,9 +107,15 @@ module rwb_write_stage #(
     data_q <= in_data;
   end
 
-  // Reset and configuration
+  // Reset delay line
+  // Kept, because the units' own reset copies at either end register the same tap.
+  (* keep *)
   always_ff @(posedge clk) begin
     slice_rst_q <= in_slice_rst_n;
+  end
+
+  // Configuration
+  always_ff @(posedge clk) begin
     rotation_q <= in_rotation;
     delta_en_q <= in_delta_en;
   end
