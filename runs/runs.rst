@@ -38,6 +38,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - -
      - -
      - 36,587 cells, 70.0% of 547.3 x 205.2 um
+   * - *Top placement after the RTL fixes*
+     - d304759
+     - rwb_top
+     - detailed placement
+     - +6.3 / +6.3
+     - 0 / 0
+     - not judged
+     - -
+     - -
+     - 36,768 cells, 70.0% of 547.3 x 205.2 um
    * - *Scan chains, first run*
      - a1b88b5
      - both

@@ -26,6 +26,15 @@ load_ff = 5.0
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# the rest of the engine around the slice in the top's bench
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/rwb_slice.sdc"]
