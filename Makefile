@@ -42,3 +42,25 @@ mutants:
 
 mutants-slice:
 	$(SIGNOFF) signoff/rwb_slice.toml --only mutants --out build/signoff/rwb_slice.mutants
+
+# The bench with the compressor at P = 2, the low end of the sizing range. This
+# configuration is not signed off, so it runs outside sign-off on a copy of the
+# package.
+P2_DIR := build/bench-p2
+P2_RUNS := workload w1080 w720 rotations
+
+bench-p2:
+	@mkdir -p $(P2_DIR)
+	sed 's/PIXELS_PER_CYCLE = [0-9]*;/PIXELS_PER_CYCLE = 2;/' rtl/rwb_pkg.sv > $(P2_DIR)/rwb_pkg.sv
+	grep -q "PIXELS_PER_CYCLE = 2;" $(P2_DIR)/rwb_pkg.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 --top-module rwb_tb -j $(THREADS) \
+	  --Mdir $(P2_DIR)/obj -o rwb_tb $(P2_DIR)/rwb_pkg.sv \
+	  $$(jq -r '.files[]' design.json | grep -v rwb_pkg.sv) $$(jq -r '.bench.files[]' design.json) \
+	  tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_256x32.sv \
+	  tests/scan/kit_cells.v > $(P2_DIR)/build.log 2>&1 || { tail -20 $(P2_DIR)/build.log; exit 1; }
+	@failed=0; for run in $(P2_RUNS); do \
+	  $(P2_DIR)/obj/rwb_tb +test=$$run +period_ns=1 > $(P2_DIR)/$$run.log 2>&1; \
+	  result=$$(grep -E "^BENCH (PASS|FAIL)" $(P2_DIR)/$$run.log | tail -1); \
+	  echo "$$run: $${result:-no verdict} $$(grep -h "^FIGURE pixels_per_kcycle" $(P2_DIR)/$$run.log)"; \
+	  test "$$result" = "BENCH PASS" || failed=1; \
+	done; test $$failed -eq 0

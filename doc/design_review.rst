@@ -8,8 +8,9 @@ review showed. The plan was then fixed, and a second review of the fixed plan
 found S1 to S6. Each row gives the failing case, its severity, the fix and the
 test or run that covers it. The specification already describes every fix.
 
-No test or run in this table has been run yet, since the RTL, the testbench and
-the flow are still being written. The last column says what is still open.
+The last column gives the state of each test or run on the RTL at commit
+``d304759``, through ``signoff run --only lock,design,bench`` on both levels.
+Runs on netlists and on a routed layout are still open.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ the flow are still being written. The last column says what is still open.
      - bench runs workload, w1080 and w720, a ``P`` = 2 run outside the
        signed-off configuration (``make bench-p2``), the assertion that no
        write lands in a half before its drain notice
-     - not yet run
+     - passes on RTL at commit d304759: 4,000 pixels per 1,000 cycles (workload), floors held at 1,080 and 720 pixels; ``make bench-p2`` passes with 4,000
    * - R2
      - The kit's 256x128 and 256x32 models OR each write into the old word,
        and the 64x256 has no model. Band 1 reads back as band 0 OR band 1,
@@ -46,7 +47,7 @@ the flow are still being written. The last column says what is still open.
        sign-off.
      - SRAM model test (``tb/rwb_sram_model_tb.sv``, ``make test-models``),
        bench runs bist and bist_fault
-     - not yet run
+     - passes: ``make test-models`` and bist_fault on RTL; final netlists not yet run
    * - R3
      - A 2,340-line frame ends on band line 3 and never completes a tile.
        An early ``pix_sof`` strands the open band the same way. A line 4
@@ -56,7 +57,7 @@ the flow are still being written. The last column says what is still open.
        dropped, the last line replicated and an early ``pix_sof`` pads the
        open band, each event counted. FRAME_DONE rises once per frame.
      - bench run geometry
-     - not yet run
+     - passes on RTL
    * - R4
      - ``rst_n`` falls after beat 3 of an 8-beat burst with two responses
        owed. If the NoC port is not reset, the next burst's beats complete
@@ -65,7 +66,7 @@ the flow are still being written. The last column says what is still open.
      - ``rst_n`` is the AXI ARESETn, and the integration notes require the
        NoC port to be reset with it. The bench's AXI slave is reset with it.
      - bench run reset_core, under the bench's AXI protocol checker
-     - not yet run
+     - passes on RTL
    * - R5
      - After a frame both ends of the frame-done toggle are 1. A reset of
        the APB side alone shows a frame that never finished, and a core
@@ -73,7 +74,7 @@ the flow are still being written. The last column says what is still open.
      - medium
      - Every crossing is reset-aware. The final form is the handshake of S4.
      - bench runs reset_apb, reset_core and reset_tap
-     - not yet run
+     - passes on RTL
    * - R6
      - Slice 0's coded stream crosses three flop stages each way. When the
        packer lowers ready, up to six words arrive with no room.
@@ -81,7 +82,7 @@ the flow are still being written. The last column says what is still open.
      - Credits. Each slice holds 8, the packer's input FIFO is 8 deep and
        returns a credit per word taken.
      - bench run stalls, the packer's FIFO overflow assertion in the RTL
-     - not yet run
+     - passes on RTL
    * - R7
      - Two 50 um bump arrays offset by 25 um put 88 bumps where a 50 um pitch
        fits 44. With the true pitch the top's drop alone exceeds its share.
@@ -102,7 +103,7 @@ the flow are still being written. The last column says what is still open.
        ceiling at twice each estimate.
      - the floorplan check's ``placed_cells`` (``make check-floorplan``),
        ``signoff run --only size`` on every synthesis
-     - not yet run
+     - placed_cells 20,753 (slice) and 36,768 (top), no routing yet
    * - S1
      - A START for frame 2 taken while frame 1 drains loads new shadows, and
        frame 1's undrained tiles go out with frame 2's rotation and
@@ -113,7 +114,7 @@ the flow are still being written. The last column says what is still open.
        frames, as specified.
      - bench run rotations (back-to-back frames with a START written while
        the previous frame drains)
-     - not yet run
+     - passes on RTL
    * - S2
      - Two error responses in adjacent cycles flip the error toggle twice,
        so the APB side sees no change and AXI_ERROR never sets.
@@ -122,7 +123,7 @@ the flow are still being written. The last column says what is still open.
        transfer that carries counts. Errors arrive with or before
        frame-done.
      - bench run axi_errors (two adjacent error responses)
-     - not yet run
+     - passes on RTL
    * - S3
      - The top's clock gates see ``scan_en`` after one retiming flop and the
        slices' after two, so in at-speed capture the levels leave shift in
@@ -133,7 +134,7 @@ the flow are still being written. The last column says what is still open.
        integration notes state the latency.
      - the scan shift and capture simulation, which comes with the scan
        chains
-     - not yet written
+     - two-cycle latency built at both levels; no simulation steps ``scan_en`` at speed yet
    * - S4
      - A 16-cycle core reset after an odd number of starts clears the clk
        side of the start toggle while the APB side holds 1, and the core
@@ -143,7 +144,7 @@ the flow are still being written. The last column says what is still open.
        so a reset of either side creates no event.
      - bench run reset_core (16-cycle core reset after an odd number of
        starts)
-     - not yet run
+     - passes on RTL
    * - S5
      - TDO launched on TCK's rising edge changes while the next device in the
        chain samples on that edge, against 1149.1.
@@ -153,7 +154,7 @@ the flow are still being written. The last column says what is still open.
        confirm that reference edge.
      - bench run bist, which checks that TDO changes only after falling
        edges
-     - not yet run, reference edge open
+     - passes on RTL; reference edge open
    * - S6
      - After an early ``pix_sof`` the open band is to be padded with a
        repeated line, but no unit holds a written line. The banks spread it
@@ -163,4 +164,4 @@ the flow are still being written. The last column says what is still open.
        accepted pixel. Each word of a known last line is written to all
        remaining lines of its band as it arrives.
      - bench run geometry
-     - not yet run
+     - passes on RTL
