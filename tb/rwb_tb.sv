@@ -775,11 +775,13 @@ module rwb_tb;
     int unsigned long_extra;
     int unsigned extra_lines;
     int cut_after;
+    int lag_slice;
     bit marks;
   } frame_plan_t;
 
   localparam int CONTENT_RANDOM = 0;
   localparam int CONTENT_SMOOTH = 1;
+  localparam int CONTENT_LAG = 2;
 
   function automatic frame_plan_t plain_plan(int content);
     frame_plan_t plan;
@@ -792,6 +794,7 @@ module rwb_tb;
     plan.long_extra = 0;
     plan.extra_lines = 0;
     plan.cut_after = -1;
+    plan.lag_slice = -1;
     plan.marks = 1'b0;
     return plan;
   endfunction
@@ -816,6 +819,8 @@ module rwb_tb;
     if (plan.content == CONTENT_RANDOM)
       return $urandom;
     tile_hash = mix(plan.seed, x / 8, y / 8);
+    if (plan.content == CONTENT_LAG)
+      return x / 8 % 4 == plan.lag_slice ? $urandom : tile_hash;
     step_x = int'(tile_hash[2:0] % 5) - 2;
     step_y = int'(tile_hash[5:3] % 5) - 2;
     for (int ch = 0; ch < 4; ch++)
@@ -872,6 +877,7 @@ module rwb_tb;
     int mark;
     bit [127:0] data;
     longint unsigned first_index;
+    longint unsigned sof_index;
     longint unsigned last_index;
     model = new(cfg);
     frame = frames.size();
@@ -880,6 +886,7 @@ module rwb_tb;
     lines = plan.cut_after >= 0 ? plan.cut_after : cfg.height;
     for (int unsigned i = 0; i < plan.dropped_words; i++)
       add_word(model, frame, {$urandom, $urandom, $urandom, $urandom}, 1'b0, 1'($urandom), 0);
+    sof_index = queued_words;
     for (int unsigned line = 0; line < lines; line++) begin
       words = cfg.width / 4;
       if (int'(line) == plan.short_line)
@@ -910,6 +917,7 @@ module rwb_tb;
       fail($sformatf("frame %0d: the model was used outside its rules", frame));
     record = new(model, frame);
     record.first_index = first_index;
+    record.sof_index = sof_index;
     record.last_index = last_index;
     frames.push_back(record);
     return record;
@@ -1143,8 +1151,9 @@ module rwb_tb;
     check_counters("registers");
   endtask
 
-  // All four rotations, raw and delta, widths 8 and 64, back to back. The first frames hold their
-  // last word back until the next START is pending, the later ones take it while draining.
+  // All four rotations, raw and delta, widths 8 and 64, back to back. The first frames keep
+  // their last word back until the next START and the refused writes behind it have been
+  // checked, the later ones take their next START while they drain.
   task automatic test_rotations();
     int unsigned widths[8] = '{64, 8, 64, 8, 8, 64, 72, 64};
     int unsigned heights[8] = '{13, 21, 5, 1, 11, 19, 9, 7};
@@ -1165,19 +1174,22 @@ module rwb_tb;
       plan = plain_plan(i >= 4 ? CONTENT_SMOOTH : CONTENT_RANDOM);
       program_frame(cfg);
       record = queue_frame(cfg, plan);
-      if (i < 3)
+
+      // First frame, or the next START while the previous frame drains
+      if (previous == null) begin
         pause_before = record.last_index;
-      if (previous != null) begin
-        if (i <= 3) begin
-          wait_accepted(previous.last_index, "rotations");
-          wait_cycles(20);
-        end else begin
-          wait_accepted(previous.last_index + 1, "rotations");
-        end
-      end
-      start_frame(record);
-      if (previous != null && i <= 3) begin
-        // Configuration is locked while a START waits
+        start_frame(record);
+      end else if (i > 3) begin
+        wait_accepted(previous.last_index + 1, "rotations");
+        start_frame(record);
+      end else begin
+        // The previous frame cannot be done while its last word is held, so this START
+        // must stay pending and the configuration must stay locked until the word goes.
+        wait_accepted(previous.last_index, "rotations");
+        wait_cycles(20);
+        if (accepted_words != previous.last_index)
+          fail($sformatf("frame %0d: last word taken while held back", previous.index));
+        start_frame(record);
         apb_read(REG_STATUS, status);
         if (!status[START_PENDING] || !status[BUSY])
           fail($sformatf("frame %0d: STATUS %h while frame %0d waits for its last word", record.index, status,
@@ -1187,11 +1199,13 @@ module rwb_tb;
         apb_write(REG_CTRL, 32'h1, 1'b1);
         apb_check(REG_WIDTH, 32'(cfg.width), '1, "WIDTH while pending");
         apb_check(REG_HDR_PITCH, 32'(cfg.hdr_pitch), '1, "HDR_PITCH while pending");
-        if (i == 3)
-          pause_before = '1;
-        else
-          pause_before = record.last_index;
+        apb_read(REG_STATUS, status);
+        if (!status[START_PENDING])
+          fail($sformatf("frame %0d: START taken while frame %0d still waits for its last word", record.index,
+                         previous.index));
+        pause_before = i < 3 ? record.last_index : '1;
       end
+
       if (previous != null)
         finish_frame(previous, 1'b1);
       wait_taken($sformatf("frame %0d", record.index));
@@ -1326,6 +1340,72 @@ module rwb_tb;
       u_axi.w_ready_percent = 0;
     end
     u_axi.w_ready_percent = 100;
+    finish_frame(record);
+
+    test_trickle_drain(64, 48, 2'd1, -1);
+    for (int slice = 0; slice < 4; slice++)
+      test_trickle_drain(2048, 16, 2'(slice), slice);
+  endtask
+
+  // The W channel is kept off until the input has stood still for a while, then opened for a few
+  // beats at a time. The halves are then freed nearly one by one, and each is looked up while
+  // its neighbours are still queued in their slices. The input waits at whichever slice drains
+  // last, so in wide frames one slice gets raw tiles and the others flat ones, which makes that
+  // slice the one the input waits for.
+  task automatic test_trickle_drain(input int unsigned width, input int unsigned height, input bit [1:0] rotation,
+                                    input int lag_slice);
+    frame_plan_t plan;
+    rwb_frame_cfg_t cfg;
+    rwb_frame_record record;
+    int unsigned stalls;
+    int unsigned upper_stalls;
+    int unsigned lower_stalls;
+    int unsigned held_cycles;
+    longint unsigned position;
+    longint unsigned limit;
+
+    pix_gap_percent = 0;
+    u_axi.aw_ready_percent = 100;
+    u_axi.b_delay_max = 0;
+    u_axi.w_ready_percent = 0;
+    cfg = make_cfg(width, height, rotation, lag_slice >= 0);
+    plan = plain_plan(lag_slice >= 0 ? CONTENT_LAG : CONTENT_RANDOM);
+    plan.lag_slice = lag_slice;
+    program_frame(cfg);
+    record = queue_frame(cfg, plan);
+    start_frame(record);
+
+    stalls = 0;
+    upper_stalls = 0;
+    lower_stalls = 0;
+    limit = cycle + 100000;
+    while (accepted_words <= record.last_index && cycle < limit) begin
+      held_cycles = 0;
+      while (held_cycles < 32 && accepted_words <= record.last_index && cycle < limit) begin
+        @(posedge clk);
+        if (pix_valid && !pix_ready && accepted_words > record.sof_index)
+          held_cycles++;
+        else
+          held_cycles = 0;
+      end
+      if (held_cycles == 32) begin
+        stalls++;
+        position = accepted_words - record.sof_index;
+        if (position / (cfg.width / 4) % 8 < 4)
+          upper_stalls++;
+        else
+          lower_stalls++;
+      end
+      u_axi.w_ready_percent = 100;
+      wait_cycles(2 + $urandom_range(4));
+      u_axi.w_ready_percent = 0;
+    end
+    u_axi.w_ready_percent = 100;
+    $display("stalls: %0d-pixel frame held %0d times, %0d in upper and %0d in lower halves", width, stalls,
+             upper_stalls, lower_stalls);
+    if (upper_stalls == 0 || lower_stalls == 0)
+      fail($sformatf("%0d-pixel frame: input held %0d times in upper and %0d in lower halves, expected both", width,
+                     upper_stalls, lower_stalls));
     finish_frame(record);
   endtask
 
@@ -1473,6 +1553,7 @@ module rwb_tb;
 
   task automatic test_reset_apb();
     rwb_frame_cfg_t cfg;
+    frame_plan_t plan;
     rwb_frame_record record;
     bit [31:0] rdata;
     bit slverr;
@@ -1521,7 +1602,42 @@ module rwb_tb;
     check_irq("APB reset after frame done");
     check_counters("after APB reset");
 
+    // Dropped words that arrive only while APB is in reset. The status crossing cannot move, so
+    // the core's 8-bit accumulator saturates and the first transfer after the reset carries 255.
+    cfg = make_cfg(64, 8, 2'd0, 1'b0);
+    program_frame(cfg);
+    plan = plain_plan(CONTENT_RANDOM);
+    plan.dropped_words = 600;
+    record = queue_frame(cfg, plan);
+    pause_before = record.first_index;
+    start_frame(record);
+    wait_taken("frame with dropped words");
+    wait_cycles(300);
+    #1.3;
+    apb_presetn = 1'b0;
+    wait_cycles(100);
+    pause_before = record.sof_index;
+    wait_accepted(record.sof_index, "dropped words during APB reset");
+    wait_cycles(100);
+    apb_presetn = 1'b1;
+    irq_enable = 5'b00000;
+    expected_sticky = '0;
+    expected_frame_count = 0;
+    expected_axi_errors = 0;
+    expected_counts = '{default: 0};
+    for (int i = 0; i < 20; i++) begin
+      apb_read(REG_DROPPED_WORDS, rdata);
+      if (rdata != 32'h0)
+        break;
+    end
+    if (rdata != 32'd255)
+      fail($sformatf("DROPPED_WORDS %0d after 600 dropped words during an APB reset, expected 255", rdata));
+    // The rest of the 600 can never reach the register, so the frame's own count is lowered
+    record.model.counts.dropped_words = 255;
     set_irq_enable(5'b00001);
+    pause_before = '1;
+    finish_frame(record);
+
     run_frame(make_cfg(64, 16, 2'd3, 1'b1), plain_plan(CONTENT_SMOOTH), record);
   endtask
 
@@ -1572,23 +1688,71 @@ module rwb_tb;
     run_frame(make_cfg(64, 16, 2'd0, 1'b0), plain_plan(CONTENT_RANDOM), record);
   endtask
 
+  // Start BIST, check that a read during the run shows nothing, and stop the run
+  task automatic bist_interrupted(input string how, input bit core_reset);
+    bit [20:0] bist_status;
+    bit [31:0] data;
+    bit [31:0] status;
+    tap_ir(IR_TEST_CTRL);
+    tap_dr(4, 32'b0010, data);
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, 32'b1, data);
+    tap_ir(IR_BIST_STATUS);
+    read_bist_status(bist_status);
+    if (bist_status != 21'b0)
+      fail($sformatf("BIST_STATUS %b while BIST runs", bist_status));
+    if (core_reset) begin
+      #0.43;
+      pulse_core_reset(7.0);
+      expected_sticky[CORE_RESET] = 1'b1;
+    end else begin
+      tap_ir(IR_TEST_CTRL);
+      tap_dr(4, 32'b0000, data);
+      tap_ir(IR_BIST_STATUS);
+    end
+    wait_cycles(8000);
+    read_bist_status(bist_status);
+    if (bist_status != 21'b0)
+      fail($sformatf("BIST_STATUS %b after the run was stopped by %s", bist_status, how));
+    if (core_reset) begin
+      wait_status(CORE_RESET, 1'b1, 40, "core reset during BIST", status);
+      apb_write(REG_STATUS, sticky_word(5'b10000));
+      expected_sticky[CORE_RESET] = 1'b0;
+    end
+  endtask
+
   task automatic test_bist(input bit with_fault);
     bit [20:0] bist_status;
     bit [20:0] expected;
     longint unsigned bist_cycles;
     bit [31:0] data;
     int fault_macro;
+    string fault_list;
     rwb_frame_record record;
 
     tap_reset();
     check_idcode("after Test-Logic-Reset");
 
     if (with_fault) begin
-      if (!$test$plusargs("ram_stuck=") || !$value$plusargs("fault_macro=%d", fault_macro)) begin
+      // +fault_macro lists the seeded macros by index, separated by commas
+      if (!$test$plusargs("ram_stuck=") || !$value$plusargs("fault_macro=%s", fault_list)) begin
         fail("bist_fault needs +ram_stuck=PATH and +fault_macro=INDEX");
         return;
       end
-      expected = 21'b11 | 21'(1) << (2 + fault_macro);
+      expected = 21'b1;
+      fault_macro = -1;
+      for (int i = 0; i <= fault_list.len(); i++) begin
+        if (i < fault_list.len() && fault_list[i] >= "0" && fault_list[i] <= "9") begin
+          fault_macro = (fault_macro < 0 ? 0 : 10 * fault_macro) + int'(fault_list[i] - "0");
+        end else if (fault_macro >= 0 && fault_macro <= 18 && (i == fault_list.len() || fault_list[i] == ",")) begin
+          expected[2 + fault_macro] = 1'b1;
+          fault_macro = -1;
+        end else begin
+          fail($sformatf("+fault_macro=%s is not a list of macro indices", fault_list));
+          return;
+        end
+      end
+      expected[1] = 1'b1;
     end else begin
       // Instruction register and data registers
       tap_ir(IR_IDCODE);
@@ -1610,6 +1774,10 @@ module rwb_tb;
       read_bist_status(bist_status);
       if (bist_status != 21'b0)
         fail($sformatf("BIST_STATUS %b after a start without bist_mode", bist_status));
+
+      // A core reset abandons a run, and so does clearing bist_mode, and done stays 0
+      bist_interrupted("core reset", 1'b1);
+      bist_interrupted("bist_mode cleared", 1'b0);
       expected = 21'b1;
     end
 
@@ -1667,10 +1835,12 @@ module rwb_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     case (test)
-      "workload", "w1080", "w720", "rotations", "geometry", "stalls", "axi_errors", "reset_core", "reset_apb":
+      "workload", "w1080", "w720", "rotations", "geometry", "axi_errors", "reset_core", "reset_apb":
         watchdog_cycles = 120000;
       "reset_tap", "bist", "bist_fault":
         watchdog_cycles = 150000;
+      "stalls":
+        watchdog_cycles = 250000;
       default: begin
         fail($sformatf("unknown test %s", test));
         finish_bench();
