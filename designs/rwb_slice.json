@@ -78,7 +78,7 @@
       "+test=reset_apb",
       "+test=reset_tap",
       "+test=bist",
-      "+test=bist_fault +fault_macro=6 +ram_stuck=rwb_tb.dut.u_slice1.u_bank2.u_macro"
+      "+test=bist_fault +fault_macro=6,17 +ram_stuck=rwb_tb.dut.u_slice1.u_bank2.u_macro,rwb_tb.dut.u_ring.g_macro[1].u_sram.u_macro"
     ],
     "timescale": "1ns/1ps"
   },

@@ -12,11 +12,38 @@ module fakeram7_64x256 (
   logic         stuck;
   string stuck_path;
 
-  // +ram_stuck=PATH names one instance as %m prints it. Bit 0 of address 5 then reads as 1.
+  function automatic string plain(string path);
+    string result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "[" || path[i] == "]") begin
+        result = {result, "_"};
+      end else if (path[i] != "\\" && path[i] != " ") begin
+        result = {result, path.substr(i, i)};
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic listed(string paths, string name);
+    int start = 0;
+    for (int i = 0; i <= paths.len(); i++) begin
+      if (i == paths.len() || paths[i] == ",") begin
+        if (plain(paths.substr(start, i - 1)) == plain(name)) begin
+          return 1'b1;
+        end
+        start = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // +ram_stuck takes a comma-separated list of instances as %m prints them, and
+  // bit 0 of address 5 of each reads as 1. Brackets, escapes and spaces are
+  // ignored in the comparison, so one path serves RTL and netlists alike.
   initial begin
     stuck = 1'b0;
     if ($value$plusargs("ram_stuck=%s", stuck_path)) begin
-      stuck = (stuck_path == $sformatf("%m"));
+      stuck = listed(stuck_path, $sformatf("%m"));
     end
   end
 
