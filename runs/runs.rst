@@ -59,6 +59,8 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - -
      - 4 chains a level, 7 and 56 lockups
 
+Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL*.
+
 .. image:: rwb_slice_placed.png
 
 .. image:: rwb_top_placed.png

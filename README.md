@@ -27,6 +27,7 @@ unless it says so.
 | hold 8 ps uncertainty, at SS and FF | not judged | | open (clock tree) |
 | throughput at least 3,990 pixels per 1,000 cycles | 4,000 (`FIGURE pixels_per_kcycle`, 90 degrees, incompressible, 2,048 px) | `signoff run --only bench`, `d304759` | met on RTL |
 | BIST through the TAP under 40,000 core cycles on the final netlists | 5,480 core cycles on RTL | `signoff run --only bench`, run `bist`, `d304759` | met on RTL; final netlists open |
+| testbench on RTL, mutants caught (85% of 30, 70% of 20 in control) | 12 runs pass at both levels; rwb_top 27 of 30 and 19 of 20, rwb_slice 29 of 30 and 19 of 20 | `signoff run --only bench,mutants`, `75cdccb` (top) and `0528a77` (slice) (*Bench and mutants, RTL*) | met; survivors listed there |
 | modes func, bist, shift, capture | one SDC a level, switched by mode; placement gate clean in all four | `make place-slice`, `make place-top`, `d304759` | constraints in place |
 | port budgets: pixel 0.4 ns, AXI 0.55 ns, APB 4.5 ns, TAP 20 ns, scan 45% | in the SDC through `at_mean_arrival` | `signoff run --early`, see *Runs* | early checks only |
 | clock insertion at most 595 ps, skew 100 ps engine, 80 ps slice | not measured | | open (clock tree) |
@@ -79,6 +80,9 @@ The test command is `make ci`. It runs, with a tally at the end:
   keep-outs, pin sides, macro orientation, scan flops, routing layers,
   `placed_cells`).
 
-Other targets: `make place-slice`, `make place-top`, `make early`,
+A clean clone ran `.ci/run` in about 11 minutes at commit `0528a77`, with
+the flow at 4 threads and each sign-off run at 4 threads side by side.
+
+Other targets: `make bench-p2` (the bench at P = 2, outside sign-off), `make place-slice`, `make place-top`, `make early`,
 `make bench`, `make mutants`. Build products go to `build/`, which is not part
 of the repository.
