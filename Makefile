@@ -6,6 +6,7 @@ THREADS ?= 8
 SIGNOFF := signoff run -j $(THREADS)
 
 include flow/flow.mk
+include flow/backend.mk
 
 .PHONY: help ci test-models bench bench-slice mutants mutants-slice bench-p2 picture
 

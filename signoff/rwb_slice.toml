@@ -4,8 +4,8 @@ design = "designs/rwb_slice.json"
 
 [files]
 synth = "build/flow/rwb_slice/1_synth.v"
-odb = "build/flow/rwb_slice/final.odb"
-gds = "build/flow/rwb_slice/final.gds"
+odb = "build/backend/rwb_slice/final.odb"
+gds = "build/backend/rwb_slice/final.gds"
 
 # Port budgets: every slice port is registered on both sides, and the top's wire
 # between the two registers gets 0.6 ns of the cycle, leaving 0.4 ns inside.
@@ -56,3 +56,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock branches"

@@ -11,7 +11,7 @@ gds = "build/flow/rwb_top/final.gds"
 [[macro]]
 name = "rwb_slice"
 lef = "build/flow/rwb_slice/views/rwb_slice.lef"
-gds = "build/flow/rwb_slice/final.gds"
+gds = "build/backend/rwb_slice/final.gds"
 lib = { slow = "build/flow/rwb_slice/views/rwb_slice_SS.lib", typical = "build/flow/rwb_slice/views/rwb_slice_TT.lib", fast = "build/flow/rwb_slice/views/rwb_slice_FF.lib" }
 
 [[macro]]

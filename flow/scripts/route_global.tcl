@@ -1,0 +1,37 @@
+# Global routing to M6, then timing and hold on the routes
+
+source $::env(RWB_SCRIPTS)/slice_corners.tcl
+read_db $::env(RWB_IN)
+read_corner_views
+set ::clock_tree_built 1
+set ::rwb_every_mode 1
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+set_slice_wire_rc
+set_dont_use $::env(RWB_DONT_USE)
+
+# Signals from M2 and the clock from M4, each up to M6. The power straps on M5 and M6 take their
+# own share of those layers, so the router keeps a quarter of every layer in reserve as the platform does.
+set_global_routing_layer_adjustment M2-$::env(RWB_MAX_LAYER) 0.25
+set report_dir [file dirname $::env(RWB_OUT)]
+global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 30 -verbose
+
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# Misses that the routes reveal are mended here, where the router can still follow.
+set setup_short [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(RWB_SETUP_MARGIN) / 2.0}]
+set hold_short [expr {[sta::worst_slack_cmd min] < 0}]
+if {$setup_short || $hold_short} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(RWB_SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(RWB_HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_corners "after repair"
+}
+report_design_area
+
+write_db $::env(RWB_OUT)

@@ -1,0 +1,41 @@
+# Slow and fast corners in one session, for the slice's stages from the clock tree on
+
+source $::env(RWB_SCRIPTS)/libraries.tcl
+
+# The banks have a typical view only, which both corners take.
+proc read_corner_views {} {
+  global kit vt_flavours macro_names
+  suppress_message STA 1212
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt $vt_flavours {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty -corner $corner [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+      }
+    }
+    foreach macro $macro_names {
+      read_liberty -corner $corner $kit/lib/NLDM/$macro.lib
+    }
+  }
+}
+
+# Placement estimates with the clock on M5, whose 19 ohm/um the platform's 51 overstates
+proc set_slice_wire_rc {} {
+  global kit
+  source $kit/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-$::env(RWB_MAX_LAYER) -clock M4-$::env(RWB_MAX_LAYER)
+}
+
+# Worst slack and total negative slack at each corner, in ps
+proc report_corners {title} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts [format "%s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $title $corner {*}$figures]
+  }
+}

@@ -1,0 +1,32 @@
+# Timing repair after the clock tree: setup at SS, then hold at FF
+
+source $::env(RWB_SCRIPTS)/slice_corners.tcl
+read_db $::env(RWB_IN)
+read_corner_views
+
+# Port budgets count from the mean arrival at the registers, which only the built tree gives,
+# so the SDC is read again here.
+set ::clock_tree_built 1
+set ::rwb_every_mode 1
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+set_slice_wire_rc
+set_dont_use $::env(RWB_DONT_USE)
+estimate_parasitics -placement
+report_corners "before repair"
+
+repair_design
+repair_timing -setup -setup_margin $::env(RWB_SETUP_MARGIN) -repair_tns 100
+report_corners "after setup repair"
+
+# Hold buffers go in last, and setup stays met while they do.
+repair_timing -hold -hold_margin $::env(RWB_HOLD_MARGIN) -max_buffer_percent 40
+report_corners "after hold repair"
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_corners "legal"
+report_design_area
+
+write_db $::env(RWB_OUT)
