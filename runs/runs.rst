@@ -58,6 +58,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - -
      - -
      - 4 chains a level, 7 and 56 lockups
+   * - *Slice, first routing*
+     - 6421434
+     - rwb_slice
+     - routed, filled, GDS
+     - +164.1 at SS (extracted, all modes)
+     - 0
+     - +3.5 at FF
+     - 0
+     - 0 router markers
+     - 9,139 um2 of cells, 55%
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL*.
 

@@ -38,7 +38,8 @@ macro = layout.layer(1001, 0)
 cell = layout.layer(1002, 0)
 top.shapes(die).insert(db.Box(top.bbox()))
 for instance in top.each_inst():
-    if instance.cell.name.startswith("VIA"):
+    # vias of the grid, and fill and decap, which would cover every row
+    if instance.cell.name.startswith(("VIA", "FILLER", "DECAP")):
         continue
     box = instance.bbox()
     large = box.width() * layout.dbu > 5.0 and box.height() * layout.dbu > 5.0
