@@ -7,8 +7,10 @@ SIGNOFF := signoff run -j $(THREADS)
 
 include flow/flow.mk
 include flow/backend.mk
+-include flow/checks.mk
+-include flow/gate.mk
 
-.PHONY: help ci test-models bench bench-slice mutants mutants-slice bench-p2 picture
+.PHONY: help ci signoff test-models bench bench-slice mutants mutants-slice bench-p2 picture
 
 help:
 	@echo "make ci            landing checks (the test command of the README)"
@@ -17,9 +19,13 @@ help:
 	@echo "make bench-p2      the bench with the compressor at 2 pixels a cycle"
 	@echo "make place-slice   slice through detailed placement; place-top for the top"
 	@echo "make early         sign-off's early checks on each placed level"
+	@echo "make signoff       both levels to GDS, sign-off of each and the own checks (hours)"
 
 ci:
 	scripts/run_checks.sh
+
+signoff:
+	scripts/run_signoff.sh
 
 # SRAM models, in Icarus with four-state values
 MODEL_TB_FILES := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_256x32.sv \

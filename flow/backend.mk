@@ -1,84 +1,130 @@
-# Onida-RWB slice back end: scan stitching, clock tree, repair, routing, fill, GDS and views
+# Onida-RWB back end of both levels: scan stitching, clock tree, repair, routing, ECO, fill, GDS and views
 
 BACKEND_BUILD ?= build/backend
 BACKEND_SLICE ?= $(BACKEND_BUILD)/rwb_slice
+BACKEND_TOP ?= $(BACKEND_BUILD)/rwb_top
 
 # Threads for OpenROAD. Routing repeats exactly only at a fixed count.
-BACKEND_THREADS ?= 4
+BACKEND_THREADS ?= 5
+TOP_BACKEND_THREADS ?= 8
 BACKEND_RUN = openroad -no_splash -no_init -threads $(BACKEND_THREADS) -exit
 
-# The tree runs in SLVT BUFx12 to keep insertion inside the slice's share of the 595 ps cap.
+# The trees run in SLVT BUFx12 to keep insertion inside the 595 ps cap.
 SLICE_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_SL
 SLICE_CLOCK_CLUSTER_SIZE ?= 30
 SLICE_CLOCK_CLUSTER_DIAMETER ?= 60
+TOP_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_SL
+TOP_CLOCK_CLUSTER_SIZE ?= 20
+TOP_CLOCK_CLUSTER_DIAMETER ?= 40
+
+# The top's slices hang on a trunk of their own, an H of fast buffers no more than 120 um apart.
+TOP_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
+TOP_TRUNK_SPAN ?= 120
 
 # Margins of repair, in ps, over the SDC's uncertainty
 SLICE_SETUP_MARGIN ?= 20
-SLICE_HOLD_MARGIN ?= 10
+SLICE_HOLD_MARGIN ?= 14
+TOP_SETUP_MARGIN ?= 20
+TOP_HOLD_MARGIN ?= 16
+
+
+# Slew and capacitance margin of the repairs before routing, in percent, since detailed routes
+# load long nets more than the estimates do
+SLICE_SLEW_MARGIN ?= 15
+TOP_SLEW_MARGIN ?= 15
 
 # Insertion and skew limits of clock-report-slice: 595 ps less the top's 350 ps, and 80 ps
 SLICE_MAX_INSERTION_PS ?= 245
 SLICE_MAX_SKEW_PS ?= 80
 
-# The kit ships no layout of the banks, so they stay black boxes in the GDS.
-SLICE_GDS_ALLOW_EMPTY = fakeram.*
+# The kit ships no layout of the SRAMs, so they stay black boxes in the GDS.
+GDS_ALLOW_EMPTY = fakeram.*
 SLICE_GDS_LIBS = $(foreach vt,$(SLICE_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+TOP_GDS_LIBS = $(foreach vt,$(TOP_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds) \
+  $(BACKEND_SLICE)/final.gds
 
 BACKEND_ENV = $(SLICE_ENV) RWB_CLOCK_BUFFER=$(SLICE_CLOCK_BUFFER) \
   RWB_CLOCK_CLUSTER_SIZE=$(SLICE_CLOCK_CLUSTER_SIZE) RWB_CLOCK_CLUSTER_DIAMETER=$(SLICE_CLOCK_CLUSTER_DIAMETER) \
-  RWB_SETUP_MARGIN=$(SLICE_SETUP_MARGIN) RWB_HOLD_MARGIN=$(SLICE_HOLD_MARGIN)
+  RWB_SETUP_MARGIN=$(SLICE_SETUP_MARGIN) RWB_HOLD_MARGIN=$(SLICE_HOLD_MARGIN) RWB_SLEW_MARGIN=$(SLICE_SLEW_MARGIN)
 
-.PHONY: backend-slice clock-report-slice
+# The top times its slices with the routed slice's own views.
+TOP_SLICE_VIEWS = $(BACKEND_SLICE)/views
+TOP_BACKEND_ENV = RWB_VT="$(TOP_VT)" RWB_MACROS="$(TOP_MACROS)" RWB_SDC=flow/sdc/rwb_top.sdc RWB_DONT_USE="$(FLOW_DONT_USE)" \
+  RWB_MAX_LAYER=$(TOP_MAX_LAYER) RWB_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+  RWB_CLOCK_TRUNK=top_clock_trunk.tcl RWB_CLOCK_TRUNK_MASTERS=rwb_slice \
+  RWB_TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) RWB_TRUNK_SPAN=$(TOP_TRUNK_SPAN) \
+  RWB_CLOCK_BUFFER=$(TOP_CLOCK_BUFFER) \
+  RWB_CLOCK_CLUSTER_SIZE=$(TOP_CLOCK_CLUSTER_SIZE) RWB_CLOCK_CLUSTER_DIAMETER=$(TOP_CLOCK_CLUSTER_DIAMETER) \
+  RWB_SETUP_MARGIN=$(TOP_SETUP_MARGIN) RWB_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RWB_SLEW_MARGIN=$(TOP_SLEW_MARGIN)
+TOP_VIEW_FILES = $(foreach corner,SS FF,$(TOP_SLICE_VIEWS)/rwb_slice_$(corner).lib)
 
-# One back-end stage: $(1) stage, $(2) script, $(3) input, $(4) further files of the key
+.PHONY: backend-slice backend-top clock-report-slice bump-sources bump-sources-check
+
+# One back-end stage: $(1) level folder, $(2) stage, $(3) script, $(4) input, $(5) further files
+# of the key, $(6) settings, $(7) threads
 define backend_stage
-$(BACKEND_SLICE)/$(1).key: $(3) rwb-flow-force
-	$$(call write_key,$(3) flow/scripts/$(2) flow/scripts/slice_corners.tcl flow/scripts/libraries.tcl $(4),$(BACKEND_ENV))
+$(1)/$(2).key: $(4) rwb-flow-force
+	$$(call write_key,$(4) flow/scripts/$(3) flow/scripts/corners.tcl flow/scripts/libraries.tcl $(5),$(6))
 
-$(BACKEND_SLICE)/$(1).odb: $(BACKEND_SLICE)/$(1).key
-	@mkdir -p $(BACKEND_SLICE)/logs
-	@echo "== $(BACKEND_SLICE) $(1)"
-	@env $(BACKEND_ENV) RWB_IN=$(3) RWB_OUT=$$@.partial RWB_SCRIPTS=flow/scripts \
-	  /usr/bin/time -f "elapsed %e s, peak %M kB" $(BACKEND_RUN) flow/scripts/$(2) > $(BACKEND_SLICE)/logs/$(1).log 2>&1 \
-	  || { tail -20 $(BACKEND_SLICE)/logs/$(1).log; exit 1; }
+$(1)/$(2).odb: $(1)/$(2).key
+	@mkdir -p $(1)/logs
+	@echo "== $(1) $(2)"
+	@env $(6) RWB_IN=$(4) RWB_OUT=$$@.partial RWB_SCRIPTS=flow/scripts \
+	  /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_splash -no_init -threads $(7) -exit \
+	  flow/scripts/$(3) > $(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(1)/logs/$(2).log; exit 1; }
 	@mv -f $$@.partial $$@
-	@grep -E '^(after|before|global route|legal|routed|scan chains|Design area|elapsed)' $(BACKEND_SLICE)/logs/$(1).log || true
+	@grep -E '^(after|before|global route|legal|routed|repaired|eco|scan chains|Design area|elapsed)' $(1)/logs/$(2).log || true
 endef
 
-$(eval $(call backend_stage,4_1_scan,scan_stitch.tcl,$(SLICE_DIR)/3_2_detail_place.odb,))
-$(eval $(call backend_stage,4_2_cts,slice_cts.tcl,$(BACKEND_SLICE)/4_1_scan.odb,flow/sdc/rwb_slice.sdc))
-$(eval $(call backend_stage,4_3_repair,slice_repair.tcl,$(BACKEND_SLICE)/4_2_cts.odb,flow/sdc/rwb_slice.sdc))
-$(eval $(call backend_stage,5_1_global_route,route_global.tcl,$(BACKEND_SLICE)/4_3_repair.odb,flow/sdc/rwb_slice.sdc))
-$(eval $(call backend_stage,5_2_detail_route,route_detail.tcl,$(BACKEND_SLICE)/5_1_global_route.odb,))
-$(eval $(call backend_stage,5_3_fill,slice_fill.tcl,$(BACKEND_SLICE)/5_2_detail_route.odb,))
-$(eval $(call backend_stage,final,slice_final.tcl,$(BACKEND_SLICE)/5_3_fill.odb,flow/sdc/rwb_slice.sdc))
+# Stages of a level: $(1) level folder, $(2) placed database, $(3) tree script, $(4) SDC,
+# $(5) settings, $(6) threads, $(7) further files of the keys from the tree on
+define backend_level
+$(eval $(call backend_stage,$(1),4_1_scan,scan_stitch.tcl,$(2),,$(5),$(6)))
+$(eval $(call backend_stage,$(1),4_2_cts,$(3),$(1)/4_1_scan.odb,$(4) $(7),$(5),$(6)))
+$(eval $(call backend_stage,$(1),4_3_repair,repair.tcl,$(1)/4_2_cts.odb,$(4) $(7),$(5),$(6)))
+$(eval $(call backend_stage,$(1),5_1_global_route,route_global.tcl,$(1)/4_3_repair.odb,$(4) $(7),$(5),$(6)))
+$(eval $(call backend_stage,$(1),5_2_detail_route,route_detail.tcl,$(1)/5_1_global_route.odb,,$(5),$(6)))
+$(eval $(call backend_stage,$(1),5_3_eco,eco.tcl,$(1)/5_2_detail_route.odb,flow/scripts/extract.tcl $(4) $(7),$(5),$(6)))
+$(eval $(call backend_stage,$(1),5_4_fill,fill.tcl,$(1)/5_3_eco.odb,,$(5),$(6)))
+$(eval $(call backend_stage,$(1),final,final.tcl,$(1)/5_4_fill.odb,$(4) $(7),$(5),$(6)))
 
 # The chains are traced again on the stitched database before the tree is built on it.
-$(BACKEND_SLICE)/4_2_cts.key: $(BACKEND_SLICE)/4_1_scan.ok
+$(1)/4_2_cts.key: $(1)/4_1_scan.ok
 
-$(BACKEND_SLICE)/4_1_scan.ok: $(BACKEND_SLICE)/4_1_scan.odb flow/scripts/scan_report.tcl
-	@rm -f $@
-	@env RWB_IN=$< $(BACKEND_RUN) flow/scripts/scan_report.tcl > $(BACKEND_SLICE)/logs/4_1_scan_report.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|scan chains)' $(BACKEND_SLICE)/logs/4_1_scan_report.log; test $$status -eq 0
-	@touch $@
+$(1)/4_1_scan.ok: $(1)/4_1_scan.odb flow/scripts/scan_report.tcl
+	@rm -f $$@
+	@env RWB_IN=$$< openroad -no_splash -no_init -exit flow/scripts/scan_report.tcl > $(1)/logs/4_1_scan_report.log 2>&1; \
+	  status=$$$$?; grep -E '^(PASS|FAIL|scan chains)' $(1)/logs/4_1_scan_report.log; test $$$$status -eq 0
+	@touch $$@
+endef
 
-# GDS from the final DEF. KLayout finds the LEFs relative to the DEF's folder, so the
-# technology file is written there.
-$(BACKEND_SLICE)/final.gds: $(BACKEND_SLICE)/final.odb
-	@echo "== $(BACKEND_SLICE) GDS"
+$(eval $(call backend_level,$(BACKEND_SLICE),$(SLICE_DIR)/3_2_detail_place.odb,cts.tcl,flow/sdc/rwb_slice.sdc,$(BACKEND_ENV),$(BACKEND_THREADS),))
+$(eval $(call backend_level,$(BACKEND_TOP),$(TOP_DIR)/3_2_detail_place.odb,cts.tcl,flow/sdc/rwb_top.sdc,$(TOP_BACKEND_ENV),$(TOP_BACKEND_THREADS),$(TOP_VIEW_FILES) flow/scripts/top_clock_trunk.tcl))
+
+# GDS from the final DEF: $(1) level folder, $(2) level, $(3) LEFs of its macros, $(4) GDS libraries,
+# $(5) Vt flavours.
+# KLayout finds the LEFs relative to the DEF's folder, so the technology file is written there.
+define level_gds
+$(1)/final.gds: $(1)/final.odb $(filter %.gds,$(4))
+	@echo "== $(1) GDS"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  --output $(BACKEND_SLICE)/klayout.lyt --reference-dir $(BACKEND_SLICE) \
+	  --output $(1)/klayout.lyt --reference-dir $(1) \
 	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	  $(foreach vt,$(SLICE_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
-	  $(foreach macro,$(SLICE_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
-	@GDS_ALLOW_EMPTY='$(SLICE_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=rwb_slice \
-	  -rd in_def=$(BACKEND_SLICE)/final.def -rd in_files="$(SLICE_GDS_LIBS)" -rd seal_file="" \
-	  -rd out_file=$(BACKEND_SLICE)/final.partial.gds -rd tech_file=$(BACKEND_SLICE)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BACKEND_SLICE)/logs/gds.log 2>&1 \
-	  || { tail -20 $(BACKEND_SLICE)/logs/gds.log; exit 1; }
-	@mv -f $(BACKEND_SLICE)/final.partial.gds $@
+	  $(foreach vt,$(5),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+	  $(3) > $(1)/logs/gds_tech.log 2>&1 || { tail -20 $(1)/logs/gds_tech.log; exit 1; }
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(2) \
+	  -rd in_def=$(1)/final.def -rd in_files="$(4)" -rd seal_file="" \
+	  -rd out_file=$(1)/final.partial.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(1)/logs/gds.log; exit 1; }
+	@mv -f $(1)/final.partial.gds $$@
+endef
 
-# Views for the top: the abstract, and one Liberty file a corner, each in a session of its own
+$(eval $(call level_gds,$(BACKEND_SLICE),rwb_slice,$(foreach macro,$(SLICE_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef),$(SLICE_GDS_LIBS),$(SLICE_VT)))
+$(eval $(call level_gds,$(BACKEND_TOP),rwb_top,$(foreach macro,$(TOP_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) $(abspath $(BACKEND_SLICE)/views/rwb_slice.lef),$(TOP_GDS_LIBS),$(TOP_VT)))
+
+# Views of the slice for the top: the abstract, and one Liberty file a corner, each in a session of its own
 BACKEND_VIEWS = $(BACKEND_SLICE)/views/rwb_slice.lef $(foreach corner,SS TT FF,$(BACKEND_SLICE)/views/rwb_slice_$(corner).lib)
 
 $(BACKEND_SLICE)/views/rwb_slice.lef: $(BACKEND_SLICE)/final.odb flow/scripts/write_abstract.tcl
@@ -95,9 +141,24 @@ $(BACKEND_SLICE)/views/rwb_slice_%.lib: $(BACKEND_SLICE)/final.odb flow/scripts/
 
 backend-slice: $(BACKEND_SLICE)/final.gds $(BACKEND_VIEWS)
 
+backend-top: $(BACKEND_TOP)/final.gds
+
 # Insertion and skew at both corners, which sign-off does not hold to the slice's own limits
 clock-report-slice: $(BACKEND_SLICE)/final.odb flow/scripts/clock_report.tcl
 	@env $(BACKEND_ENV) RWB_IN=$< RWB_SPEF=$(BACKEND_SLICE)/final.spef RWB_SCRIPTS=flow/scripts \
 	  RWB_MAX_INSERTION_PS=$(SLICE_MAX_INSERTION_PS) RWB_MAX_SKEW_PS=$(SLICE_MAX_SKEW_PS) \
 	  $(BACKEND_RUN) flow/scripts/clock_report.tcl > $(BACKEND_SLICE)/logs/clock_report.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  bank|[0-9]+ register)' $(BACKEND_SLICE)/logs/clock_report.log; test $$status -eq 0
+
+# Feed points of the bump lattice for the top's IR check, from its power grid. The output is
+# committed, since sign-off reads it from the configuration, and CI compares the two.
+bump-sources: $(TOP_DIR)/2_4_pdn.odb flow/scripts/bump_sources.tcl
+	@env RWB_IN=$< RWB_OUT=signoff/rwb_top.bumps.toml openroad -no_splash -no_init -exit flow/scripts/bump_sources.tcl
+
+bump-sources-check: $(TOP_DIR)/2_4_pdn.odb flow/scripts/bump_sources.tcl
+	@env RWB_IN=$< RWB_OUT=$(TOP_DIR)/bumps.toml openroad -no_splash -no_init -exit flow/scripts/bump_sources.tcl
+	@if cmp -s $(TOP_DIR)/bumps.toml signoff/rwb_top.bumps.toml; then \
+	  echo "PASS bump sources: signoff/rwb_top.bumps.toml matches the grid"; \
+	else \
+	  echo "FAIL bump sources: signoff/rwb_top.bumps.toml differs from the grid (make bump-sources)"; exit 1; \
+	fi

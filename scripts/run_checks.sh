@@ -17,13 +17,14 @@ step() {
 
 # signoff groups that need only the sources
 step models make -s test-models
-step bench_slice signoff run signoff/rwb_slice.toml -j "$threads" --only lock,design,bench,mutants --out build/signoff/rwb_slice.bench
-step bench_top signoff run signoff/rwb_top.toml -j "$threads" --only lock,design,bench,mutants --out build/signoff/rwb_top.bench
+step bench_slice signoff run signoff/rwb_slice.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/rwb_slice.bench
+step bench_top signoff run signoff/rwb_top.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/rwb_top.bench
 
 # slice flow through placement, then its early sign-off and the floorplan targets
-# the top is held to its SDC on its synthesized netlist, since CI places only the slice
+# the top is held to its SDC on its synthesized netlist, since CI places only the slice, and its
+# power grid to the committed bump feed points
 step flow bash -c "make -s place-slice slice-views synth-top FLOW_THREADS=$threads \
-  && make -s early check-floorplan FLOW_THREADS=$threads EARLY_TOP_INPUT=build/flow/rwb_top/1_synth.v FLOORPLAN_LEVELS=rwb_slice"
+  && make -s early check-floorplan bump-sources-check FLOW_THREADS=$threads EARLY_TOP_INPUT=build/flow/rwb_top/1_synth.v FLOORPLAN_LEVELS=rwb_slice"
 wait
 
 passed=0

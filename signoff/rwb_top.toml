@@ -1,18 +1,18 @@
 # Onida-RWB top level: the implementation's side of sign-off
-include = "signoff/rwb_top.limits.toml"
+include = ["signoff/rwb_top.limits.toml", "signoff/rwb_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/rwb_top/1_synth.v"
-odb = "build/flow/rwb_top/final.odb"
-gds = "build/flow/rwb_top/final.gds"
+odb = "build/backend/rwb_top/final.odb"
+gds = "build/backend/rwb_top/final.gds"
 
 [[macro]]
 name = "rwb_slice"
-lef = "build/flow/rwb_slice/views/rwb_slice.lef"
+lef = "build/backend/rwb_slice/views/rwb_slice.lef"
 gds = "build/backend/rwb_slice/final.gds"
-lib = { slow = "build/flow/rwb_slice/views/rwb_slice_SS.lib", typical = "build/flow/rwb_slice/views/rwb_slice_TT.lib", fast = "build/flow/rwb_slice/views/rwb_slice_FF.lib" }
+lib = { slow = "build/backend/rwb_slice/views/rwb_slice_SS.lib", typical = "build/backend/rwb_slice/views/rwb_slice_TT.lib", fast = "build/backend/rwb_slice/views/rwb_slice_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -47,3 +47,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock branches"

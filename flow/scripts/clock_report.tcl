@@ -1,6 +1,6 @@
 # Clock insertion and skew of a routed slice at each corner, against the specification's limits
 
-source $::env(RWB_SCRIPTS)/slice_corners.tcl
+source $::env(RWB_SCRIPTS)/corners.tcl
 read_db $::env(RWB_IN)
 read_corner_views
 set ::clock_tree_built 1
@@ -13,7 +13,7 @@ if {[info exists ::env(RWB_SPEF)]} {
     read_spef -corner $corner $::env(RWB_SPEF)
   }
 } else {
-  set_slice_wire_rc
+  set_estimate_rc
   estimate_parasitics -placement
   puts "parasitics: placement estimates"
 }

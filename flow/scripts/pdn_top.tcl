@@ -1,5 +1,5 @@
 # rwb_top power grid: rails and M5/M6 straps in the spine, M7 over everything down to the
-# slices' M6 straps, and wide M8/M9 straps for the bump lattice
+# slices' M6 straps, and wide M8/M9 straps under the bump lattice
 
 read_db $::env(RWB_IN)
 
@@ -16,8 +16,33 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+
+# M8 and M9 pairs lie under every row and column of the 50 um bump lattice and halfway between
+# them, so that a bump of either rail lands on its own strap wherever it sits. The lattice has a
+# site for every 50 um of the outline, centred on it. The offset is that of the first strap's
+# centre line, and a pair's two straps stand one width apart.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set bump_pitch 50.0
+set strap_width 1.6
+set pair_pitch [expr {$bump_pitch / 2}]
+foreach {layer low high core_low} [list \
+    M9 [$die xMin] [$die xMax] [$core xMin] \
+    M8 [$die yMin] [$die yMax] [$core yMin]] {
+  set length [expr {($high - $low) / double($dbu)}]
+  set sites [expr {round($length / $bump_pitch)}]
+  set first [expr {$low / double($dbu) + ($length - ($sites - 1) * $bump_pitch) / 2}]
+  set first_strap [expr {$first - $strap_width - $core_low / double($dbu)}]
+  set offset [expr {fmod($first_strap, $pair_pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $pair_pitch}]
+  }
+  puts [format "%s: %d bump sites from %.3f um, straps at offset %.3f um" $layer $sites $first $offset]
+  add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing $strap_width \
+    -pitch $pair_pitch -offset $offset
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

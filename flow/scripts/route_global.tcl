@@ -1,13 +1,13 @@
 # Global routing to M6, then timing and hold on the routes
 
-source $::env(RWB_SCRIPTS)/slice_corners.tcl
+source $::env(RWB_SCRIPTS)/corners.tcl
 read_db $::env(RWB_IN)
 read_corner_views
 set ::clock_tree_built 1
 set ::rwb_every_mode 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
-set_slice_wire_rc
+set_estimate_rc
 set_dont_use $::env(RWB_DONT_USE)
 
 # Signals from M2 and the clock from M4, each up to M6. The power straps on M5 and M6 take their
@@ -22,9 +22,14 @@ report_corners "global route"
 # Misses that the routes reveal are mended here, where the router can still follow.
 set setup_short [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(RWB_SETUP_MARGIN) / 2.0}]
 set hold_short [expr {[sta::worst_slack_cmd min] < 0}]
-if {$setup_short || $hold_short} {
+set slew_repair [info exists ::env(RWB_SLEW_MARGIN)]
+if {$setup_short || $hold_short || $slew_repair} {
   global_route -start_incremental
-  repair_design
+  if {$slew_repair} {
+    repair_design -slew_margin $::env(RWB_SLEW_MARGIN) -cap_margin $::env(RWB_SLEW_MARGIN)
+  } else {
+    repair_design
+  }
   repair_timing -setup -setup_margin $::env(RWB_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(RWB_HOLD_MARGIN)
   detailed_placement

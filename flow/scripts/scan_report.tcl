@@ -179,25 +179,54 @@ verdict scan/lockups [concat $unlocked $wrong_clock] \
 verdict scan/synchronisers $bad_ends \
   "synchroniser first stages not followed by their own second stage"
 
-# every SE pin on the enable that the clock gates take
-set enables {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    dict set enables [[root_net [net_of $inst SE]] getName] 1
-  }
-}
-set stray {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set net [net_of $inst SE]
-    if {$net eq "NULL" || [dict size $enables] != 1} {
-      lappend stray [$inst getName]
-    } elseif {![dict exists $enables [[root_net $net] getName]]} {
-      lappend stray [$inst getName]
+# every SE pin retimed alike from scan_en
+proc retiming_of {net} {
+  set flops 0
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    if {[string match DFF* [[$driver getMaster] getName]]} {
+      incr flops
+      set net [net_of $driver D]
+    } else {
+      set net [net_of $driver A]
     }
   }
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [[lindex [$net getBTerms] 0] getName] ne "scan_en"} {
+    return 0
+  }
+  return $flops
 }
-verdict scan/enable $stray "SE pins off the retimed scan enable"
+set depth_of {}
+set depths {}
+set stray {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match ICG* $master]} continue
+  set net [net_of $inst SE]
+  if {$net eq "NULL"} {
+    lappend stray [$inst getName]
+    continue
+  }
+  set net [root_net $net]
+  if {![dict exists $depth_of [$net getName]]} {
+    dict set depth_of [$net getName] [retiming_of $net]
+  }
+  set depth [dict get $depth_of [$net getName]]
+  if {$depth == 0} {
+    lappend stray [$inst getName]
+  }
+  dict set depths $depth 1
+}
+if {[dict size $depths] > 1} {
+  lappend stray "retiming depths [dict keys $depths]"
+}
+verdict scan/enable $stray "SE pins not retimed alike from scan_en"
 
 puts [format "scan chains: %d scan flops in chains of %s, spread %.2f%%, %d lockup latches" \
   $scan_flops [join $lengths /] $spread $lockups]

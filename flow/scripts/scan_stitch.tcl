@@ -169,52 +169,59 @@ foreach entry $order {
 }
 lappend chains $chain
 
-# The retimed scan enable is the net that the level's clock gates take as SE.
-set enable_nets {}
+# Retimed scan enables
+# Each unit of the top has its own copy of the last retiming stage, and a slice has one. Every
+# scan flop and clock gate must take its SE from scan_en through the same number of flops.
+set retimed_by {}
+proc retiming_of {net} {
+  global retimed_by
+  set name [$net getName]
+  if {[dict exists $retimed_by $name]} {
+    return [dict get $retimed_by $name]
+  }
+  set flops 0
+  while {[set driver [driver_of $net]] ne "NULL"} {
+    if {[string match DFF* [[$driver getMaster] getName]]} {
+      incr flops
+      set net [net_of $driver D]
+    } else {
+      set net [net_of $driver A]
+    }
+  }
+  set port [lindex [$net getBTerms] 0]
+  if {$port eq "" || [$port getName] ne "scan_en"} {
+    set flops 0
+  }
+  dict set retimed_by $name $flops
+  return $flops
+}
+
+set enable_users [dict values $scan_flops]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    dict set enable_nets [[root_net [net_of $inst SE]] getName] 1
+    lappend enable_users $inst
   }
 }
-if {[dict size $enable_nets] != 1} {
-  error "clock gates take [dict size $enable_nets] scan enables: [dict keys $enable_nets]"
-}
-set scan_enable [$block findNet [lindex [dict keys $enable_nets] 0]]
-
-# It must come from the scan_en port through at least one plain flop.
-set net $scan_enable
-set retiming {}
-while {[set driver [driver_of $net]] ne "NULL"} {
-  if {[string match DFF* [[$driver getMaster] getName]]} {
-    lappend retiming [$driver getName]
-    set net [net_of $driver D]
-  } else {
-    set net [net_of $driver A]
+set enables {}
+foreach inst $enable_users {
+  set net [net_of $inst SE]
+  if {$net eq "NULL"} {
+    error "[$inst getName] has no scan enable"
   }
+  set net [root_net $net]
+  dict set enables [$net getName] [retiming_of $net]
 }
-set port [lindex [$net getBTerms] 0]
-if {![llength $retiming] || $port eq "" || [$port getName] ne "scan_en"} {
-  error "scan enable [$scan_enable getName] does not come from scan_en through a retiming flop"
+set depths [lsort -unique [dict values $enables]]
+if {[llength $depths] != 1 || [lindex $depths 0] == 0} {
+  error "scan enables are not all retimed alike from scan_en: $enables"
 }
-puts "scan enable: [$scan_enable getName], retimed by $retiming"
-
-# every scan flop's SE on it
-set moved 0
-dict for {name inst} $scan_flops {
-  set se [$inst findITerm SE]
-  if {[$se getNet] eq "NULL" || [root_net [$se getNet]] ne $scan_enable} {
-    $se disconnect
-    $se connect $scan_enable
-    incr moved
-  }
-}
-puts "scan enable: $moved SE pins moved onto it"
+puts "scan enable: [dict size $enables] copies, each retimed by $depths flops"
 
 # Stitch. SDFH has only QN, so every flop inverts the chain: a bit leaves a chain of
 # length L inverted when L is odd, and the shift patterns allow for it.
 set report_file [file join [file dirname $::env(RWB_OUT)] scan_chains.txt]
 set report [open $report_file w]
-puts $report "# scan enable [$scan_enable getName], retimed by [llength $retiming] flops"
+puts $report "# scan enable: [dict size $enables] copies, each retimed by $depths flops"
 puts $report "# chain position instance branch"
 set lockups 0
 set index 0

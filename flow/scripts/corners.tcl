@@ -1,8 +1,9 @@
-# Slow and fast corners in one session, for the slice's stages from the clock tree on
+# Slow and fast corners in one session, for the stages from the clock tree on
 
 source $::env(RWB_SCRIPTS)/libraries.tcl
 
-# The banks have a typical view only, which both corners take.
+# The SRAMs have a typical view only, which both corners take. The top also reads the routed
+# slice's own view of each corner.
 proc read_corner_views {} {
   global kit vt_flavours macro_names
   suppress_message STA 1212
@@ -16,11 +17,14 @@ proc read_corner_views {} {
     foreach macro $macro_names {
       read_liberty -corner $corner $kit/lib/NLDM/$macro.lib
     }
+    if {[info exists ::env(RWB_SLICE_VIEWS)]} {
+      read_liberty -corner $corner $::env(RWB_SLICE_VIEWS)/rwb_slice_$tag.lib
+    }
   }
 }
 
 # Placement estimates with the clock on M5, whose 19 ohm/um the platform's 51 overstates
-proc set_slice_wire_rc {} {
+proc set_estimate_rc {} {
   global kit
   source $kit/setRC.tcl
   set_wire_rc -clock -layer M5

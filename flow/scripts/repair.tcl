@@ -1,6 +1,6 @@
 # Timing repair after the clock tree: setup at SS, then hold at FF
 
-source $::env(RWB_SCRIPTS)/slice_corners.tcl
+source $::env(RWB_SCRIPTS)/corners.tcl
 read_db $::env(RWB_IN)
 read_corner_views
 
@@ -10,12 +10,18 @@ set ::clock_tree_built 1
 set ::rwb_every_mode 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
-set_slice_wire_rc
+set_estimate_rc
 set_dont_use $::env(RWB_DONT_USE)
 estimate_parasitics -placement
 report_corners "before repair"
 
-repair_design
+# A level may ask for slew and capacitance margin, since detailed routes load long nets more
+# than the estimates do.
+if {[info exists ::env(RWB_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(RWB_SLEW_MARGIN) -cap_margin $::env(RWB_SLEW_MARGIN)
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(RWB_SETUP_MARGIN) -repair_tns 100
 report_corners "after setup repair"
 

@@ -1,6 +1,6 @@
 # Final database, DEF, netlist and parasitics of the routed slice, and its timing at both corners
 
-source $::env(RWB_SCRIPTS)/slice_corners.tcl
+source $::env(RWB_SCRIPTS)/corners.tcl
 read_db $::env(RWB_IN)
 set out_dir [file dirname $::env(RWB_OUT)]
 
@@ -26,3 +26,4 @@ report_corners "routed"
 report_checks -scenes slow -path_delay max -group_path_count 5 -format end
 report_checks -scenes fast -path_delay min -group_path_count 5 -format end
 report_design_area
+puts [format "final: %d slew, %d capacitance violations" [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]

@@ -1,29 +1,44 @@
-# Slice clock tree from the clk pin at the middle of the south edge
+# Clock tree of a level: the slice's from the clk pin at the middle of its south edge, the top's
+# from the clk pin at its southwest corner
 
-source $::env(RWB_SCRIPTS)/slice_corners.tcl
+source $::env(RWB_SCRIPTS)/corners.tcl
 read_db $::env(RWB_IN)
 read_corner_views
 set ::rwb_every_mode 1
 read_mode_sdc func
-set_slice_wire_rc
+set_estimate_rc
 set_dont_use $::env(RWB_DONT_USE)
 set block [ord::get_db_block]
 
-# The tree builder would put the banks on a macro tree of their own, clocked well before the
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
 # registers around them. Take their clock pins off and hang them on the register tree afterwards.
+# The top's slices come off too, for a trunk of their own.
+set trunk_masters {}
+if {[info exists ::env(RWB_CLOCK_TRUNK)]} {
+  set trunk_masters $::env(RWB_CLOCK_TRUNK_MASTERS)
+}
 set banks {}
+set trunk_sinks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  if {[[$inst getMaster] getName] in $trunk_masters} {
+    lappend trunk_sinks $inst
+  } else {
     lappend banks $inst [$iterm getNet]
-    $iterm disconnect
   }
+  $iterm disconnect
 }
 
+set tree_options {}
+if {[info exists ::env(RWB_CLOCK_OPTIONS)]} {
+  set tree_options $::env(RWB_CLOCK_OPTIONS)
+}
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(RWB_CLOCK_BUFFER) -buf_list $::env(RWB_CLOCK_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(RWB_CLOCK_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(RWB_CLOCK_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_max_diameter $::env(RWB_CLOCK_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load \
+  {*}$tree_options
 
 # Leaf nets of a clock net's own tree, past the tree's buffers but not past a clock gate
 proc leaf_nets {net} {
@@ -103,6 +118,10 @@ foreach {inst net} $banks {
   puts [format "%s clk from %s on %s, beside leaf %s" [$inst getName] [$buffer getName] \
     [$parent getName] [$best getName]]
   incr index
+}
+
+if {[info exists ::env(RWB_CLOCK_TRUNK)]} {
+  source $::env(RWB_SCRIPTS)/$::env(RWB_CLOCK_TRUNK)
 }
 global_connect
 

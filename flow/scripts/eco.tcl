@@ -1,0 +1,73 @@
+# Last repair on the routed database: slew misses on extracted parasitics, by Vt swap alone
+#
+# A driver that misses the slew limit is swapped to its SLVT twin, which has the same footprint
+# and pins, so no cell moves and no wire changes. Buffering and resizing were tried first and
+# abandoned, because the router's incremental pass over a routed level ran for most of an hour.
+
+source $::env(RWB_SCRIPTS)/corners.tcl
+set out_dir [file dirname $::env(RWB_OUT)]
+exec env RWB_IN=$::env(RWB_IN) RWB_SPEF=$out_dir/eco.spef \
+  openroad -no_splash -no_init -exit $::env(RWB_SCRIPTS)/extract.tcl > $out_dir/logs/eco_extract.log 2>@1
+
+read_db $::env(RWB_IN)
+read_corner_views
+set ::clock_tree_built 1
+set ::rwb_every_mode 1
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/eco.spef
+}
+report_corners "routed"
+puts [format "routed: %d slew, %d capacitance violations" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+# Drivers of the nets whose loads miss the limit, with the kit's flavour suffix swapped
+set db [ord::get_db]
+set swapped {}
+foreach round {1 2 3} {
+  set drivers {}
+  report_check_types -max_slew -violators > $out_dir/eco_slew_$round.rpt
+  set file [open $out_dir/eco_slew_$round.rpt]
+  set violators {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      dict set violators $name 1
+    }
+  }
+  close $file
+  if {[sta::max_slew_violation_count] > 0 && ![dict size $violators]} {
+    error "eco: the slew report was not understood"
+  }
+  foreach name [dict keys $violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: no pin $name"
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set count 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} continue
+    set twin [$db findMaster ${stem}SL]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    lappend swapped "$name $master"
+    incr count
+  }
+  puts "eco round $round: [dict size $drivers] drivers of slew misses, $count swapped to SLVT"
+  if {!$count} break
+}
+report_corners "eco"
+puts [format "eco: %d slew, %d capacitance violations, %d cells swapped" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength $swapped]]
+foreach entry $swapped {
+  puts "  swapped $entry"
+}
+
+write_db $::env(RWB_OUT)
