@@ -327,12 +327,36 @@ so that the placed slice comes nearest 27,000. The locked ``cells`` of each
 level (54,000 and 32,000) is a ceiling at twice the estimate, so synthesis may
 reach three times the estimate before the size check fails.
 
-The first slice outline comes from the estimate. 27,000 cells at about
+The first slice outline came from the estimate. 27,000 cells at about
 0.11 um\ :sup:`2` give 2,970 um\ :sup:`2`, and the four banks
 (16.72 by 84 um each) 5,618 um\ :sup:`2`. At 54% utilization, counted as cells,
-taps and macros over the core, that needs 15,900 um\ :sup:`2`, so the first
-outline is about 126 by 128 um. This is an estimate. The outline is fixed at
-RTL freeze from the synthesized area and then joins the locked targets.
+taps and macros over the core, that needs 15,900 um\ :sup:`2`, about 126 by
+128 um.
+
+The outline at RTL freeze is derived the same way from the synthesized
+netlist, in the slice's floorplan script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cells, every core flop counted as its scan twin
+     - 3,237.2 um\ :sup:`2`
+   * - four banks
+     - 5,617.9 um\ :sup:`2`
+   * - tap cells, one 0.108 um cell every 25 um of row
+     - 0.43% of the core
+   * - core at 54%, (3,237.2 + 5,617.9) / (0.54 - 0.0043)
+     - 16,530 um\ :sup:`2`
+   * - core, square and rounded up to the site and row grid
+     - 128.574 by 128.790 um
+   * - outline, with a 1.08 um margin on each side for the pins
+     - 130.734 by 130.950 um
+
+The placed slice then measures 54.03% (cells, taps and macros over the core),
+and 55% once the clock tree and repair buffers are in. The outline is proposed
+for the locked targets at the frozen RTL.
 
 A slice has 308 signal pins, all on its 126 um south edge, one every 0.41 um
 or about eight 48 nm tracks apart.
@@ -411,17 +435,35 @@ Clock insertion and skew
 
 The clock enters at the southwest corner. Insertion delay must be at most
 595 ps from ``clk`` to any flop, and skew within 100 ps over the engine and
-80 ps within a slice, at every corner.
+80 ps within a slice, at every corner. We take insertion as the late arrival
+of the rising edge at a register's clock pin, from the port, and skew as the
+spread of the registers' mean arrivals (midway between early and late, so that
+the OCV derate does not count twice). Clock gates and SRAM clock pins are left
+out, since their own checks cover them.
 
-The farthest slice pin is the clock pin of ``u_slice3``, at the middle of its
-south edge, about 470 um east and 70 um north of the corner. We give the top's
-tree about 350 ps to reach it and a slice about 200 ps from its pin to its
-flops, 550 ps in all, which leaves 45 ps under the cap. The top delays the
-three nearer slice pins to match the farthest. With 80 ps of skew inside a
-slice, the slices' flops then arrive between about 470 and 550 ps, so for
-100 ps over the engine the top's own flops must arrive between about 450 and
-570 ps. The top's tree is therefore deliberately long, even for flops near the
-corner.
+The slices' clock pins stand in a row along the top of the spine, at 66.5,
+205.4, 344.2 and 483.0 um, symmetric about the outline's centre. The top feeds
+them from a trunk of its own, an H of BUFx16f buffers no more than 120 um
+apart: from the clk pin to the centre, then to the middle of each pair, then to
+each pin. Every pin then sees the same wire and the same number of stages, and
+the farthest pin costs no more than the path to it would alone. From placement
+estimates the pins see about 303 ps at SS.
+
+Inside a slice the tree runs from its pin to its registers in 146 to 222 ps
+(the slice's slow view), so the slices' registers arrive at about 450 to
+525 ps. The spine's registers get a tree of their own, built by the tree
+builder in clusters of 20 sinks within 40 um, and a delay chain in front of it
+that brings their mean arrival to the slices' mean. Each stage is about 20 ps,
+and the chain stops within half a stage. The SRAMs hang on the leaf nearest
+their clock pin, as in a slice.
+
+The plan gave the top's trunk 350 ps and a slice 245 ps (595 less 350). The
+trunk came out at about 303 ps, so a slice may take up to 292 ps and the
+engine stays under the cap. The routed slice measures 262 ps at SS and 78.7 ps
+of skew (``make clock-report-slice``). Its latest registers sit on one leaf net
+whose 30 sinks spread over 60 um, which the top's smaller clusters avoid. The flat clock check
+(``make clock-targets``) measures the whole engine against 595 ps and 100 ps,
+and the slice's own report against 80 ps.
 
 IR drop
 -------

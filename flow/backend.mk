@@ -6,7 +6,7 @@ BACKEND_TOP ?= $(BACKEND_BUILD)/rwb_top
 
 # Threads for OpenROAD. Routing repeats exactly only at a fixed count.
 BACKEND_THREADS ?= 5
-TOP_BACKEND_THREADS ?= 8
+TOP_BACKEND_THREADS ?= 12
 BACKEND_RUN = openroad -no_splash -no_init -threads $(BACKEND_THREADS) -exit
 
 # The trees run in SLVT BUFx12 to keep insertion inside the 595 ps cap.
@@ -25,16 +25,20 @@ TOP_TRUNK_SPAN ?= 120
 SLICE_SETUP_MARGIN ?= 20
 SLICE_HOLD_MARGIN ?= 14
 TOP_SETUP_MARGIN ?= 20
-TOP_HOLD_MARGIN ?= 16
+TOP_HOLD_MARGIN ?= 12
 
+
+# Global routing reserve of the top's lower layers, in place of 0.25
+TOP_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.4
 
 # Slew and capacitance margin of the repairs before routing, in percent, since detailed routes
 # load long nets more than the estimates do
 SLICE_SLEW_MARGIN ?= 15
 TOP_SLEW_MARGIN ?= 15
 
-# Insertion and skew limits of clock-report-slice: 595 ps less the top's 350 ps, and 80 ps
-SLICE_MAX_INSERTION_PS ?= 245
+# Insertion and skew limits of clock-report-slice: 595 ps less the 303 ps that the top's trunk
+# takes to the slice pins, and 80 ps. The flat clock check holds the whole engine to 595 ps.
+SLICE_MAX_INSERTION_PS ?= 292
 SLICE_MAX_SKEW_PS ?= 80
 
 # The kit ships no layout of the SRAMs, so they stay black boxes in the GDS.
@@ -55,7 +59,8 @@ TOP_BACKEND_ENV = RWB_VT="$(TOP_VT)" RWB_MACROS="$(TOP_MACROS)" RWB_SDC=flow/sdc
   RWB_TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) RWB_TRUNK_SPAN=$(TOP_TRUNK_SPAN) \
   RWB_CLOCK_BUFFER=$(TOP_CLOCK_BUFFER) \
   RWB_CLOCK_CLUSTER_SIZE=$(TOP_CLOCK_CLUSTER_SIZE) RWB_CLOCK_CLUSTER_DIAMETER=$(TOP_CLOCK_CLUSTER_DIAMETER) \
-  RWB_SETUP_MARGIN=$(TOP_SETUP_MARGIN) RWB_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RWB_SLEW_MARGIN=$(TOP_SLEW_MARGIN)
+  RWB_SETUP_MARGIN=$(TOP_SETUP_MARGIN) RWB_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RWB_SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
+  RWB_LAYER_ADJUSTMENT="$(TOP_LAYER_ADJUSTMENT)"
 TOP_VIEW_FILES = $(foreach corner,SS FF,$(TOP_SLICE_VIEWS)/rwb_slice_$(corner).lib)
 
 .PHONY: backend-slice backend-top clock-report-slice bump-sources bump-sources-check

@@ -1020,6 +1020,7 @@ module rwb_tb;
     tap_trst_n = 1'b0;
     tap_tms = 1'b1;
     #40.3;
+    $asserton;
     apb_presetn = 1'b1;
     #7.9;
     rst_n = 1'b1;
@@ -1826,8 +1827,11 @@ module rwb_tb;
   `RWB_RUN("bist", test_bist(1'b0))
   `RWB_RUN("bist_fault", test_bist(1'b1))
 
+  // The design's assertions are off until every reset has been asserted, because its
+  // registers start unknown, or random in gate-level runs, and nothing holds before then.
   initial begin
     int unsigned seed;
+    $assertoff;
     $timeformat(-9, 3, " ns", 0);
     seed = 1;
     void'($value$plusargs("seed=%d", seed));

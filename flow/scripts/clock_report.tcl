@@ -18,7 +18,7 @@ if {[info exists ::env(RWB_SPEF)]} {
   puts "parasitics: placement estimates"
 }
 
-# Insertion is the 595 ps cap less the 350 ps that the top spends on reaching the farthest slice pin.
+# Insertion is the 595 ps cap less what the top's trunk spends on reaching the slice pins.
 set max_insertion $::env(RWB_MAX_INSERTION_PS)
 set max_skew $::env(RWB_MAX_SKEW_PS)
 

@@ -13,6 +13,14 @@ set_dont_use $::env(RWB_DONT_USE)
 # Signals from M2 and the clock from M4, each up to M6. The power straps on M5 and M6 take their
 # own share of those layers, so the router keeps a quarter of every layer in reserve as the platform does.
 set_global_routing_layer_adjustment M2-$::env(RWB_MAX_LAYER) 0.25
+
+# The top's spine is dense, and its detailed routing spent most of its time on M2 and M3 near
+# the pins, so the top keeps more of those layers in reserve.
+if {[info exists ::env(RWB_LAYER_ADJUSTMENT)]} {
+  foreach {layer adjustment} $::env(RWB_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 set report_dir [file dirname $::env(RWB_OUT)]
 global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 30 -verbose
 

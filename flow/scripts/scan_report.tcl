@@ -66,7 +66,10 @@ proc loads {net} {
   return [list $found $ports]
 }
 
-# Clock branch of every register and latch: one per clock gate, and the ungated clock
+# Clock branch of every register and latch: one per clock gate, and the ungated clock. The tree
+# builder may copy a gate with a large fanout (clone_N_ and the gate's name). The copy takes the
+# same enable at the same level of the same tree, so its flops stay on the gate's branch, and
+# sign-off's shift-mode hold covers the skew between the two as between any two leaves.
 set branch_of {}
 set todo [list [[$block findBTerm clk] getNet] ungated]
 while {[llength $todo]} {
@@ -75,7 +78,7 @@ while {[llength $todo]} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] ne "CLK"} continue
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend todo [net_of $inst GCLK] [$inst getName]
+      lappend todo [net_of $inst GCLK] [regsub {^clone_\d+_} [$inst getName] {}]
     } else {
       dict set branch_of [$inst getName] $branch
     }

@@ -14,10 +14,19 @@ module fakeram7_256x32 (
 
   function automatic string plain(string path);
     string result = "";
+    logic component_start = 1'b1;
     for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "\\" || path[i] == " ") begin
+        continue;
+      end
+      if (component_start && i + 1 < path.len() && path[i] == "u" && path[i + 1] == "_") begin
+        i++;
+        continue;
+      end
+      component_start = path[i] == ".";
       if (path[i] == "[" || path[i] == "]") begin
         result = {result, "_"};
-      end else if (path[i] != "\\" && path[i] != " ") begin
+      end else begin
         result = {result, path.substr(i, i)};
       end
     end
@@ -38,8 +47,9 @@ module fakeram7_256x32 (
   endfunction
 
   // +ram_stuck takes a comma-separated list of instances as %m prints them, and
-  // bit 0 of address 5 of each reads as 1. Brackets, escapes and spaces are
-  // ignored in the comparison, so one path serves RTL and netlists alike.
+  // bit 0 of address 5 of each reads as 1. Brackets, escapes, spaces and the u_
+  // prefixes of path components are ignored in the comparison, so one path serves
+  // RTL, netlists and the flattened netlists of gate-level runs alike.
   initial begin
     stuck = 1'b0;
     if ($value$plusargs("ram_stuck=%s", stuck_path)) begin
