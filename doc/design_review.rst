@@ -8,9 +8,9 @@ review showed. The plan was then fixed, and a second review of the fixed plan
 found S1 to S6. Each row gives the failing case, its severity, the fix and the
 test or run that covers it. The specification already describes every fix.
 
-The last column gives the state of each test or run on the RTL at commit
-``d304759``, through ``signoff run --only lock,design,bench`` on both levels.
-Runs on netlists and on a routed layout are still open.
+The last column gives the state of each test or run. Runs on the RTL are at
+commit ``d304759`` or later, through ``signoff run --only lock,design,bench`` on
+both levels. Runs on layout name the run record in ``runs/`` that holds them.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,8 @@ Runs on netlists and on a routed layout are still open.
        sign-off.
      - SRAM model test (``tb/rwb_sram_model_tb.sv``, ``make test-models``),
        bench runs bist and bist_fault
-     - passes: ``make test-models`` and bist_fault on RTL; final netlists not yet run
+     - passes: ``make test-models``, and bist and bist_fault on RTL and, in the slice's
+       full sign-off run, on its synthesized and routed netlists (*Sign-off runs*)
    * - R3
      - A 2,340-line frame ends on band line 3 and never completes a tile.
        An early ``pix_sof`` strands the open band the same way. A line 4
@@ -91,8 +92,9 @@ Runs on netlists and on a routed layout are still open.
        of bump size, wide M8 and M9 straps. The split becomes 2.0% at the
        top and 0.4% in a slice, 3% at 1.25 times the workload power.
      - ``signoff run --only ir`` at both levels on the first routed
-       databases
-     - not yet run, no routed database
+       databases, and the own target check of the sum
+     - slice 0.607% against its 0.4% share (open, *Slice, ECO attempts and
+       second routing*); the top's figure comes with its sign-off run
    * - R8
      - 4 x 27,000 + 16,000 is 124,000 cells at synthesis already, and taps
        and hold buffers on 2,778 SRAM inputs bring the placed design near
@@ -103,7 +105,8 @@ Runs on netlists and on a routed layout are still open.
        ceiling at twice each estimate.
      - the floorplan check's ``placed_cells`` (``make check-floorplan``),
        ``signoff run --only size`` on every synthesis
-     - placed_cells 20,753 (slice) and 36,768 (top), no routing yet
+     - placed_cells 20,753 (slice) and 36,768 (top) at placement; the routed
+       figures are in the README
    * - S1
      - A START for frame 2 taken while frame 1 drains loads new shadows, and
        frame 1's undrained tiles go out with frame 2's rotation and
@@ -134,7 +137,8 @@ Runs on netlists and on a routed layout are still open.
        integration notes state the latency.
      - the scan shift and capture simulation, which comes with the scan
        chains
-     - two-cycle latency built at both levels; no simulation steps ``scan_en`` at speed yet
+     - two-cycle latency built at both levels; the capture simulation holds
+       ``scan_en`` low through capture and does not step it at speed
    * - S4
      - A 16-cycle core reset after an odd number of starts clears the clk
        side of the start toggle while the APB side holds 1, and the core
