@@ -68,9 +68,49 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 0 router markers
      - 9,139 um2 of cells, 55%
+   * - *Slice, ECO attempts and second routing*
+     - 22bb0f9
+     - rwb_slice
+     - routed, Vt-swap ECO, filled, GDS
+     - +155.1 at SS (extracted, all modes)
+     - 0
+     - +4.6 at FF
+     - 0
+     - 0 router markers
+     - 9,195 um2 of cells, 56%; 23,284 placed cells
+   * - *Sign-off of the second routed slice*
+     - 22bb0f9
+     - rwb_slice
+     - ``signoff run --record``: SIGNOFF OPEN
+     - +141.0 at SS, all four modes
+     - 0
+     - +4.6 at FF
+     - -
+     - 0 beyond the kit's stock markers
+     - open: ir 0.607%, clock slew 88.5 ps, 28 slew pins
+   * - *Top clock tree, first trials*
+     - c5c49e4
+     - rwb_top
+     - clock tree trials, one routed as a first look
+     - -
+     - -
+     - -
+     - -
+     - -
+     - slice pins 303 ps, spine 450 to 525 ps
+   * - *Top, first routing*
+     - 22bb0f9
+     - rwb_top
+     - routed to M7, Vt-swap ECO, filled, GDS
+     - +57.3 at SS (extracted, func)
+     - 0
+     - -48.5 at FF, -22.4 at SS
+     - 0
+     - 0 router markers
+     - 79,323 um2 of cells, 71%; 42,659 placed cells
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL*.
 
-.. image:: rwb_slice_placed.png
+.. image:: rwb_slice_routed.png
 
-.. image:: rwb_top_placed.png
+.. image:: rwb_top_routed.png

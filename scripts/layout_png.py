@@ -1,6 +1,6 @@
 """Draws a placed or routed level as a small PNG: macros, standard cells and the die outline.
 
-usage: $PYTHON_EXE scripts/layout_png.py LEVEL.def OUT.png [PIXELS]
+usage: $PYTHON_EXE scripts/layout_png.py LEVEL.def OUT.png [PIXELS [HARDENED.lef ...]]
 """
 import glob
 import os
@@ -20,7 +20,8 @@ config.macro_resolution_mode = 1
 config.lef_files = ([platform + "/lef/asap7_tech_1x_201209.lef"]
                     + sorted(glob.glob(platform + "/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
                     + sorted(glob.glob(platform + "/lef/fakeram*.lef"))
-                    + sorted(glob.glob(os.path.join(os.path.dirname(def_file), "*.lef"))))
+                    + sorted(glob.glob(os.path.join(os.path.dirname(def_file), "*.lef")))
+                    + [os.path.abspath(lef) for lef in sys.argv[4:]])
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE (235/0)"
 

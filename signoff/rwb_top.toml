@@ -52,3 +52,13 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock branches"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awid*", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_awsize*", "axi_awburst*", "axi_awcache*", "axi_awprot*"]
+reason = "fixed attributes of every burst: ID 0, one or two 32-byte beats, INCR, cache 0011, prot 0, and word-aligned addresses (interface, AXI write port)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid*"]
+reason = "every burst goes out with ID 0, so the response ID carries nothing (interface, AXI write port)"

@@ -9,46 +9,49 @@ four times, and `rwb_top`, which holds the line distributor, scoreboard, burst
 packer, AXI master, APB registers, the 1149.1 TAP and the memory BIST
 controls. Nineteen SRAMs sit behind our own wrappers.
 
-![rwb_top placed](runs/rwb_top_placed.png)
+![rwb_top routed](runs/rwb_top_routed.png)
 
-The design is **not signed off**. Both levels are placed, and the slice is
-routed with a GDS; the top's clock tree and routing, and a full `signoff run`
-of either level, are still to come. Open items stand in `signoff/pending`.
+The design is **not signed off**. Both levels are routed with a GDS. The
+slice's full `signoff run` gives SIGNOFF OPEN (slew, clock slew and IR drop
+open); the top's full run and the project's own checks on the routed engine
+are recorded in `runs/` as they finish. Open items stand in `signoff/pending`.
+The RTL is frozen at commit `75cdccb`, the last commit that changed `rtl/`;
+the runs of this pass called for no RTL change.
 
 ## Targets and measured results
 
 Figures name the commit and the run (record in `runs/`) that made them. "Open"
-means not yet measured or not yet met; nothing here is from a routed layout
-unless it says so.
+means not yet measured or not yet met.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| core clock 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | slice WNS +241 ps, top +6.3 ps in func and capture, TNS 0 | placement, ideal clocks: slice `bc07a9b` (*Slice placement: scan-enable tree*), top `d304759` (*Top placement after the RTL fixes*) | met at placement; no tree or routing yet |
-| hold 8 ps uncertainty, at SS and FF | routed slice: hold +3.5 ps at FF, +26.9 ps at SS; setup +164 ps at SS (extracted) | `flow/backend.mk`, `6421434` (*Slice, first routing*) | slice met; top open |
-| throughput at least 3,990 pixels per 1,000 cycles | 4,000 (`FIGURE pixels_per_kcycle`, 90 degrees, incompressible, 2,048 px) | `signoff run --only bench`, `d304759` | met on RTL |
-| BIST through the TAP under 40,000 core cycles on the final netlists | 5,480 core cycles on RTL | `signoff run --only bench`, run `bist`, `d304759` | met on RTL; final netlists open |
-| testbench on RTL, mutants caught (85% of 30, 70% of 20 in control) | 12 runs pass at both levels; rwb_top 27 of 30 and 19 of 20, rwb_slice 29 of 30 and 19 of 20 | `signoff run --only bench,mutants`, `75cdccb` (top) and `0528a77` (slice) (*Bench and mutants, RTL*) | met; survivors listed there |
-| modes func, bist, shift, capture | one SDC a level, switched by mode; placement gate clean in all four | `make place-slice`, `make place-top`, `d304759` | constraints in place |
-| port budgets: pixel 0.4 ns, AXI 0.55 ns, APB 4.5 ns, TAP 20 ns, scan 45% | in the SDC through `at_mean_arrival` | `signoff run --early`, see *Runs* | early checks only |
-| clock insertion at most 595 ps, skew 100 ps engine, 80 ps slice | routed slice: 252.2 ps insertion at SS against its 245 ps share, skew 68.2 ps (SS) and 63.8 ps (FF) | `flow/scripts/clock_report.tcl`, `6421434` | slice insertion missed by 7 ps (pending); top open |
-| SLVT at most 25% of cells a level | slice 11.3%, top 10.0% | `make check-floorplan`, `bc07a9b` and `d304759` | met at placement |
-| slice utilization 54% | 54.03% on a 128.7 x 128.8 um core | `make check-floorplan`, `bc07a9b` | met; outline fixed at RTL freeze |
-| channels between slices at most 10 um | 8.08 um | placed top, `d304759` | met |
-| slices route to M6, top to M7, M8 and M9 for power | slice routed to M6, 0 router markers, no opens or shorts | `signoff` routing check on the routed slice, `6421434` | slice met; top open |
-| slew, capacitance and fanout (Liberty and SDC limits) | routed slice: 34 pins over the slew limit at SS, worst 0.352 ns against 0.32 ns | `signoff` electrical check, `6421434` | open (pending) |
-| static IR drop at most 3% (0.4% slice plus 2.0% top at workload power) | not run | | open |
-| about 124,000 placed instances, 19 SRAMs | 119,780 (4 x 20,753 + 36,768), 19 SRAMs | `make check-floorplan` `placed_cells`, `d304759` | 3.4% under the estimate |
-| slice about 27,000 cells, top about 16,000 | slice 20,753 at P = 4 (the largest P), top 36,768 | as above | off the estimates (see below) |
-| four balanced chains a level within 2%, lockup latches | slice 1204/1204/1203/1204, 7 lockups; top 2580/2579/2580/2579, 56 lockups | `scan_stitch.tcl` on copies of the placed levels, `23dea12` (*Scan chains, first run*) | chains stitched outside the make targets |
-| no unknown captured in capture mode | 0 of 4,815 (slice), 0 of 29,578 (top) | `scripts/scan_capture.py`, `23dea12` | met on the stitched copies |
-| DRC and LVS, antennas, full sign-off in four modes | routed slice: slack passes in all four modes at both corners, lvs passes; the whole run had not finished | `signoff run` on the routed slice, `6421434` | open |
+| core clock 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | routed slice: setup +141.0 ps at SS in all four modes; routed top: +57.3 ps at SS (extracted, func) | slice: `signoff run`, `22bb0f9` (*Sign-off of the second routed slice*); top: `make backend-top`, `22bb0f9` (*Top, first routing*) | slice met; top met in the flow, sign-off run pending |
+| hold, 8 ps uncertainty, at SS and FF | slice +4.6 ps at FF, +22.9 ps at SS; top -48.5 ps at FF and -22.4 ps at SS on the scan_in nets into the slices | as above | slice met; top open (pending) |
+| throughput at least 3,990 pixels per 1,000 cycles | 4,000 (`FIGURE pixels_per_kcycle`, 90 degrees, incompressible, 2,048 px) | `signoff run` bench, `22bb0f9` | met on RTL |
+| BIST through the TAP under 40,000 core cycles on the final netlists | 5,480 core cycles on RTL and in the slice's gate-level runs | `signoff run` bench and gatesim, `22bb0f9` | met on RTL; the top's final netlist open |
+| testbench on RTL and netlists, mutants, coverage 90% | slice: 15 bench items, 24 of 24 gate-level runs, mutants 96.7% and 95.0%, lines 99.3% and branches 99.2%; top: lines 99.1% and branches 96.7% | slice `signoff run`; top `signoff run --only coverage`, `49a9aea` | slice met; top in CI |
+| modes func, bist, shift, capture | one SDC a level, switched by mode; the slice's timing passes in all four at SS, TT and FF | slice `signoff run`, `22bb0f9` | slice met |
+| port budgets: pixel 0.4 ns, AXI 0.55 ns, APB 4.5 ns, TAP 20 ns, scan 45% | in the SDC through `at_mean_arrival`; slice port skew 18.1 ps | slice `signoff run` | slice met |
+| clock insertion at most 595 ps, skew 100 ps engine, 80 ps slice | slice alone: 262.2 ps at SS, skew 78.7 ps (SS) and 74.3 ps (FF); top: slice pins at 303 ps, spine registers' mean 502 ps against the slices' 492 ps (placement estimates) | `make clock-report-slice`, `22bb0f9`; `4_2_cts.log` (*Top, first routing*) | slice met against its 292 ps share; flat figure from `make clock-targets` open |
+| SLVT at most 25% of cells a level | slice 11.1%, top 11.8% (routed) | count of `final.odb` at each level | met |
+| slice utilization 54% | 54.03% placed on a 128.574 x 128.790 um core; 55.5% routed | `make check-floorplan`, `signoff` `utilisation_pct` | met; outline 130.734 x 130.950 um at RTL freeze (`doc/spec.rst`) |
+| channels between slices at most 10 um | 8.08 um | placed top | met |
+| slices route to M6, top to M7, M8 and M9 for power | slice to M6, 0 router markers, DRC and LVS pass; top to M7, 0 router markers | slice `signoff run`; top `5_2_detail_route.log` | slice met; top's sign-off run pending |
+| slew, capacitance and fanout | slice: 28 pins over at SS, worst 0.414 ns against 0.32 ns; 4 clock pins at 88.5 ps against 60 ps at TT; top: 32 pins over at SS | slice `signoff run`; top `final.log` | open (pending) |
+| static IR drop at most 3% (0.4% slice plus 2.0% top at workload power) | slice 0.607% (VDD) and 0.583% (VSS) | slice `signoff run` | slice open (pending); top pending |
+| about 124,000 placed instances, 19 SRAMs | 135,795 (4 x 23,284 + 42,659) routed, 19 SRAMs | slice `signoff` `placed_cells`, top `final.odb` | 9.5% over the estimate |
+| slice about 27,000 cells, top about 16,000 | slice 23,284 at P = 4 (the largest P), top 42,659, both routed | as above | off the estimates (see below) |
+| four balanced chains a level within 2%, lockup latches | slice 1204/1204/1203/1204, 7 lockups; top 2593/2593/2592/2593, 57 lockups | `scan_report.tcl` in `make backend-slice` and `make backend-top` | met |
+| no unknown captured in capture mode | 0 of 4,815 (slice), 0 of 29,578 (top) on stitched copies of the placed levels | `scan_capture`, `23dea12` (*Scan chains, first run*) | met on copies; final netlists open |
+| DRC and LVS, full sign-off in four modes | slice: SIGNOFF OPEN, 24 checks pass, ir, clocks and electrical open | slice `signoff run --record`, `22bb0f9` | slice open; top pending |
 
 The slice is smaller than the customer's estimate even at P = 4, the top of
 the range, because P moves the slice by only about 2% (19,213 cells at P = 2
 against 19,566 at P = 4 in a generic synthesis). The top is larger than its
 estimate, mainly because of the packer's four 8-deep coded-stream FIFOs (4,416
-flops) and the AXI W FIFO (1,024 flops). Its synthesized netlist (34,532
-cells) is within the size check's ceiling of 48,000.
+flops) and the AXI W FIFO (1,024 flops), and it carries 3,369 hold buffers.
+Its synthesized netlist (34,532 cells) is within the size check's ceiling of
+48,000.
 
 ## Where things are
 
@@ -57,7 +60,7 @@ cells) is within the size check's ceiling of 48,000.
 | `doc/` | specification (`spec.rst`), ports and registers (`interface.rst`), design review table, integration notes |
 | `rtl/` | the RTL: `rwb_pkg.sv`, `common/` (wrappers of SRAMs, clock gates, synchronisers; BIST engine), `slice/`, `top/` |
 | `model/`, `tb/` | reference model, top-level testbench, our own SRAM models and their directed test |
-| `flow/` | SDC by mode, ORFS synthesis settings, our own OpenROAD stages, `flow.mk` |
+| `flow/` | SDC by mode, ORFS synthesis settings, our own OpenROAD stages to GDS (`flow.mk`, `backend.mk`), the own checks of the routed engine (`checks.mk`) and its gate-level runs (`gate.mk`) |
 | `scripts/` | landing checks, scan shift and capture simulations, layout picture |
 | `signoff/` | sign-off configurations, the specification's limits, open items (`pending`) |
 | `runs/` | table of runs, run records, layout pictures |
@@ -74,16 +77,27 @@ platform, and KLayout's Python module (`$PYTHON_EXE`) for the pictures.
 The test command is `make ci`. It runs, with a tally at the end:
 
 - `make test-models`, the directed test of our SRAM models;
-- `signoff run --only lock,design,bench,mutants` on both levels;
+- `signoff run --only lock,design,bench,coverage,mutants` on both levels;
 - the slice through detailed placement with its placement gate, the top's
   synthesis, `signoff run --early` on the placed slice and on the top's
-  synthesized netlist, and `make check-floorplan` on the slice (utilization,
+  synthesized netlist, `make check-floorplan` on the slice (utilization,
   keep-outs, pin sides, macro orientation, scan flops, routing layers,
-  `placed_cells`).
+  `placed_cells`), and `make bump-sources-check`, which holds the committed
+  bump feed points (`signoff/rwb_top.bumps.toml`) to the top's power grid.
 
-A clean clone ran `.ci/run` in about 11 minutes at commit `0528a77`, with
-the flow at 4 threads and each sign-off run at 4 threads side by side.
+A clean clone ran `.ci/run` in 15 minutes 42 seconds at commit `60c00bf`, with
+the flow at 4 threads and each sign-off run at 4 threads side by side, on a
+machine busy with the top's routing.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS
+(`make backend-slice`, then `make backend-top`), runs `signoff run` on each,
+and then the project's own checks: `make flat-timing` and `make clock-targets`
+(the whole engine in OpenSTA, one mode and corner a session), `make
+check-targets` (utilization, channels, SLVT share, chains and lockups, placed
+instances, the IR sum of design review R7) and the gate-level runs of
+`flow/gate.mk`. It takes several hours; the slice's and the top's detailed
+routing alone took 81 minutes at 5 threads and 118 minutes at 12.
 
 Other targets: `make bench-p2` (the bench at P = 2, outside sign-off), `make place-slice`, `make place-top`, `make early`,
-`make bench`, `make mutants`. Build products go to `build/`, which is not part
-of the repository.
+`make bench`, `make mutants`, `make clock-report-slice`, `make bump-sources`.
+Build products go to `build/`, which is not part of the repository.
