@@ -8,7 +8,7 @@ SIGNOFF := signoff run -j $(THREADS)
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
--include flow/gate.mk
+include flow/gate.mk
 
 .PHONY: help ci signoff test-models bench bench-slice mutants mutants-slice bench-p2 picture
 

@@ -80,9 +80,11 @@ All 19 SRAMs are tested at once with March C-. The procedure, with ``clk`` at
 #. Load TEST_CTRL with 0 to return to functional mode.
 
 The specification's limit for the whole procedure is 40,000 core cycles on the
-final netlists. We estimate about 10,000, of which about 3,100 are the TAP
-accesses. The figure will be measured by the bench's bist run and recorded
-with the BIST simulation record, and it has not been measured yet.
+final netlists. On the routed netlists of both levels the whole procedure took
+5,480 core cycles, 4,080 of them from the start to done, with the status read
+after 11 polls (``make gate-bist``). A run with a stuck bit seeded in macros 6
+and 17 reported exactly those two. The BIST simulation record is kept with the
+runs.
 
 Scan
 ----

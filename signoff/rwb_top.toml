@@ -62,3 +62,36 @@ reason = "fixed attributes of every burst: ID 0, one or two 32-byte beats, INCR,
 what = "unread_input"
 names = ["axi_bid*"]
 reason = "every burst goes out with ID 0, so the response ID carries nothing (interface, AXI write port)"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n asserts the core and port reset chains at once and is released through two flops of clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in scan the tester drives the reset pin straight through the reset chains' test bypass, as it drives every other pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_bist.done_core", "u_ctrl.u_bist.u_dst.ack", "u_ctrl.u_bist.u_src.req", "u_ctrl.u_start.u_dst.ack", "u_ctrl.u_start.u_src.req", "u_ctrl.u_status.u_dst.ack", "u_ctrl.u_status.u_src.req"]
+reason = "request and acknowledge levels of the start, status and BIST handshakes, and the BIST done level, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_regs.width", "u_ctrl.u_regs.height", "u_ctrl.u_regs.rotation", "u_ctrl.u_regs.out_base", "u_ctrl.u_regs.out_pitch", "u_ctrl.u_regs.hdr_base", "u_ctrl.u_regs.hdr_pitch", "u_ctrl.u_regs.delta_en"]
+reason = "frame registers, held by the APB side while the start request is in flight and loaded into the core's shadows on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_status.status_core_reset", "u_ctrl.u_status.status_counts", "u_ctrl.u_status.status_busy"]
+reason = "status words, held on the core side while the status request is in flight and loaded on the APB side on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_bist.fail_core"]
+reason = "BIST fail bits, static once done is set, loaded into the TAP's capture register after done has passed its synchroniser"

@@ -1,9 +1,10 @@
-// One capture cycle after a full load, then an unload that reports every unknown captured
+// One capture cycle after a full load, then a look at every scan flop for an unknown
 module scan_capture_tb #(
   parameter int CHAINS = 4
 );
 
   logic              clk = 1'b0;
+  logic              running = 1'b1;
   logic              test_mode = 1'b1;
   logic              scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
@@ -13,7 +14,10 @@ module scan_capture_tb #(
   int                longest;
   int                value;
   int                retiming;
+  int                shifting;
   int                unknown;
+  int                seed;
+  logic              complement;
 
   scan_harness #(.CHAINS(CHAINS)) harness (
     .clk(clk),
@@ -24,7 +28,11 @@ module scan_capture_tb #(
     .ready(ready)
   );
 
-  always #5 clk = !clk;
+  always #5 clk = running ? !clk : clk;
+
+  // check_enables() counts the scan flops whose SE pin is not 0, and check_captured() reports
+  // every scan flop whose output is unknown. Both are written from the chain lists.
+  `include "scan_flops.svh"
 
   initial begin
     longest = 0;
@@ -41,14 +49,19 @@ module scan_capture_tb #(
     if ($test$plusargs("functional")) begin
       test_mode = 1'b0;
     end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    complement = $test$plusargs("complement");
 
     wait (ready);
     repeat (8) @(negedge clk);
 
-    // load random values
+    // load random values, or their complement in a second run, so that every scan flop
+    // captures once from 0 and once from 1 and an enable that one flop holds is seen both ways
     for (int cycle = 0; cycle < longest; cycle++) begin
       @(negedge clk);
-      scan_in = $urandom;
+      scan_in = $random(seed) ^ {CHAINS{complement}};
     end
 
     // One cycle low at the port is one capture edge at the flops, later by the retiming flops.
@@ -57,19 +70,15 @@ module scan_capture_tb #(
     @(negedge clk);
     scan_en = 1'b1;
     scan_in = '0;
-    repeat (retiming) @(negedge clk);
+    repeat (retiming - 1) @(negedge clk);
 
-    // unload: the first bit out is the last flop of each chain
-    unknown = 0;
-    for (int cycle = 0; cycle < longest; cycle++) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        if (cycle < length[chain] && $isunknown(scan_out[chain])) begin
-          $display("X chain %0d position %0d", chain, length[chain] - 1 - cycle);
-          unknown++;
-        end
-      end
-      @(negedge clk);
-    end
+    // Every scan flop must be in capture at this edge, or the check below would see shifted data.
+    shifting = check_enables();
+    @(posedge clk);
+    running = 1'b0;
+    #1;
+    unknown = check_captured();
+    $display("SCAN FLOPS NOT IN CAPTURE %0d", shifting);
     $display("CAPTURED X %0d", unknown);
     $finish;
   end

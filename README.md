@@ -15,7 +15,7 @@ The design is **not signed off**. Both levels are routed with a GDS. The
 slice's full `signoff run` gives SIGNOFF OPEN (slew, clock slew and IR drop
 open); the top's full run and the project's own checks on the routed engine
 are recorded in `runs/` as they finish. Open items stand in `signoff/pending`.
-The RTL is frozen at commit `75cdccb`, the last commit that changed `rtl/`;
+The RTL is frozen at commit `d304759`, the last commit that changed `rtl/`;
 the runs of this pass called for no RTL change.
 
 ## Targets and measured results
@@ -28,7 +28,8 @@ means not yet measured or not yet met.
 | core clock 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | routed slice: setup +141.0 ps at SS in all four modes; routed top: +57.3 ps at SS (extracted, func) | slice: `signoff run`, `22bb0f9` (*Sign-off of the second routed slice*); top: `make backend-top`, `22bb0f9` (*Top, first routing*) | slice met; top met in the flow, sign-off run pending |
 | hold, 8 ps uncertainty, at SS and FF | slice +4.6 ps at FF, +22.9 ps at SS; top -48.5 ps at FF and -22.4 ps at SS on the scan_in nets into the slices | as above | slice met; top open (pending) |
 | throughput at least 3,990 pixels per 1,000 cycles | 4,000 (`FIGURE pixels_per_kcycle`, 90 degrees, incompressible, 2,048 px) | `signoff run` bench, `22bb0f9` | met on RTL |
-| BIST through the TAP under 40,000 core cycles on the final netlists | 5,480 core cycles on RTL and in the slice's gate-level runs | `signoff run` bench and gatesim, `22bb0f9` | met on RTL; the top's final netlist open |
+| BIST through the TAP under 40,000 core cycles on the final netlists | 5,480 core cycles on the routed netlists of both levels, stuck bits seeded in macros 6 and 17 reported | `make gate-bist` on the routed top and slice netlists of *Top, first routing* | met |
+| no control output unknown after reset (four-state, Icarus) | 9 of 9 control outputs known 21 ns after the resets, on the routed netlists | `make gate-reset`, same netlists | met |
 | testbench on RTL and netlists, mutants, coverage 90% | slice: 15 bench items, 24 of 24 gate-level runs, mutants 96.7% and 95.0%, lines 99.3% and branches 99.2%; top: lines 99.1% and branches 96.7% | slice `signoff run`; top `signoff run --only coverage`, `49a9aea` | slice met; top in CI |
 | modes func, bist, shift, capture | one SDC a level, switched by mode; the slice's timing passes in all four at SS, TT and FF | slice `signoff run`, `22bb0f9` | slice met |
 | port budgets: pixel 0.4 ns, AXI 0.55 ns, APB 4.5 ns, TAP 20 ns, scan 45% | in the SDC through `at_mean_arrival`; slice port skew 18.1 ps | slice `signoff run` | slice met |
