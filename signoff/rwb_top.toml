@@ -67,8 +67,16 @@ reason = "every burst goes out with ID 0, so the response ID carries nothing (in
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_ctrl.u_core_reset.stage"]
 modes = ["func", "bist"]
-reason = "rst_n asserts the core and port reset chains at once and is released through two flops of clk"
+reason = "rst_n asserts the core reset chain at once and is released through its two flops of clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_axi_port_reset.rst_n", "u_pixel_port_reset.rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n clears the pixel and AXI port flops at once, so that no port takes a transfer while the logic behind it is in reset; each is released on clk after the core chain"
 
 [[crossing]]
 scheme = "other"
@@ -83,15 +91,24 @@ reason = "request and acknowledge levels of the start, status and BIST handshake
 
 [[crossing]]
 scheme = "qualified"
+modes = ["func", "bist"]
 from = ["u_ctrl.u_regs.width", "u_ctrl.u_regs.height", "u_ctrl.u_regs.rotation", "u_ctrl.u_regs.out_base", "u_ctrl.u_regs.out_pitch", "u_ctrl.u_regs.hdr_base", "u_ctrl.u_regs.hdr_pitch", "u_ctrl.u_regs.delta_en"]
 reason = "frame registers, held by the APB side while the start request is in flight and loaded into the core's shadows on the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
+modes = ["func", "bist"]
 from = ["u_ctrl.u_status.status_core_reset", "u_ctrl.u_status.status_counts", "u_ctrl.u_status.status_busy"]
 reason = "status words, held on the core side while the status request is in flight and loaded on the APB side on the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
+modes = ["func", "bist"]
 from = ["u_ctrl.u_bist.fail_core"]
 reason = "BIST fail bits, static once done is set, loaded into the TAP's capture register after done has passed its synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ctrl.u_regs.*", "u_ctrl.u_status.*", "u_ctrl.u_bist.fail_core"]
+modes = ["shift", "capture"]
+reason = "in test mode the crossings from pclk and tck are forced to fixed values, so the shadows, status and fail registers are not loaded across domains in shift or capture (specification, Test, Modes)"

@@ -13,8 +13,9 @@ controls. Nineteen SRAMs sit behind our own wrappers.
 
 The design is **not signed off**. Both levels are routed with a GDS. The
 slice's full `signoff run` gives SIGNOFF OPEN (slew, clock slew and IR drop
-open); the top's full run and the project's own checks on the routed engine
-are recorded in `runs/` as they finish. Open items stand in `signoff/pending`.
+open). The top's full run had not finished when this pass ended; its finished
+checks show hold misses into the slices, slew and IR drop (4.22% against 2.0%),
+recorded in `runs/`. Open items stand in `signoff/pending`.
 The RTL is frozen at commit `d304759`, the last commit that changed `rtl/`;
 the runs of this pass called for no RTL change.
 
@@ -25,26 +26,26 @@ means not yet measured or not yet met.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| core clock 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | routed slice: setup +141.0 ps at SS in all four modes; routed top: +57.3 ps at SS (extracted, func) | slice: `signoff run`, `22bb0f9` (*Sign-off of the second routed slice*); top: `make backend-top`, `22bb0f9` (*Top, first routing*) | slice met; top met in the flow, sign-off run pending |
-| hold, 8 ps uncertainty, at SS and FF | slice +4.6 ps at FF, +22.9 ps at SS; top -48.5 ps at FF and -22.4 ps at SS on the scan_in nets into the slices | as above | slice met; top open (pending) |
+| core clock 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | routed slice: setup +141.0 ps at SS in all four modes; routed top alone: setup passes at SS in all four modes; flat engine in func at SS: -37.7 ps at 46 top endpoints | slice and top `signoff run`; flat: `make flat-timing` on the routed netlists and SPEF | slice and top alone met; flat timing open (pending) |
+| hold, 8 ps uncertainty, at SS and FF | slice +4.6 ps at FF, +22.9 ps at SS; top -38.5 ps at FF (129 endpoints) on paths into the slices' pins | as above | slice met; top open (pending) |
 | throughput at least 3,990 pixels per 1,000 cycles | 4,000 (`FIGURE pixels_per_kcycle`, 90 degrees, incompressible, 2,048 px) | `signoff run` bench, `22bb0f9` | met on RTL |
 | BIST through the TAP under 40,000 core cycles on the final netlists | 5,480 core cycles on the routed netlists of both levels, stuck bits seeded in macros 6 and 17 reported | `make gate-bist` on the routed top and slice netlists of *Top, first routing* | met |
 | no control output unknown after reset (four-state, Icarus) | 9 of 9 control outputs known 21 ns after the resets, on the routed netlists | `make gate-reset`, same netlists | met |
 | testbench on RTL and netlists, mutants, coverage 90% | slice: 15 bench items, 24 of 24 gate-level runs, mutants 96.7% and 95.0%, lines 99.3% and branches 99.2%; top: lines 99.1% and branches 96.7% | slice `signoff run`; top `signoff run --only coverage`, `49a9aea` | slice met; top in CI |
 | modes func, bist, shift, capture | one SDC a level, switched by mode; the slice's timing passes in all four at SS, TT and FF | slice `signoff run`, `22bb0f9` | slice met |
 | port budgets: pixel 0.4 ns, AXI 0.55 ns, APB 4.5 ns, TAP 20 ns, scan 45% | in the SDC through `at_mean_arrival`; slice port skew 18.1 ps | slice `signoff run` | slice met |
-| clock insertion at most 595 ps, skew 100 ps engine, 80 ps slice | slice alone: 262.2 ps at SS, skew 78.7 ps (SS) and 74.3 ps (FF); top: slice pins at 303 ps, spine registers' mean 502 ps against the slices' 492 ps (placement estimates) | `make clock-report-slice`, `22bb0f9`; `4_2_cts.log` (*Top, first routing*) | slice met against its 292 ps share; flat figure from `make clock-targets` open |
+| clock insertion at most 595 ps, skew 100 ps engine, 80 ps slice | flat engine at SS: insertion 605.4 ps, skew 180.9 ps (top registers alone 100.3 ps), each slice 78.7 ps | `make clock-targets` on the routed netlists and SPEF of both levels | slice skew met; insertion and engine skew open (pending) |
 | SLVT at most 25% of cells a level | slice 11.1%, top 11.8% (routed) | count of `final.odb` at each level | met |
 | slice utilization 54% | 54.03% placed on a 128.574 x 128.790 um core; 55.5% routed | `make check-floorplan`, `signoff` `utilisation_pct` | met; outline 130.734 x 130.950 um at RTL freeze (`doc/spec.rst`) |
 | channels between slices at most 10 um | 8.08 um | placed top | met |
 | slices route to M6, top to M7, M8 and M9 for power | slice to M6, 0 router markers, DRC and LVS pass; top to M7, 0 router markers | slice `signoff run`; top `5_2_detail_route.log` | slice met; top's sign-off run pending |
 | slew, capacitance and fanout | slice: 28 pins over at SS, worst 0.414 ns against 0.32 ns; 4 clock pins at 88.5 ps against 60 ps at TT; top: 32 pins over at SS | slice `signoff run`; top `final.log` | open (pending) |
-| static IR drop at most 3% (0.4% slice plus 2.0% top at workload power) | slice 0.607% (VDD) and 0.583% (VSS) | slice `signoff run` | slice open (pending); top pending |
+| static IR drop at most 3% (0.4% slice plus 2.0% top at workload power) | slice 0.607% (VDD), top 4.22% (VDD) at the bump lattice; sum 4.83%, 6.0% at 1.25 times the power | slice `signoff run`; top `signoff run` (*Sign-off of the first routed top*) | open (pending) |
 | about 124,000 placed instances, 19 SRAMs | 135,795 (4 x 23,284 + 42,659) routed, 19 SRAMs | slice `signoff` `placed_cells`, top `final.odb` | 9.5% over the estimate |
 | slice about 27,000 cells, top about 16,000 | slice 23,284 at P = 4 (the largest P), top 42,659, both routed | as above | off the estimates (see below) |
 | four balanced chains a level within 2%, lockup latches | slice 1204/1204/1203/1204, 7 lockups; top 2593/2593/2592/2593, 57 lockups | `scan_report.tcl` in `make backend-slice` and `make backend-top` | met |
 | no unknown captured in capture mode | 0 of 4,815 (slice), 0 of 29,578 (top) on stitched copies of the placed levels | `scan_capture`, `23dea12` (*Scan chains, first run*) | met on copies; final netlists open |
-| DRC and LVS, full sign-off in four modes | slice: SIGNOFF OPEN, 24 checks pass, ir, clocks and electrical open | slice `signoff run --record`, `22bb0f9` | slice open; top pending |
+| DRC and LVS, full sign-off in four modes | slice: SIGNOFF OPEN, 24 checks pass, ir, clocks and electrical open; top: lvs, macros, power, bench, coverage and timing at SS pass, hold at FF, slew, ir, structure and crossings fail, the rest unfinished at landing | `signoff run --record` of each level (*Sign-off of the second routed slice*, *Sign-off of the first routed top*) | open |
 
 The slice is smaller than the customer's estimate even at P = 4, the top of
 the range, because P moves the slice by only about 2% (19,213 cells at P = 2
