@@ -68,7 +68,7 @@ Other gate-level checks on the same netlists
    * - target
      - result
      - time
-     - seen to fail on
+     - seen to fail on (stitched top)
    * - ``gate-reset``
      - PASS, 9 of 9 control outputs known, in reset low from the first
        nanosecond
@@ -77,7 +77,7 @@ Other gate-level checks on the same netlists
        reset, then ``pix_ready`` unknown
    * - ``gate-scan-shift``
      - PASS, 20 of 20 chains (2,593 flops at the top, 1,204 in a slice)
-     - 9 min
+     - 7 min
      - ``--skip 5``: chain 5 one flop shorter than the list, 760 of 1,490
        bits wrong
    * - ``gate-capture``
@@ -85,7 +85,8 @@ Other gate-level checks on the same netlists
      - 16 min
      - ``--functional`` on a slice: 512 bank read registers capture X
 
-The reset check samples the outputs every nanosecond. While its own reset is
+``make gate-all`` ran the four in 29 minutes at three threads. The reset
+check samples the outputs every nanosecond. While its own reset is
 asserted, each output that *Onida-RWB interface* lists for that reset must be
 0, and ``axi_wlast`` (not listed) became known five core cycles after the
 assertion. From the second edge of its own clock after release every output
@@ -104,13 +105,19 @@ They are the staging set of the START crossing (``width_stage``,
 ``height_stage``, ``rotation_stage``, ``delta_en_stage``, ``out_base_stage``,
 ``out_pitch_stage``, ``hdr_base_stage`` and ``hdr_pitch_stage``). The set loads
 from the APB configuration registers whenever ``arrived_q`` is 1, and
-``arrived_q`` is a scan flop, so the load can hold it at 1 in capture. The APB
+``arrived_q`` is a scan flop, so a scan load can set it for the capture. The APB
 side is not scanned and is never reset in the test, so the staging set then
 captures unknowns. The registered ``arrived_q`` came in with commit
 ``d304759``. Before it the load followed ``arrived``, which test mode holds
 low, and the capture check of *Scan chains, first run* passed. The fix belongs
 in the RTL (for example, no staging load in test mode). It has not been made,
 so the miss stands.
+
+The reset run also showed ``apb_prdata`` at 0x5257_0100 (the ID register)
+while ``apb_presetn`` is asserted, because the read data is decoded from
+``apb_paddr`` alone. *Onida-RWB interface* says it is 0 in reset. The reset
+check leaves data outputs out, so it passes, and either the RTL or that
+sentence has to change.
 
 Not checked here: timing, which the simulations leave to sign-off since they
 have no delays, and ``tap_tdo``, whose value carries no meaning while

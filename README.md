@@ -16,8 +16,11 @@ slice's full `signoff run` gives SIGNOFF OPEN (slew, clock slew and IR drop
 open). The top's full run had not finished when this pass ended; its finished
 checks show hold misses into the slices, slew and IR drop (4.22% against 2.0%),
 recorded in `runs/`. Open items stand in `signoff/pending`.
-The RTL is frozen at commit `d304759`, the last commit that changed `rtl/`;
-the runs of this pass called for no RTL change.
+The layout is of the RTL at commit `d304759`. The RTL is not yet frozen: the
+capture simulation on the routed netlists calls for one change, in the start
+crossing's staging load, which needs a new layout of the top. During APB reset
+`apb_prdata` reads the ID register rather than the 0 that the interface
+document gives, so one of the two has to change.
 
 ## Targets and measured results
 
@@ -43,8 +46,8 @@ means not yet measured or not yet met.
 | static IR drop at most 3% (0.4% slice plus 2.0% top at workload power) | slice 0.607% (VDD), top 4.22% (VDD) at the bump lattice; sum 4.83%, 6.0% at 1.25 times the power | slice `signoff run`; top `signoff run` (*Sign-off of the first routed top*) | open (pending) |
 | about 124,000 placed instances, 19 SRAMs | 135,795 (4 x 23,284 + 42,659) routed, 19 SRAMs | slice `signoff` `placed_cells`, top `final.odb` | 9.5% over the estimate |
 | slice about 27,000 cells, top about 16,000 | slice 23,284 at P = 4 (the largest P), top 42,659, both routed | as above | off the estimates (see below) |
-| four balanced chains a level within 2%, lockup latches | slice 1204/1204/1203/1204, 7 lockups; top 2593/2593/2592/2593, 57 lockups | `scan_report.tcl` in `make backend-slice` and `make backend-top` | met |
-| no unknown captured in capture mode | 0 of 4,815 (slice), 0 of 29,578 (top) on stitched copies of the placed levels | `scan_capture`, `23dea12` (*Scan chains, first run*) | met on copies; final netlists open |
+| four balanced chains a level within 2%, lockup latches, shift through all 20 | slice 1204/1204/1203/1204, 7 lockups; top 2593/2593/2592/2593, 57 lockups; 20 of 20 chains (29,631 scan flops) shift on the routed netlists | `scan_report.tcl` in `make backend-slice` and `make backend-top`; `make gate-scan-shift` | met |
+| no unknown captured in capture mode | 132 of 29,631 scan flops capture an unknown on the routed netlists, the start crossing's staging registers | `make gate-capture` | open (pending); the fix is an RTL change |
 | DRC and LVS, full sign-off in four modes | slice: SIGNOFF OPEN, 24 checks pass, ir, clocks and electrical open; top: lvs, macros, power, bench, coverage and timing at SS pass, hold at FF, slew, ir, structure and crossings fail, the rest unfinished at landing | `signoff run --record` of each level (*Sign-off of the second routed slice*, *Sign-off of the first routed top*) | open |
 
 The slice is smaller than the customer's estimate even at P = 4, the top of
