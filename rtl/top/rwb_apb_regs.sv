@@ -113,7 +113,8 @@ module rwb_apb_regs (
     endcase
   end
 
-  assign prdata = read_value;
+  // Read data is 0 while the APB side is in reset, as PREADY is low then.
+  assign prdata = prst_n ? read_value : '0;
 
   // write checks
   assign bad_geometry = (width[1:0] != 2'd0) || (width < 12'd8) || (width > 12'd2048) ||

@@ -147,9 +147,10 @@ module rwb_start_crossing (
   assign start_pending = pending && !test_mode;
   assign load = start_take && start_pending;
 
-  // staging set
+  // staging set. The registers behind it are APB-side, so in test mode the set holds what
+  // the chains shifted in and a capture never takes an unknown from that side.
   always_ff @(posedge clk) begin
-    if (arrived_q) begin
+    if (arrived_q && !test_mode) begin
       width_stage <= width;
       height_stage <= height;
       rotation_stage <= rotation;
