@@ -749,6 +749,13 @@ two clk cycles after the port. With one flop at the top, the slices would have s
 cycle later than the top (design review S3). The scan shift and capture
 simulation through every chain covers this once the chains exist.
 
+In test mode no scan flop may capture an unknown from the APB side, the TAP or
+an SRAM output. The start crossing's staging set, which copies the APB registers when a START
+arrives, holds its scan-loaded value while ``test_mode`` is set, as its
+pending flag already did, and each SRAM wrapper's read register takes the
+write data in place of the macro's output. The four-state capture simulation
+on the routed netlists (``make gate-capture``) checks every scan flop.
+
 Test access port
 ----------------
 

@@ -17,15 +17,19 @@ TOP_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_SL
 TOP_CLOCK_CLUSTER_SIZE ?= 20
 TOP_CLOCK_CLUSTER_DIAMETER ?= 40
 
-# The top's slices hang on a trunk of their own, an H of fast buffers no more than 120 um apart.
+# The top's slices hang on a trunk of their own, an H of fast buffers no more than 60 um apart.
+# At 120 um the stages were wire-bound, and extraction gave them 40% more delay than the estimates.
 TOP_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
-TOP_TRUNK_SPAN ?= 120
+TOP_TRUNK_SPAN ?= 60
 
 # Margins of repair, in ps, over the SDC's uncertainty
 SLICE_SETUP_MARGIN ?= 20
 SLICE_HOLD_MARGIN ?= 14
 TOP_SETUP_MARGIN ?= 20
 TOP_HOLD_MARGIN ?= 12
+# Hold uncertainty that repair gives the slices' clk pins at the top: the SDC's 8 ps and the 40 ps
+# by which the first routed top's extraction moved those pins against the estimates
+TOP_MACRO_HOLD_UNCERTAINTY ?= 48
 
 
 # Global routing reserve of the top's lower layers, in place of 0.25
@@ -34,7 +38,7 @@ TOP_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.4
 # Slew and capacitance margin of the repairs before routing, in percent, since detailed routes
 # load long nets more than the estimates do
 SLICE_SLEW_MARGIN ?= 15
-TOP_SLEW_MARGIN ?= 15
+TOP_SLEW_MARGIN ?= 30
 
 # Insertion and skew limits of clock-report-slice: 595 ps less the 303 ps that the top's trunk
 # takes to the slice pins, and 80 ps. The flat clock check holds the whole engine to 595 ps.
@@ -60,6 +64,7 @@ TOP_BACKEND_ENV = RWB_VT="$(TOP_VT)" RWB_MACROS="$(TOP_MACROS)" RWB_SDC=flow/sdc
   RWB_CLOCK_BUFFER=$(TOP_CLOCK_BUFFER) \
   RWB_CLOCK_CLUSTER_SIZE=$(TOP_CLOCK_CLUSTER_SIZE) RWB_CLOCK_CLUSTER_DIAMETER=$(TOP_CLOCK_CLUSTER_DIAMETER) \
   RWB_SETUP_MARGIN=$(TOP_SETUP_MARGIN) RWB_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RWB_SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
+  RWB_MACRO_HOLD_UNCERTAINTY=$(TOP_MACRO_HOLD_UNCERTAINTY) \
   RWB_LAYER_ADJUSTMENT="$(TOP_LAYER_ADJUSTMENT)"
 TOP_VIEW_FILES = $(foreach corner,SS FF,$(TOP_SLICE_VIEWS)/rwb_slice_$(corner).lib)
 

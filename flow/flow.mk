@@ -22,6 +22,8 @@ TOP_MAX_LAYER ?= M7
 # Target density of global placement in the free area of each level.
 SLICE_PLACE_DENSITY ?= 0.60
 TOP_PLACE_DENSITY ?= 0.60
+# Buffer between each of the top's ports and its logic
+TOP_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
 
 # Setup repair after placement. The slice meets timing without it.
 SLICE_REPAIR_SETUP ?= 0
@@ -197,7 +199,8 @@ $(eval $(call openroad_stage,$(TOP_DIR),2_2_scan,scan_swap.tcl,$(TOP_DIR)/2_1_fl
 $(eval $(call openroad_stage,$(TOP_DIR),2_3_tapcell,tapcell.tcl,$(TOP_DIR)/2_2_scan.odb,,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),2_4_pdn,pdn_top.tcl,$(TOP_DIR)/2_3_tapcell.odb,,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),3_1_global_place,global_place.tcl,$(TOP_DIR)/2_4_pdn.odb,\
-  flow/sdc/rwb_top.sdc $(SLICE_DIR)/views/rwb_slice_SS.lib,$(TOP_ENV) RWB_PLACE_DENSITY=$(TOP_PLACE_DENSITY) RWB_REPAIR_SETUP=$(TOP_REPAIR_SETUP)))
+  flow/sdc/rwb_top.sdc $(SLICE_DIR)/views/rwb_slice_SS.lib,$(TOP_ENV) RWB_PLACE_DENSITY=$(TOP_PLACE_DENSITY) RWB_REPAIR_SETUP=$(TOP_REPAIR_SETUP) \
+  RWB_BUFFER_PORTS=1 RWB_PORT_BUFFER=$(TOP_PORT_BUFFER)))
 $(eval $(call openroad_stage,$(TOP_DIR),3_2_detail_place,detail_place.tcl,$(TOP_DIR)/3_1_global_place.odb,,$(TOP_ENV)))
 
 $(eval $(call placement_reports,$(TOP_DIR),rwb_top,$(TOP_ENV)))

@@ -1,8 +1,12 @@
-# Last repair on the routed database: slew misses on extracted parasitics, by Vt swap alone
+# Last repair on the routed database, on extracted parasitics: slew misses by Vt swap, then
+# hold misses by hold buffers and an incremental route
 #
 # A driver that misses the slew limit is swapped to its SLVT twin, which has the same footprint
-# and pins, so no cell moves and no wire changes. Buffering and resizing were tried first and
-# abandoned, because the router's incremental pass over a routed level ran for most of an hour.
+# and pins, so no cell moves and no wire changes. Buffering for slew was tried first and
+# abandoned, because the router's incremental pass over the routed slice ran for most of an
+# hour. Hold misses left after extraction get buffers all the same, since nothing else mends
+# them: existing cells are locked, the new ones are legalised around them, the nets that they
+# touch lose their wires, and the router fills those in. A level whose hold is met skips this.
 
 source $::env(RWB_SCRIPTS)/corners.tcl
 set out_dir [file dirname $::env(RWB_OUT)]
@@ -68,6 +72,60 @@ puts [format "eco: %d slew, %d capacitance violations, %d cells swapped" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength $swapped]]
 foreach entry $swapped {
   puts "  swapped $entry"
+}
+
+# hold
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_worst < 0} {
+  puts [format "eco hold: worst %.1f ps, repairing" $hold_worst]
+  set block [ord::get_db_block]
+  set_dont_use $::env(RWB_DONT_USE)
+  set_routing_layers -signal M2-$::env(RWB_MAX_LAYER) -clock M4-$::env(RWB_MAX_LAYER)
+  set_global_routing_layer_adjustment M2-$::env(RWB_MAX_LAYER) 0.25
+  if {[info exists ::env(RWB_LAYER_ADJUSTMENT)]} {
+    foreach {layer adjustment} $::env(RWB_LAYER_ADJUSTMENT) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  global_route -start_incremental
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  repair_timing -hold -hold_margin $::env(RWB_HOLD_MARGIN) -max_buffer_percent 10
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set touched [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco hold: [llength $added] cells added, [dict size $touched] nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/eco_route_drc.rpt -verbose 1
 }
 
 write_db $::env(RWB_OUT)

@@ -59,6 +59,52 @@ if {$ready_port ne "NULL"} {
   puts "pixel port gate [$gate getName] and $offset flops at the pins"
 }
 
+# Port buffers, for the top only (RWB_BUFFER_PORTS). Every port that switches gets a buffer of
+# its own between it and the logic, so that the chip sees one known load or drive at each pin.
+# buffer_ports leaves out clocks and the inputs that a mode holds constant (scan_en), and those
+# others get theirs from insert_buffer. Clock ports feed the tree's own buffers.
+proc clock_ports {} {
+  set names {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend names [get_full_name $source]
+    }
+  }
+  return $names
+}
+proc port_meets_logic {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact [clock_ports] [$bterm getName]] >= 0} {
+    return 0
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    return 0
+  }
+  if {[llength $iterms] > 1 || [llength [$net getBTerms]] > 1} {
+    return 1
+  }
+  set name [[[lindex $iterms 0] getInst] getMaster]
+  set name [$name getName]
+  return [expr {![regexp {^(BUF|HB|TIE)} $name]}]
+}
+if {[info exists ::env(RWB_BUFFER_PORTS)] && $::env(RWB_BUFFER_PORTS)} {
+  buffer_ports -inputs -outputs -buffer_cell $::env(RWB_PORT_BUFFER)
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![port_meets_logic $bterm]} continue
+    insert_buffer -buffer_cell $::env(RWB_PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]]
+    incr added
+  }
+  set left {}
+  foreach bterm [$block getBTerms] {
+    if {[port_meets_logic $bterm]} {
+      lappend left [$bterm getName]
+    }
+  }
+  puts "port buffers: $added inserted after buffer_ports; ports still meeting logic: [llength $left] $left"
+}
+
 # Nets of a hundred loads or more, the retimed scan enable above all, get a timing-driven
 # tree. Left to repair_design, they get a chain of slew buffers, 2.8 ns long at the top.
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 # rwb_top power grid: rails and M5/M6 straps in the spine, M7 over everything down to the
-# slices' M6 straps, and wide M8/M9 straps under the bump lattice
+# slices' M6 straps, and a dense mesh of wide M8/M9 straps under the bump lattice
 
 read_db $::env(RWB_IN)
 
@@ -17,17 +17,20 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 
-# M8 and M9 pairs lie under every row and column of the 50 um bump lattice and halfway between
-# them, so that a bump of either rail lands on its own strap wherever it sits. The lattice has a
-# site for every 50 um of the outline, centred on it. The offset is that of the first strap's
-# centre line, and a pair's two straps stand one width apart.
+# M8 and M9 pairs of the deck's widest strap (2 um) repeat every eighth of the 50 um bump
+# lattice, so that each 16 um bump covers two or three straps of its own rail wherever it sits.
+# The lattice has a site for every 50 um of the outline, centred on it, and a pair starts one
+# strap width before each site. The first routed top had 1.6 um pairs every 25 um: its drop
+# (4.2%) lay in spreading along M8 and M9 from bumps 100 um apart on each strap, which a third of
+# each layer for each rail cuts to about a fifth.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set bump_pitch 50.0
-set strap_width 1.6
-set pair_pitch [expr {$bump_pitch / 2}]
+set strap_width 2.0
+set strap_spacing 1.0
+set pair_pitch [expr {$bump_pitch / 8}]
 foreach {layer low high core_low} [list \
     M9 [$die xMin] [$die xMax] [$core xMin] \
     M8 [$die yMin] [$die yMax] [$core yMin]] {
@@ -40,7 +43,7 @@ foreach {layer low high core_low} [list \
     set offset [expr {$offset + $pair_pitch}]
   }
   puts [format "%s: %d bump sites from %.3f um, straps at offset %.3f um" $layer $sites $first $offset]
-  add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing $strap_width \
+  add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing $strap_spacing \
     -pitch $pair_pitch -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}

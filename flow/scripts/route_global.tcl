@@ -7,6 +7,15 @@ set ::clock_tree_built 1
 set ::rwb_every_mode 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
+# Extra hold uncertainty at the clk pins of the hardened blocks, for repair only (the SDC's value
+# stays in sign-off). On the first routed top, detailed routes put the slices' clk pins 50 ps
+# later against the spine's registers at FF than the estimates had, and 129 paths into the
+# slices missed hold by up to 38 ps.
+if {[info exists ::env(RWB_MACRO_HOLD_UNCERTAINTY)]} {
+  foreach cell [get_cells -filter "ref_name == $::env(RWB_CLOCK_TRUNK_MASTERS)"] {
+    set_clock_uncertainty -hold $::env(RWB_MACRO_HOLD_UNCERTAINTY) [get_pins [get_full_name $cell]/clk]
+  }
+}
 set_estimate_rc
 set_dont_use $::env(RWB_DONT_USE)
 
