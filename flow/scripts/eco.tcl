@@ -1,12 +1,12 @@
 # Last repair on the routed database, on extracted parasitics: slew misses by Vt swap, then
-# hold misses by hold buffers and an incremental route
+# hold misses by hold buffers and an incremental route, if asked
 #
 # A driver that misses the slew limit is swapped to its SLVT twin, which has the same footprint
 # and pins, so no cell moves and no wire changes. Buffering for slew was tried first and
 # abandoned, because the router's incremental pass over the routed slice ran for most of an
-# hour. Hold misses left after extraction get buffers all the same, since nothing else mends
-# them: existing cells are locked, the new ones are legalised around them, the nets that they
-# touch lose their wires, and the router fills those in. A level whose hold is met skips this.
+# hour. Hold misses left after extraction can get buffers all the same, since nothing else
+# mends them: existing cells are locked, the new ones are legalised around them, the nets that they
+# touch lose their wires, and the router fills those in.
 
 source $::env(RWB_SCRIPTS)/corners.tcl
 set out_dir [file dirname $::env(RWB_OUT)]
@@ -74,9 +74,16 @@ foreach entry $swapped {
   puts "  swapped $entry"
 }
 
-# hold
+# hold, when RWB_ECO_HOLD is 1. The incremental route reruns the router over the whole level:
+# on the first routed top, 1,040 hold buffers (2,019 nets rerouted) left its first pass with
+# 2,892 markers after 45 minutes at 6 threads, and its second pass was 40% through at 60
+# minutes when it was stopped. So a level asks for it only in a closure round of its own.
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$hold_worst < 0} {
+set hold_eco [expr {[info exists ::env(RWB_ECO_HOLD)] && $::env(RWB_ECO_HOLD)}]
+if {$hold_worst < 0 && !$hold_eco} {
+  puts [format "eco hold: worst %.1f ps, left as it is (RWB_ECO_HOLD is not set)" $hold_worst]
+}
+if {$hold_worst < 0 && $hold_eco} {
   puts [format "eco hold: worst %.1f ps, repairing" $hold_worst]
   set block [ord::get_db_block]
   set_dont_use $::env(RWB_DONT_USE)
