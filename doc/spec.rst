@@ -333,8 +333,9 @@ The first slice outline came from the estimate. 27,000 cells at about
 taps and macros over the core, that needs 15,900 um\ :sup:`2`, about 126 by
 128 um.
 
-The outline at RTL freeze is derived the same way from the synthesized
-netlist, in the slice's floorplan script:
+The outline at RTL freeze (commit ``7f4ed8c``, whose slice RTL is that of
+``d304759``) is derived the same way from the synthesized netlist, in the
+slice's floorplan script:
 
 .. list-table::
    :header-rows: 1

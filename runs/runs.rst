@@ -108,6 +108,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 0 router markers
      - 79,323 um2 of cells, 71%; 42,659 placed cells
+   * - *Top, second routing*
+     - 82839b8
+     - rwb_top
+     - routed to M7, Vt-swap ECO (nothing to swap), filled, GDS
+     - +27.6 at SS (extracted, func)
+     - 0
+     - -18.8 at FF, -9.8 at SS
+     - 0
+     - 0 router markers
+     - 79,600 um2 of cells, 71%
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL*.
 

@@ -109,6 +109,6 @@ reason = "BIST fail bits, static once done is set, loaded into the TAP's capture
 
 [[crossing]]
 scheme = "other"
-from = ["u_ctrl.u_regs.*", "u_ctrl.u_status.*", "u_ctrl.u_bist.fail_core"]
+from = ["u_ctrl.u_status.*", "u_ctrl.u_bist.fail_core"]
 modes = ["shift", "capture"]
-reason = "in test mode the crossings from pclk and tck are forced to fixed values, so the shadows, status and fail registers are not loaded across domains in shift or capture (specification, Test, Modes)"
+reason = "in test mode the crossings from pclk and tck are forced to fixed values, so the status and fail registers are not loaded across domains in shift or capture, and the start crossing's staging set holds its scanned value (specification, Test, Modes)"

@@ -11,16 +11,22 @@ controls. Nineteen SRAMs sit behind our own wrappers.
 
 ![rwb_top routed](runs/rwb_top_routed.png)
 
-The design is **not signed off**. Both levels are routed with a GDS. The
-slice's full `signoff run` gives SIGNOFF OPEN (slew, clock slew and IR drop
-open). The top's full run had not finished when this pass ended; its finished
-checks show hold misses into the slices, slew and IR drop (4.22% against 2.0%),
-recorded in `runs/`. Open items stand in `signoff/pending`.
-The layout is of the RTL at commit `d304759`. The RTL is not yet frozen: the
-capture simulation on the routed netlists calls for one change, in the start
-crossing's staging load, which needs a new layout of the top. During APB reset
-`apb_prdata` reads the ID register rather than the 0 that the interface
-document gives, so one of the two has to change.
+The design is **not signed off**. Both levels are routed with a GDS. The RTL
+is frozen at commit `7f4ed8c`: the last two changes came from the capture
+simulation on the routed netlists (the start crossing's staging set now holds
+its scanned value in test mode) and from the interface document (`apb_prdata`
+reads 0 while the APB side is in reset). The slice's RTL has not changed since
+its layout (commit `d304759`), and the top was laid out again on the frozen
+RTL (*Top, second routing*).
+
+The slice's full `signoff run` gives SIGNOFF OPEN (slew, clock slew and IR
+drop open). The second top's full run gives SIGNOFF FAIL with 24 checks
+passed, DRC, LVS, electrical, power, IR drop (1.77% against the top's 2.0%),
+equivalence, RTL, bench, gate-level and mutant checks among them. Hold at FF
+into the slices' pins (-18.8 ps) and the slice's open run are open; clock-pin
+slew at TT (50 pins) failed, and is listed since; the other two failures were a
+stale crossing entry and a stale pending row, both since removed (*Sign-off of
+the second routed top*). Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -29,34 +35,34 @@ means not yet measured or not yet met.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| core clock 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | routed slice: setup +141.0 ps at SS in all four modes; routed top alone: setup passes at SS in all four modes; flat engine in func at SS: -37.7 ps at 46 top endpoints | slice and top `signoff run`; flat: `make flat-timing` on the routed netlists and SPEF | slice and top alone met; flat timing open (pending) |
-| hold, 8 ps uncertainty, at SS and FF | slice +4.6 ps at FF, +22.9 ps at SS; top -38.5 ps at FF (129 endpoints) on paths into the slices' pins | as above | slice met; top open (pending) |
+| core clock 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | routed slice: setup +141.0 ps at SS in all four modes; second routed top alone: setup +14.2 ps, worst of all modes and corners; flat engine at SS: -48.6 ps at 48 top endpoints in func, bist and capture, on port paths budgeted from the engine's mean register arrival | slice `signoff run`; top `signoff run` (*Sign-off of the second routed top*); flat: `make flat-timing` on the routed netlists and SPEF | slice and top alone met; flat timing open (pending) |
+| hold, 8 ps uncertainty, at SS and FF | slice +4.6 ps at FF, +22.9 ps at SS; second top -18.8 ps at FF (160 endpoints, all into the slices' pins), met at SS and TT; flat engine -23.2 ps at FF (474 endpoints) | as above | slice met; top and flat open (pending) |
 | throughput at least 3,990 pixels per 1,000 cycles | 4,000 (`FIGURE pixels_per_kcycle`, 90 degrees, incompressible, 2,048 px) | `signoff run` bench, `22bb0f9` | met on RTL |
-| BIST through the TAP under 40,000 core cycles on the final netlists | 5,480 core cycles on the routed netlists of both levels, stuck bits seeded in macros 6 and 17 reported | `make gate-bist` on the routed top and slice netlists of *Top, first routing* | met |
-| no control output unknown after reset (four-state, Icarus) | 9 of 9 control outputs known 21 ns after the resets, on the routed netlists | `make gate-reset`, same netlists | met |
-| testbench on RTL and netlists, mutants, coverage 90% | slice: 15 bench items, 24 of 24 gate-level runs, mutants 96.7% and 95.0%, lines 99.3% and branches 99.2%; top: lines 99.1% and branches 96.7% | slice `signoff run`; top `signoff run --only coverage`, `49a9aea` | slice met; top in CI |
-| modes func, bist, shift, capture | one SDC a level, switched by mode; the slice's timing passes in all four at SS, TT and FF | slice `signoff run`, `22bb0f9` | slice met |
+| BIST through the TAP under 40,000 core cycles on the final netlists | 5,480 core cycles on the routed netlists of both levels, stuck bits seeded in macros 6 and 17 reported | `make gate-bist` on the netlists of *Top, second routing* and the routed slice (*BIST on the final netlists, frozen RTL*) | met |
+| no control output unknown after reset (four-state, Icarus) | 9 of 9 control outputs known after the resets, on the routed netlists | `make gate-reset`, same netlists | met |
+| testbench on RTL and netlists, mutants, coverage 90% | slice: 15 bench items, 24 of 24 gate-level runs, mutants 96.7% and 95.0%, lines 99.3% and branches 99.2%; top: 17 bench items, 24 of 24 gate-level runs, mutants, lines and branches pass | slice and top `signoff run` | met |
+| modes func, bist, shift, capture | one SDC a level, switched by mode; the slice's timing passes in all four at SS, TT and FF; the top's setup passes in all four, its hold at FF does not | slice and top `signoff run` | slice met; top hold open |
 | port budgets: pixel 0.4 ns, AXI 0.55 ns, APB 4.5 ns, TAP 20 ns, scan 45% | in the SDC through `at_mean_arrival`; slice port skew 18.1 ps | slice `signoff run` | slice met |
-| clock insertion at most 595 ps, skew 100 ps engine, 80 ps slice | flat engine at SS: insertion 605.4 ps, skew 180.9 ps (top registers alone 100.3 ps), each slice 78.7 ps | `make clock-targets` on the routed netlists and SPEF of both levels | slice skew met; insertion and engine skew open (pending) |
-| SLVT at most 25% of cells a level | slice 11.1%, top 11.8% (routed) | count of `final.odb` at each level | met |
+| clock insertion at most 595 ps, skew 100 ps engine, 80 ps slice | flat engine: insertion 661.8 ps at SS (548.3 at TT, 488.5 at FF), engine skew 195.6 ps at SS (top registers alone 94.4 ps), each slice 78.7 ps | `make clock-targets` on the routed netlists and SPEF of both levels (second top) | slice skew met; insertion and engine skew open (pending) |
+| SLVT at most 25% of cells a level | slice 11.1%, second top 11.6% (routed) | `make check-targets` | met |
 | slice utilization 54% | 54.03% placed on a 128.574 x 128.790 um core; 55.5% routed | `make check-floorplan`, `signoff` `utilisation_pct` | met; outline 130.734 x 130.950 um at RTL freeze (`doc/spec.rst`) |
 | channels between slices at most 10 um | 8.08 um | placed top | met |
-| slices route to M6, top to M7, M8 and M9 for power | slice to M6, 0 router markers, DRC and LVS pass; top to M7, 0 router markers | slice `signoff run`; top `5_2_detail_route.log` | slice met; top's sign-off run pending |
-| slew, capacitance and fanout | slice: 28 pins over at SS, worst 0.414 ns against 0.32 ns; 4 clock pins at 88.5 ps against 60 ps at TT; top: 32 pins over at SS | slice `signoff run`; top `final.log` | open (pending) |
-| static IR drop at most 3% (0.4% slice plus 2.0% top at workload power) | slice 0.607% (VDD), top 4.22% (VDD) at the bump lattice; sum 4.83%, 6.0% at 1.25 times the power | slice `signoff run`; top `signoff run` (*Sign-off of the first routed top*) | open (pending) |
-| about 124,000 placed instances, 19 SRAMs | 135,795 (4 x 23,284 + 42,659) routed, 19 SRAMs | slice `signoff` `placed_cells`, top `final.odb` | 9.5% over the estimate |
-| slice about 27,000 cells, top about 16,000 | slice 23,284 at P = 4 (the largest P), top 42,659, both routed | as above | off the estimates (see below) |
+| slices route to M6, top to M7, M8 and M9 for power | slice to M6, 0 router markers, DRC and LVS pass; top to M7, 0 router markers, DRC (231 of 1,155 windows, as sign-off draws them), LVS and routing pass | slice and top `signoff run` | met |
+| slew, capacitance and fanout | slice: 28 pins over at SS, worst 0.414 ns against 0.32 ns; 4 clock pins at 88.5 ps against 60 ps at TT; second top: electrical passes, 50 clock pins at 127.9 ps against 60 ps at TT | slice and top `signoff run` | slice open, top clock slew open (pending) |
+| static IR drop at most 3% (0.4% slice plus 2.0% top at workload power) | slice 0.607% (VDD); second top 1.77% (VSS; 1.75% VDD) at the bump lattice with the dense M8/M9 mesh (4.22% on the first top); sum 2.37%, 2.97% at 1.25 times the power | slice `signoff run`; top `signoff run`; `make check-targets` | sum and top met; slice share open (pending) |
+| about 124,000 placed instances, 19 SRAMs | 138,573 (4 x 23,284 + 45,437) routed, 19 SRAMs | `make check-targets` (sign-off's `placed_cells` of each level) | 11.8% over the estimate |
+| slice about 27,000 cells, top about 16,000 | slice 23,284 at P = 4 (the largest P), top 45,437, both routed | as above | off the estimates (see below) |
 | four balanced chains a level within 2%, lockup latches, shift through all 20 | slice 1204/1204/1203/1204, 7 lockups; top 2593/2593/2592/2593, 57 lockups; 20 of 20 chains (29,631 scan flops) shift on the routed netlists | `scan_report.tcl` in `make backend-slice` and `make backend-top`; `make gate-scan-shift` | met |
-| no unknown captured in capture mode | 132 of 29,631 scan flops capture an unknown on the routed netlists, the start crossing's staging registers | `make gate-capture` | open (pending); the fix is an RTL change |
-| DRC and LVS, full sign-off in four modes | slice: SIGNOFF OPEN, 24 checks pass, ir, clocks and electrical open; top: lvs, macros, power, bench, coverage and timing at SS pass, hold at FF, slew, ir, structure and crossings fail, the rest unfinished at landing | `signoff run --record` of each level (*Sign-off of the second routed slice*, *Sign-off of the first routed top*) | open |
+| no unknown captured in capture mode | 0 of 29,631 scan flops capture an unknown on the routed netlists of the frozen RTL (132 before the RTL fix) | `make gate-capture` | met |
+| DRC and LVS, full sign-off in four modes | slice: SIGNOFF OPEN, 24 checks pass, ir, clocks and electrical open; second top: SIGNOFF FAIL with 24 checks passed, DRC and LVS among them; open: slack (hold at FF), levels (the slice's run); failed: clocks (clock slew at TT, since listed), and a stale crossing entry and a stale pending row, both since removed | `signoff run --record` of each level (*Sign-off of the second routed slice*, *Sign-off of the second routed top*) | open |
 
 The slice is smaller than the customer's estimate even at P = 4, the top of
 the range, because P moves the slice by only about 2% (19,213 cells at P = 2
 against 19,566 at P = 4 in a generic synthesis). The top is larger than its
 estimate, mainly because of the packer's four 8-deep coded-stream FIFOs (4,416
-flops) and the AXI W FIFO (1,024 flops), and it carries 3,369 hold buffers.
-Its synthesized netlist (34,532 cells) is within the size check's ceiling of
-48,000.
+flops) and the AXI W FIFO (1,024 flops). The second top carries 3,252 hold
+buffers and 589 port buffers. Its synthesized netlist (34,599 cells) is within
+the size check's ceiling of 48,000.
 
 ## Where things are
 
@@ -90,9 +96,9 @@ The test command is `make ci`. It runs, with a tally at the end:
   `placed_cells`), and `make bump-sources-check`, which holds the committed
   bump feed points (`signoff/rwb_top.bumps.toml`) to the top's power grid.
 
-A clean clone ran `.ci/run` in 15 minutes 42 seconds at commit `60c00bf`, with
-the flow at 4 threads and each sign-off run at 4 threads side by side, on a
-machine busy with the top's routing.
+A clean clone ran `.ci/run` in 15 minutes at commit `82839b8`, with the flow
+at 4 threads and each sign-off run at 4 threads side by side, on a machine busy
+with the top's global routing.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS
 (`make backend-slice`, then `make backend-top`), runs `signoff run` on each,
@@ -100,8 +106,10 @@ and then the project's own checks: `make flat-timing` and `make clock-targets`
 (the whole engine in OpenSTA, one mode and corner a session), `make
 check-targets` (utilization, channels, SLVT share, chains and lockups, placed
 instances, the IR sum of design review R7) and the gate-level runs of
-`flow/gate.mk`. It takes several hours; the slice's and the top's detailed
-routing alone took 81 minutes at 5 threads and 118 minutes at 12.
+`flow/gate.mk`. It takes several hours: the slice's detailed routing took 81 minutes at 5
+threads; the second top took 76 minutes in global routing and repair and 128
+minutes in detailed routing at 12, and its sign-off run 55 minutes at 11, most
+of it in DRC. The hold ECO of `eco.tcl` runs only with `RWB_ECO_HOLD=1`.
 
 Other targets: `make bench-p2` (the bench at P = 2, outside sign-off), `make place-slice`, `make place-top`, `make early`,
 `make bench`, `make mutants`, `make clock-report-slice`, `make bump-sources`.
