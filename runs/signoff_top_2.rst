@@ -51,7 +51,14 @@ routed slice* as its hardened block, beside the own checks of the same netlists.
 The run took 55 minutes, most of it in DRC. Of its three failures, two were configuration
 left over from the first top and are fixed since: the narrowed ``[[crossing]]`` entry, and the
 ``rwb_top:ir`` row removed from ``signoff/pending``. The clock slew miss was not yet listed and
-now has its row. @@FIXRUN@@
+now has its row. A run of the three afterwards on the same layout::
+
+    signoff run -j 12 signoff/rwb_top.toml --only crossings,ir,clocks
+    PASS  crossings    16 of 16 items passed, 320 s
+    OPEN  clocks       40 of 44 items passed, 847 s
+    PASS  ir           2 of 2 items passed, 1060 s
+
+With those, the full run's verdict would be SIGNOFF OPEN, with slack, clocks and levels open.
 
 The drop map moved as designed: the dense M8/M9 mesh (2 um pairs every 6.25 um) cut the top's
 worst drop from 4.22% to 1.75%, so the sum of design review R7 is 0.607% + 1.77% = 2.38% at

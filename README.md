@@ -25,8 +25,9 @@ passed, DRC, LVS, electrical, power, IR drop (1.77% against the top's 2.0%),
 equivalence, RTL, bench, gate-level and mutant checks among them. Hold at FF
 into the slices' pins (-18.8 ps) and the slice's open run are open; clock-pin
 slew at TT (50 pins) failed, and is listed since; the other two failures were a
-stale crossing entry and a stale pending row, both since removed (*Sign-off of
-the second routed top*). Open items stand in `signoff/pending`.
+stale crossing entry and a stale pending row, both since removed, and a run of
+those three checks afterwards passes crossings and ir and leaves clocks open
+(*Sign-off of the second routed top*). Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
