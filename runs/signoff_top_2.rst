@@ -45,8 +45,12 @@ routed slice* as its hardened block, beside the own checks of the same netlists.
      - pass, 3 of 3, on 231 of the die's 1,155 windows as sign-off draws them; 231,582 markers
        of the 18 rules that stock blocks break too are not judged
    * - levels
-     - open: the slice's report is OPEN, and its RTL file list (which holds the top's RTL) has
-       changed since it was written
+     - open: the slice's report is OPEN, and its RTL file list (which holds the top's RTL) had
+       changed since it was written. The slice's full run was then repeated on the frozen RTL
+       (``signoff run -j 6 signoff/rwb_slice.toml --record``, 24 minutes): SIGNOFF OPEN, 24
+       passed, ir, clocks and electrical open with the figures of *Sign-off of the second
+       routed slice*, and ``runs/signoff.csv`` unchanged. ``--only levels`` on the top then
+       finds only the slice's OPEN verdict
 
 The run took 55 minutes, most of it in DRC. Of its three failures, two were configuration
 left over from the first top and are fixed since: the narrowed ``[[crossing]]`` entry, and the

@@ -20,7 +20,7 @@ its layout (commit `d304759`), and the top was laid out again on the frozen
 RTL (*Top, second routing*).
 
 The slice's full `signoff run` gives SIGNOFF OPEN (slew, clock slew and IR
-drop open). The second top's full run gives SIGNOFF FAIL with 24 checks
+drop open), repeated on the frozen RTL with the same figures. The second top's full run gives SIGNOFF FAIL with 24 checks
 passed, DRC, LVS, electrical, power, IR drop (1.77% against the top's 2.0%),
 equivalence, RTL, bench, gate-level and mutant checks among them. Hold at FF
 into the slices' pins (-18.8 ps) and the slice's open run are open; clock-pin
