@@ -45,13 +45,21 @@ TOP_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
 TOP_TRUNK_SPAN ?= 150
 # Gap left between the slices' registers and the spine's when the delay chain is set, in ps
 TOP_BALANCE_TOLERANCE ?= 12
-# Delay stages on the slices' side of the trunk, after the spine's tap. With the feeding nets of
-# split leaves recentred, the spine's tree is about 30 ps later than the slices' own on the trunk's
-# extraction, and each stage is about 16 ps at SS.
-TOP_TRUNK_SLICE_DELAY ?= 2
+# The spine's own trunk: taps along the band, each the root of one tree of the builder's (see
+# top_clock_trunk.tcl). Taps more than the tolerance ahead of the latest get delay stages.
+TOP_SPINE_TAPS ?= 8
+# Delay stages on the slices' side of the trunk, after the spine's tap, each about 16 ps at SS.
+# With eight spine taps and two stages, the spine's registers came 35 ps after the slices' on the
+# trunk's extraction (464.8 against 429.6 ps), and the chain can only delay the spine.
+TOP_TRUNK_SLICE_DELAY ?= 4
 
-# Hold misses left after extraction get buffers and an incremental route in the ECO stage
+# Hold misses left after extraction get buffers and an incremental route in the ECO stage. The
+# slice keeps 8 ps of hold on its own extraction, since flat timing reads hold inside a block 4 to
+# 6 ps worse than the block alone; the third routed slice ended at +3.6 ps at FF.
+SLICE_ECO_HOLD ?= 1
+SLICE_ECO_HOLD_BELOW ?= 8
 TOP_ECO_HOLD ?= 1
+TOP_ECO_HOLD_BELOW ?= 0
 
 # Margins of repair, in ps, over the SDC's uncertainty
 SLICE_SETUP_MARGIN ?= 20
@@ -87,7 +95,8 @@ BACKEND_ENV = $(SLICE_ENV) RWB_CLOCK_BUFFER=$(SLICE_CLOCK_BUFFER) \
   RWB_CLOCK_CLUSTER_SIZE=$(SLICE_CLOCK_CLUSTER_SIZE) RWB_CLOCK_CLUSTER_DIAMETER=$(SLICE_CLOCK_CLUSTER_DIAMETER) \
   RWB_CLOCK_LEAF_SIZE=$(SLICE_CLOCK_LEAF_SIZE) RWB_CLOCK_LEAF_DIAMETER=$(SLICE_CLOCK_LEAF_DIAMETER) \
   RWB_CLOCK_WIRE_LAYER=$(SLICE_CLOCK_WIRE_LAYER) \
-  RWB_SETUP_MARGIN=$(SLICE_SETUP_MARGIN) RWB_HOLD_MARGIN=$(SLICE_HOLD_MARGIN) RWB_SLEW_MARGIN=$(SLICE_SLEW_MARGIN)
+  RWB_SETUP_MARGIN=$(SLICE_SETUP_MARGIN) RWB_HOLD_MARGIN=$(SLICE_HOLD_MARGIN) RWB_SLEW_MARGIN=$(SLICE_SLEW_MARGIN) \
+  RWB_ECO_HOLD=$(SLICE_ECO_HOLD) RWB_ECO_HOLD_BELOW=$(SLICE_ECO_HOLD_BELOW)
 
 # The top times its slices with the routed slice's own views.
 TOP_SLICE_VIEWS = $(BACKEND_SLICE)/views
@@ -97,7 +106,7 @@ TOP_BACKEND_ENV = RWB_VT="$(TOP_VT)" RWB_MACROS="$(TOP_MACROS)" RWB_SDC=flow/sdc
   RWB_SCAN_ORDER=pins \
   RWB_CLOCK_TRUNK=top_clock_trunk.tcl RWB_CLOCK_TRUNK_MASTERS=rwb_slice \
   RWB_TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) RWB_TRUNK_SPAN=$(TOP_TRUNK_SPAN) RWB_BALANCE_TOLERANCE=$(TOP_BALANCE_TOLERANCE) \
-  RWB_TRUNK_SLICE_DELAY=$(TOP_TRUNK_SLICE_DELAY) \
+  RWB_TRUNK_SLICE_DELAY=$(TOP_TRUNK_SLICE_DELAY) RWB_SPINE_TAPS=$(TOP_SPINE_TAPS) \
   RWB_TRUNK_SPEF=$(BACKEND_TOP)/4_2_trunk.spef \
   RWB_CLOCK_BUFFER=$(TOP_CLOCK_BUFFER) RWB_CLOCK_OPTIONS="$(TOP_CLOCK_OPTIONS)" \
   RWB_CLOCK_CLUSTER_SIZE=$(TOP_CLOCK_CLUSTER_SIZE) RWB_CLOCK_CLUSTER_DIAMETER=$(TOP_CLOCK_CLUSTER_DIAMETER) \
@@ -105,7 +114,7 @@ TOP_BACKEND_ENV = RWB_VT="$(TOP_VT)" RWB_MACROS="$(TOP_MACROS)" RWB_SDC=flow/sdc
   RWB_CLOCK_LEAF_SPLIT=$(TOP_CLOCK_LEAF_SPLIT) RWB_CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
   RWB_SETUP_MARGIN=$(TOP_SETUP_MARGIN) RWB_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RWB_SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
   RWB_MACRO_HOLD_UNCERTAINTY=$(TOP_MACRO_HOLD_UNCERTAINTY) \
-  RWB_LAYER_ADJUSTMENT="$(TOP_LAYER_ADJUSTMENT)" RWB_ECO_HOLD=$(TOP_ECO_HOLD)
+  RWB_LAYER_ADJUSTMENT="$(TOP_LAYER_ADJUSTMENT)" RWB_ECO_HOLD=$(TOP_ECO_HOLD) RWB_ECO_HOLD_BELOW=$(TOP_ECO_HOLD_BELOW)
 TOP_VIEW_FILES = $(foreach corner,SS FF,$(TOP_SLICE_VIEWS)/rwb_slice_$(corner).lib)
 TOP_TRUNK_FILES = $(TOP_VIEW_FILES) flow/scripts/top_clock_trunk.tcl flow/scripts/clock_balance.tcl flow/scripts/spef_nets.py
 

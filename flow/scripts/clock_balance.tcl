@@ -193,3 +193,73 @@ proc balance_chain {feed_net x y tolerance parasitics} {
     [chain_length $feed_net] $stages $gap $tolerance]
   return $gap
 }
+
+# Register clock pins below a clock buffer, through the tree's buffers, inverters and clock gates
+proc tree_register_pins {inst} {
+  set pins {}
+  set todo [list [[$inst findITerm Y] getNet]]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend todo [[$load findITerm GCLK] getNet]
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        lappend todo [[$load findITerm Y] getNet]
+      } elseif {[$iterm isClocked] && ![[$load getMaster] isBlock]} {
+        lappend pins [sta::find_pin [$load getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# The spine's taps, each the root of a tree of its own, are brought within the tolerance of the
+# latest one by delay stages ahead of the early ones, on placement estimates.
+proc balance_taps {taps tolerance} {
+  global balance_master
+  set block [ord::get_db_block]
+  set pins [dict create]
+  foreach tap $taps {
+    dict set pins [$tap getName] [tree_register_pins $tap]
+  }
+  set added 0
+  for {set round 0} {$round < 12} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    sta::worst_slack_cmd max
+    set means [dict create]
+    foreach tap $taps {
+      dict set means [$tap getName] [mean_arrival [dict get $pins [$tap getName]]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    puts "clock taps: [join [lmap {name mean} $means {format "%s %.1f" $name $mean}] {, }] ps"
+    set early {}
+    foreach tap $taps {
+      if {[dict get $means [$tap getName]] < $latest - $tolerance} {
+        lappend early $tap
+      }
+    }
+    if {![llength $early]} break
+    foreach tap $early {
+      set input [[$tap findITerm A] getNet]
+      set name [unused_name [$tap getName]_delay]
+      set stage [odb::dbInst_create $block $balance_master $name]
+      lassign [$tap getLocation] x y
+      $stage setLocation $x [expr {$y - [$balance_master getHeight]}]
+      $stage setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $net
+      [$stage findITerm A] connect $input
+      [$stage findITerm Y] connect $net
+      incr added
+    }
+  }
+  puts [format "clock taps: %d delay stages added, spread %.1f ps" $added \
+    [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]]
+}

@@ -93,9 +93,44 @@ proc sink_span {sinks} {
     [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+# A leaf whose sinks lie on both sides of a macro is split as well: on the third routed slice a
+# leaf of four sinks within 25 um had its buffer legalised west of an SRAM and three sinks east
+# of it, and its wire over the macro gave 60.3 ps of clock slew at TT, against 21 ps on every
+# other leaf.
+set macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc crosses_macro {sinks} {
+  global macro_boxes
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return 1
+    }
+    # a span in one axis only has no area: it crosses where it runs through the box
+    if {($x0 == $x1 || $y0 == $y1) && $x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0 \
+        && (($x0 < $bx0 && $x1 > $bx1) || ($y0 < $by0 && $y1 > $by1))} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc split_sinks {sinks diameter size} {
   lassign [sink_span $sinks] width height
-  if {($width + $height <= $diameter && [llength $sinks] <= $size) || [llength $sinks] < 2} {
+  if {(($width + $height <= $diameter && [llength $sinks] <= $size) && ![crosses_macro $sinks]) \
+      || [llength $sinks] < 2} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
@@ -242,6 +277,10 @@ if {[info exists ::env(RWB_CLOCK_TRUNK)]} {
     detailed_placement
     estimate_parasitics -placement
     clock_gap
+  }
+  if {[llength $spine_taps]} {
+    balance_taps [lmap tap $spine_taps {$block findInst [string range [[lindex $tap 1] getName] 0 end-4]}] \
+      $::env(RWB_BALANCE_TOLERANCE)
   }
   lassign [[$block findInst spine_clock_root] getLocation] chain_x chain_y
   balance_chain $centre_net $chain_x $chain_y $::env(RWB_BALANCE_TOLERANCE) placement_gap

@@ -75,13 +75,22 @@ foreach entry $swapped {
 
 # Hold, when RWB_ECO_HOLD is 1. The router keeps the wires of untouched nets, but its first pass
 # still visits the whole level, so this costs a detailed route's start-up even for a few buffers.
+# A slice keeps a floor of hold slack (RWB_ECO_HOLD_BELOW, ps), since flat timing reads hold inside
+# a block a few ps worse than the block alone.
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_eco [expr {[info exists ::env(RWB_ECO_HOLD)] && $::env(RWB_ECO_HOLD)}]
-if {$hold_worst < 0 && !$hold_eco} {
+set hold_floor 0
+if {[info exists ::env(RWB_ECO_HOLD_BELOW)]} {
+  set hold_floor $::env(RWB_ECO_HOLD_BELOW)
+}
+if {$hold_worst < $hold_floor && !$hold_eco} {
   puts [format "eco hold: worst %.1f ps, left as it is (RWB_ECO_HOLD is not set)" $hold_worst]
 }
-if {$hold_worst < 0 && $hold_eco} {
-  puts [format "eco hold: worst %.1f ps, repairing" $hold_worst]
+if {$hold_worst >= $hold_floor} {
+  puts [format "eco hold: worst %.1f ps, at or over the floor of %.1f ps" $hold_worst $hold_floor]
+}
+if {$hold_worst < $hold_floor && $hold_eco} {
+  puts [format "eco hold: worst %.1f ps under the floor of %.1f ps, repairing" $hold_worst $hold_floor]
   set block [ord::get_db_block]
   set_dont_use $::env(RWB_DONT_USE)
   set_routing_layers -signal M2-$::env(RWB_MAX_LAYER) -clock M4-$::env(RWB_MAX_LAYER)

@@ -132,8 +132,68 @@ foreach iterm $spine_loads {
 set spine_root_pin [sta::find_pin spine_clock_root/Y]
 puts [format "spine clock root at %.1f %.1f um: %d loads from the clk pin" \
   [expr {$spine_x / double($dbu)}] [expr {$spine_y / double($dbu)}] [llength $spine_loads]]
+set tree_roots [list $spine_root_pin]
 
-# The tree builder starts from a clock's source, so for the tree alone the clock is defined at
-# the spine's root.
+# The spine is a band about eight times as wide as it is tall. On it the tree builder's H, which
+# cuts the region along x and y in turn, left leaf-level regions of 75 by 13 um and nets of its
+# last level up to 148 um long; the spine's registers spread over 144 ps. With RWB_SPINE_TAPS
+# set, the spine gets a trunk of its own along the band instead: a binary tree of large buffers
+# on the wide trunk wires from the root at the band's middle to that many taps at equal spacing,
+# each tap takes the loads in its stretch of the band, and the builder makes one tree a tap.
+set spine_taps {}
+if {[info exists ::env(RWB_SPINE_TAPS)] && $::env(RWB_SPINE_TAPS) > 1} {
+  set tap_count $::env(RWB_SPINE_TAPS)
+  set levels [expr {round(log($tap_count) / log(2))}]
+  if {1 << $levels != $tap_count} {
+    error "RWB_SPINE_TAPS must be a power of two, not $tap_count"
+  }
+  set xs [lmap iterm $spine_loads {lindex [$iterm getAvgXY] 1}]
+  set band_x0 [tcl::mathfunc::min {*}$xs]
+  set band_x1 [tcl::mathfunc::max {*}$xs]
+  set band_width [expr {$band_x1 - $band_x0}]
+  set band_centre [expr {($band_x0 + $band_x1) / 2}]
+  set root_inst [$block findInst spine_clock_root]
+  $root_inst setLocation [expr {$band_centre - [$trunk_master getWidth] / 2}] \
+    [expr {$spine_y - [$trunk_master getHeight] / 2}]
+  foreach iterm $spine_loads {
+    $iterm disconnect
+  }
+  # tap centres, west to east, and the nets that feed them
+  set feeds [list [list $band_centre $spine_net]]
+  for {set level 1} {$level <= $levels} {incr level} {
+    set offset [expr {$band_width / double(1 << ($level + 1))}]
+    set next {}
+    foreach feed $feeds {
+      lassign $feed x net
+      foreach side {-1 1} {
+        set branch_x [expr {round($x + $side * $offset)}]
+        set name slice_trunk_spine_${level}_[llength $next]
+        lappend next [list $branch_x [trunk_wire $name $net $x $spine_y $branch_x $spine_y]]
+      }
+    }
+    set feeds $next
+  }
+  set index 0
+  foreach feed $feeds {
+    lassign $feed x net
+    lappend spine_taps [list $x [trunk_buffer $trunk_master spine_tap_$index $x [expr {$spine_y + $dbu}] $net]]
+    incr index
+  }
+  set stretch [expr {$band_width / double($tap_count)}]
+  foreach iterm $spine_loads {
+    set x [lindex [$iterm getAvgXY] 1]
+    set tap [expr {min($tap_count - 1, int(($x - $band_x0) / $stretch))}]
+    $iterm connect [lindex $spine_taps $tap 1]
+  }
+  set tree_roots {}
+  for {set index 0} {$index < $tap_count} {incr index} {
+    lappend tree_roots [sta::find_pin spine_tap_$index/Y]
+  }
+  puts [format "spine trunk: %d taps %.1f um apart over %.1f to %.1f um" $tap_count \
+    [expr {$stretch / $dbu}] [expr {$band_x0 / double($dbu)}] [expr {$band_x1 / double($dbu)}]]
+}
+
+# The tree builder starts from a clock's sources, so for the tree alone the clock is defined at
+# the spine's root, or at its taps.
 set period [get_property [lindex [all_clocks] 0] period]
-create_clock -name clk -period $period $spine_root_pin
+create_clock -name clk -period $period $tree_roots

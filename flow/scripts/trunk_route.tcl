@@ -13,12 +13,15 @@ set block [ord::get_db_block]
 set out_dir [file dirname $::env(RWB_OUT)]
 regsub {\.odb(\.partial)?$} $::env(RWB_OUT) {} stem
 
-# trunk nets, the clk port's own included
+# trunk nets, the clk port's own included, and the spine's root net where the spine has taps
 set trunk_nets [list [[$block findBTerm clk] getNet]]
 foreach net [$block getNets] {
   if {[string match slice_trunk_*_net [$net getName]]} {
     lappend trunk_nets $net
   }
+}
+if {[$block findInst spine_tap_0] ne "NULL"} {
+  lappend trunk_nets [[[$block findInst spine_clock_root] findITerm Y] getNet]
 }
 foreach inst [$block getInsts] {
   if {[string match slice_trunk_* [$inst getName]]} {
