@@ -66,7 +66,11 @@ half, lines 4 to 7) it asks the tile completion scoreboard whether that half
 still holds undrained data. The scoreboard keeps two busy bits per column. A
 bit is set when the distributor writes word 1 of line 3 or line 7 of the
 column, and it is cleared within 4 cycles of the slice's drain notice for that
-half. If the half is still busy, the input stalls.
+half. If the half is still busy, the input stalls. A lookup reads only the bit
+of its own column and half, and a busy half of another column never holds
+``pix_ready`` low. While no half that it looks up is busy, the distributor
+writes one band line a cycle, and the input takes the frame's last line (band
+line ``L``, see `Geometry`_) at one word every ``8 - L`` cycles.
 
 The lookup and grant take one cycle, so the distributor keeps a two-entry skid
 buffer and never loses a word it has accepted. The top asserts that a grant
@@ -714,7 +718,10 @@ up to 30 ns and two short clk passes), so even an event every cycle fits in
 8 bits and the counts are exact, except across an APB reset. Two events close
 together are both counted, where a toggle would have hidden the pair
 (design review S2). An error response is counted in the same transfer as
-the frame's done or in an earlier one, never later.
+the frame's done or in an earlier one, never later. After a core reset the clk
+side raises its first request no sooner than 128 clk cycles after the reset is
+released, so that a late acknowledge of the request that the reset withdrew
+cannot complete the new transfer.
 
 ``test_mode`` and ``bist_mode`` enter the clk domain without synchronizers,
 because they are static during each mode and are changed only while the core

@@ -7,8 +7,10 @@ The mutant check on the frozen RTL (commit ``7f4ed8c``, repository at
 default draw. Six are the ones listed in *Bench and mutants, RTL*. The
 seventh, in the start crossing's staging set, came with the RTL change that
 holds that set in test mode. We added two steps to the bench, which catch two
-of them, and wrote proofs of equivalence for three. Two remain, each of which
-changes only the timing of a port and no data.
+of them, and wrote proofs of equivalence for three. The last two change only
+the timing of a port and no data. They are caught now by two timing checks,
+after the specification was given the frozen RTL's behaviour in each case
+(`Timing survivors`_).
 
 We ran ``signoff run signoff/rwb_top.toml --only mutants -j 3`` and the same
 for ``rwb_slice``, once with the committed bench and once with the new one,
@@ -78,11 +80,11 @@ and the bist run 76 us instead of 49 us.
    * - rwb_top, 19
      - ``rwb_handshake_src``: ``count[5]`` stuck at 0 in ``count == '0`` of
        the status crossing's hold-off
-     - survives, changes only status timing
+     - caught by reset_core (hold-off timing, added later)
    * - rwb_top, 102
      - ``rwb_scoreboard``: ``request_column_low[7]`` inverted in column 135's
        term of the lower lookup
-     - survives, changes only input stalls
+     - caught by stalls (last-line rate, added later)
 
 
 New bench steps
@@ -183,8 +185,54 @@ of an idle RAM, a case that sign-off sets aside when its analysis finishes,
 which it did not on this design.
 
 
-Survivors that remain
-=====================
+Timing survivors
+================
+
+Both mutants below move a port in a case that the specification did not time.
+We wrote the frozen RTL's behaviour into the specification, a sentence or two
+each (sections Scoreboard and Crossings), and gave the bench a check that
+follows from it. The RTL and the draw are unchanged.
+
+We ran ``signoff run signoff/rwb_top.toml --only bench -j 2``, then
+``--only mutants -j 2`` and ``--only coverage -j 2``, each with its own
+``--out``, and ``--only bench`` and ``--only mutants`` for ``rwb_slice``,
+whose bench is the same testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - caught before
+     - caught with the timing checks
+     - bar
+   * - rwb_top
+     - all
+     - 27 of 30
+     - 28 of 30
+     - 26
+   * - rwb_top
+     - control
+     - 19 of 20
+     - 20 of 20
+     - 14
+   * - rwb_slice
+     - all
+     - 30 of 30
+     - 30 of 30
+     - 26
+   * - rwb_slice
+     - control
+     - 19 of 20
+     - 19 of 20
+     - 14
+
+The top's survivors are now mutants 2 and 29, both proved equivalent above,
+and the slice's is mutant 102, also proved above. The bench passed 17 of 17
+items at the top and 15 of 15 at the slice, again with 4,000 pixels per 1,000
+cycles and 5,480 core cycles for BIST. Its runs took 8.4 s together at the top.
+The stalls run now simulates 213 us instead of 199 us. The top's coverage is
+unchanged at 99.1% of lines and 96.8% of branches.
 
 Status hold-off, top mutant 19
 ------------------------------
@@ -195,13 +243,31 @@ the reset instead of 128. The hold-off only has to outlast a late acknowledge
 for the request that the reset withdrew. At the specified 10 ns ``apb_pclk``
 that acknowledge has ended about 45 ns after the reset (four pclk edges after
 the last one that saw ``req``, plus two clk cycles of synchronizer), so the
-transfer after it is still clean. The mutant moves the status timing and
-nothing else. In a scratch copy of the reset_core run, ``irq`` rose 180 ns
-after the start of the 16 ns core reset with the RTL and 150 ns with the
-mutant, and the run passed. The specification gives no figure for this delay,
-so no check drawn from it can catch the mutant, and a proof cannot show it
-equivalent. It would become a fault only with ``apb_pclk`` slower than about
-31 MHz.
+transfer after it is still clean, and the mutant would become a fault only with
+``apb_pclk`` slower than about 31 MHz. The specification gave no figure for the
+delay, so no check could catch it.
+
+The specification now says that after a core reset the clk side raises its
+first request no sooner than 128 clk cycles after the reset is released. With
+the two clk edges of the release, the request's two-flop pclk synchronizer and
+the STATUS register behind it, CORE_RESET cannot set sooner than 130 clk
+cycles plus 20 ns after ``rst_n`` rises, 150 ns at 1 GHz, and ``irq`` follows
+it one pclk edge later. The check takes 150 ns as the bound for ``irq``. In
+the RTL ``irq`` rises between 160 and 171 ns after ``rst_n`` whatever the
+phase of the two clocks, and with the mutant between 128 and 139 ns. The
+reset_core run now times ``irq`` after both of its core resets, each taken
+with ``irq`` low and CORE_RESET enabled:
+
+::
+
+   reset_core, first reset: CORE_RESET interrupt 163.5 ns after rst_n rose
+   reset_core, second reset: CORE_RESET interrupt 164.4 ns after rst_n rose
+
+Mutant 19 in sign-off's mutant run:
+
+::
+
+   reset_core, first reset: CORE_RESET interrupt 133.5 ns after rst_n rose, the hold-off allows 150.0 ns at the earliest
 
 Scoreboard column 135, top mutant 102
 -------------------------------------
@@ -209,20 +275,60 @@ Scoreboard column 135, top mutant 102
 The mutant inverts bit 7 of the one-hot low column only in column 135's term
 of the lower-half lookup. A line-4 lookup of columns 128 to 143, other than
 135, then also sees column 135's lower bit, and column 135's own lookup never
-sees it. The second effect cannot occur. Columns 128 to 134 are looked up
-just before 135 in the same line, and lower bits are set only at line 7, so a
-bit set at column 135's lookup was set at theirs too and held them until its
+sees it. The second effect cannot occur. Columns 128 to 134 are looked up just
+before 135 in the same line, and lower bits are set only at line 7, so a bit
+set at column 135's lookup was set at theirs too and held them until its
 drain. The first effect is an extra stall. The input waits at one of columns
 128 to 134 for the drain that it would otherwise have waited for at column
 135, never writes into a busy half and cannot deadlock, because drains do not
-wait for the input.
+wait for the input. In a scratch run of stalls, the 2,048-pixel frame with the
+W channel ready 15% of the time took its input in 18,168 cycles against
+18,049, with every burst correct. The bench sees a drain only when its blocks
+reach AXI, up to 128 ring beats later, so it cannot time that case.
 
-Only ``pix_ready`` changes. In a scratch run of stalls, the 2,048-pixel frame
-with the W channel ready 15% of the time took its input in 18,168 cycles
-against 18,049, with every burst correct. The specification fixes no stall
-timing, and the bench sees a drain only when its blocks reach AXI, up to 128
-ring beats later, which is far coarser than the shift of a few columns. The
-mutant stays a survivor.
+The frame's last line gives a case that it can time. When that line is band
+line ``L`` with ``L`` at most 4, each of its words is written to band lines
+``L`` to 7 before the next is taken. Column 135's line-7 write sets its lower
+bit, and the next line-4 lookup, of column 136, comes five writes later, long
+before that half can drain. The RTL reads only column 136's bit there. The
+mutant also reads column 135's and stalls.
+
+The specification now says that a lookup reads only the bit of its own column
+and half, and that while no half it looks up is busy the distributor writes
+one band line a cycle, so the last line is taken at one word every ``8 - L``
+cycles. The stalls run ends with two frames 1,152 pixels wide (144 columns),
+one 13 lines high (``L`` = 4, 0 degrees) and one 9 lines high (``L`` = 0, 90
+degrees). The bench holds the last line back until every block of the band
+before has been written on AXI and then waits 16 cycles. Every half that the
+line looks up has then been drained, because a block leaves the banks before
+it can reach AXI and its half's bit clears within 4 cycles of the notice. The
+line is then offered without gaps. The first two words fill the input register
+slice in consecutive cycles, and each later word must be taken exactly
+``8 - L`` cycles after the one before.
+
+::
+
+   stalls: last line of 1152x13, 288 words in 1145 cycles, 0 gaps off 4
+   stalls: last line of 1152x9, 288 words in 2289 cycles, 0 gaps off 8
+
+Mutant 102 in sign-off's mutant run:
+
+::
+
+   last line of the 1152-pixel frame: word 275 (column 137) taken 764 cycles after 274, not 4
+
+The late word is two behind the held lookup because of the input register
+slice.
+
+Both checks also failed on scratch copies of the RTL with each mutant's change
+made by hand, with the design's assertions taken out, as sign-off simulates
+its mutants. With the assertions in, mutant 102 stops the stalls run at
+6,008 ns on the scoreboard's own assertion that a grant never targets a busy
+half, which sign-off's mutant run does not see. The guards of the two checks
+failed as they should in a scratch copy of the bench: ``irq`` already high at
+the release (a second timing right after the first), no interrupt within 1,000
+cycles (CORE_RESET left out of IRQ_EN), a band that never reaches memory (the
+band after the one wanted), and one take fewer recorded than the line has.
 
 
 Not run
@@ -232,3 +338,7 @@ The gate-level runs of sign-off were not repeated with the new steps, because
 this checkout has no final netlists. Both new checks accept either outcome of
 the race they time, so they should pass on netlists, but that is unchecked.
 Coverage was not rerun, and no other draw (``--seed``) was tried.
+
+The timing checks, too, were run on the RTL only, with no gate-level run and
+no other draw. The bench's random addresses and pixels do not enter the cases
+they time, so another seed should not move them, but that is unchecked too.

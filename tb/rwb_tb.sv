@@ -348,6 +348,8 @@ module rwb_tb;
   longint unsigned mark_cycle[3] = '{0, 0, 0};
   longint unsigned mark_words[3] = '{0, 0, 0};
   longint unsigned mark_time[3] = '{0, 0, 0};
+  longint unsigned take_from = '1;
+  longint unsigned take_cycles[$];
   bit reset_checks = 1'b0;
 
   function automatic void word_accepted(source_word_t word);
@@ -369,6 +371,8 @@ module rwb_tb;
       mark_words[word.mark] = accepted_words;
       mark_time[word.mark] = longint'($time);
     end
+    if (accepted_words >= take_from)
+      take_cycles.push_back(cycle);
     accepted_words++;
   endfunction
 
@@ -1061,10 +1065,47 @@ module rwb_tb;
   endtask
 
   // Reset of one domain alone, asserted now and held for a time in ns
+  realtime core_reset_end = 0.0;
+
   task automatic pulse_core_reset(input real length_ns);
     rst_n = 1'b0;
     #(length_ns);
     rst_n = 1'b1;
+    core_reset_end = $realtime;
+  endtask
+
+  // The first status transfer after a core reset waits out the hold-off, so CORE_RESET, and irq
+  // with it, can follow no sooner than the reset release, the hold-off and two pclk edges for the
+  // request's synchronizer and STATUS. Call it just after the reset, with irq low and CORE_RESET
+  // enabled.
+  localparam int STATUS_HOLDOFF_CYCLES = 128;
+  localparam real PCLK_NS = 10.0;
+
+  realtime irq_rise_time = 0.0;
+
+  always @(posedge irq)
+    irq_rise_time = $realtime;
+
+  task automatic check_status_holdoff(input string where);
+    realtime released;
+    realtime earliest;
+    longint unsigned limit;
+    released = core_reset_end;
+    earliest = released + (2 + STATUS_HOLDOFF_CYCLES) * clk_period + 2 * PCLK_NS;
+    if (irq) begin
+      fail($sformatf("%s: irq already high as the core reset ends", where));
+      return;
+    end
+    limit = cycle + 1000;
+    while (!irq && cycle < limit)
+      @(posedge clk);
+    if (!irq)
+      fail($sformatf("%s: no CORE_RESET interrupt within 1000 cycles", where));
+    else if (irq_rise_time < earliest)
+      fail($sformatf("%s: CORE_RESET interrupt %.1f ns after rst_n rose, the hold-off allows %.1f ns at the earliest",
+                     where, irq_rise_time - released, earliest - released));
+    else
+      $display("%s: CORE_RESET interrupt %.1f ns after rst_n rose", where, irq_rise_time - released);
   endtask
 
   // Frames of the current core stop where they are
@@ -1368,6 +1409,77 @@ module rwb_tb;
     test_trickle_drain(64, 48, 2'd1, -1);
     for (int slice = 0; slice < 4; slice++)
       test_trickle_drain(2048, 16, 2'(slice), slice);
+
+    test_last_line(1152, 13, 2'd0);
+    test_last_line(1152, 9, 2'd1);
+  endtask
+
+  // The frame's last line is held back until every tile of the band before it is in memory, so
+  // that every half it looks up is drained. Its words are each written to band lines L to 7, one
+  // write a cycle, so the input must then take one word every 8 - L cycles. A longer gap means
+  // that a lookup was held by the half of another column, such as one the line itself has just
+  // completed.
+  task automatic test_last_line(input int unsigned width, input int unsigned height, input bit [1:0] rotation);
+    rwb_frame_cfg_t cfg;
+    rwb_frame_record record;
+    int unsigned columns;
+    int unsigned band;
+    int unsigned writes;
+    int unsigned late;
+    longint unsigned line_start;
+    longint unsigned limit;
+    bit drained;
+
+    pix_gap_percent = 0;
+    u_axi.aw_ready_percent = 100;
+    u_axi.w_ready_percent = 100;
+    u_axi.b_delay_max = 0;
+    cfg = make_cfg(width, height, rotation, 1'b0);
+    program_frame(cfg);
+    record = queue_frame(cfg, plain_plan(CONTENT_RANDOM));
+    columns = (width + 7) / 8;
+    band = (height - 1) / 8;
+    writes = 8 - (height - 1) % 8;
+    line_start = record.sof_index + width / 4 * (height - 1);
+    pause_before = line_start;
+    start_frame(record);
+    wait_accepted(line_start, "last line held back");
+
+    // Band before the last line in memory
+    limit = cycle + 20000;
+    drained = 1'b0;
+    while (!drained && cycle < limit) begin
+      @(posedge clk);
+      drained = 1'b1;
+      for (int unsigned g = 0; g < columns; g++)
+        if (!record.blocks_seen.exists((band - 1) * 256 + g) || record.blocks_seen[(band - 1) * 256 + g] != 4)
+          drained = 1'b0;
+    end
+    if (!drained)
+      fail($sformatf("last line: band %0d of the %0d-pixel frame never reached memory", band - 1, width));
+    wait_cycles(16);
+
+    // Last line, one take every 8 - L cycles after the input register slice has filled
+    take_cycles.delete();
+    take_from = line_start;
+    pause_before = '1;
+    finish_frame(record);
+    take_from = '1;
+    if (take_cycles.size() != width / 4) begin
+      fail($sformatf("last line: %0d of %0d words seen taken", take_cycles.size(), width / 4));
+      return;
+    end
+    late = 0;
+    for (int i = 2; i < take_cycles.size(); i++) begin
+      if (take_cycles[i] - take_cycles[i - 1] != longint'(writes)) begin
+        if (late == 0)
+          fail($sformatf("last line of the %0d-pixel frame: word %0d (column %0d) taken %0d cycles after %0d, not %0d",
+                         width, i, i / 2, take_cycles[i] - take_cycles[i - 1], i - 1, writes));
+        late++;
+      end
+    end
+    $display("stalls: last line of %0dx%0d, %0d words in %0d cycles, %0d gaps off %0d", width, height,
+             take_cycles.size(), take_cycles[$] - take_cycles[0], late, writes);
   endtask
 
   // The W channel is kept off until the input has stood still for a while, then opened for a few
@@ -1523,6 +1635,7 @@ module rwb_tb;
 
     // No false start: the next frame's first word, offered since the reset, waits at the port
     words_before = accepted_words;
+    check_status_holdoff("reset_core, first reset");
     expected_sticky[CORE_RESET] = 1'b1;
     wait_status(CORE_RESET, 1'b1, 40, "after core reset", status);
     if (status[FRAME_DONE] || status[START_PENDING])
@@ -1561,6 +1674,7 @@ module rwb_tb;
     waiting = queue_frame(cfg, plain_plan(CONTENT_RANDOM));
     pulse_core_reset(5.0);
     words_before = accepted_words;
+    check_status_holdoff("reset_core, second reset");
     wait_status(START_PENDING, 1'b0, 40, "pending START after core reset", status);
     wait_cycles(1000);
     if (accepted_words != words_before)
