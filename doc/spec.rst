@@ -458,15 +458,23 @@ clock is one tree from the clk pin, built in three parts:
   balance below is set on its real wires.
 * Each slice has its own tree from its pin, in clusters of up to 16 sinks
   within 35 um (half perimeter) at the leaves.
-* The spine's registers, clock gates and SRAMs get a tree of their own, fed
-  from the end of the trunk's centre run through a chain of delay buffers.
-  The chain is set so that the spine's mean register arrival meets the
-  slices' mean, within 12 ps, on the trunk's extraction.
+* The spine's registers, clock gates and SRAMs hang on a trunk of their own
+  along the band, fed from the end of the trunk's centre run through a chain
+  of delay buffers. From a root at the band's middle, a binary tree of
+  BUFx16f buffers on the same wide wires reaches eight taps 66 um apart. Each
+  tap takes the loads in its stretch of the band and is the root of one tree
+  of the tree builder's, and a tap more than 12 ps ahead of the latest gets
+  delay stages of its own. The chain is set so that the spine's mean register
+  arrival meets the slices' mean, within 12 ps, on the trunk's extraction.
 
-The spine's tree is deeper than a slice's, because the tree builder balances
-its ungated registers against 57 clock gates and their gated trees. The
-slices' side of the trunk therefore starts with two BUFx16f stages after the
-spine's tap, about 33 ps at SS, and the spine's chain takes the rest.
+The spine is about eight times as wide as it is tall. A single tree from its
+middle, which the builder cuts along x and y in turn, left leaf-level regions
+of 75 by 13 um and spread the spine's registers over 144 ps, so the band is
+cut along x alone by the trunk. Each tap's tree is still deeper than a
+slice's, because the builder balances its ungated registers against the
+clock gates and their gated trees. The slices' side of the trunk therefore
+starts with four BUFx16f stages after the spine's tap, about 65 ps at SS, and
+the spine's chain takes the rest.
 
 The latency budget at SS, where the tree is slowest, is set as follows.
 
@@ -476,14 +484,14 @@ The latency budget at SS, where the tree is slowest, is set as follows.
    * - Part
      - Budget at SS
      - Measured
-   * - clk pin to slice pin (trunk and its two balancing stages)
-     - 270 ps
-     - 248.0 ps, trunk extraction on the placed top
+   * - clk pin to slice pin (trunk and its four balancing stages)
+     - 300 ps
+     - 283.3 ps, trunk extraction on the placed top
    * - slice pin to slice register (a slice's insertion)
-     - 280 ps, 80 ps of skew
+     - 260 ps, 80 ps of skew
      - 251.6 ps, 64.3 ps of skew, routed slice
    * - margin for routing and OCV
-     - 45 ps
+     - 35 ps
      -
    * - engine insertion
      - 595 ps, 100 ps of skew

@@ -82,7 +82,7 @@ TOP_SLEW_MARGIN ?= 30
 
 # Insertion and skew limits of clock-report-slice: the slice's share of the 595 ps budget in the
 # specification's clocking section, and 80 ps. The flat clock check holds the whole engine to 595 ps.
-SLICE_MAX_INSERTION_PS ?= 280
+SLICE_MAX_INSERTION_PS ?= 260
 SLICE_MAX_SKEW_PS ?= 80
 
 # The kit ships no layout of the SRAMs, so they stay black boxes in the GDS.

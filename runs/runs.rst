@@ -139,6 +139,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 0 router markers
      - 9,290 um2 of cells, 56%
+   * - *Slice, fourth routing: a leaf across an SRAM, and hold kept for flat timing*
+     - ab046e2
+     - rwb_slice
+     - routed to M6, ECO (2 cells swapped, 153 hold buffers), filled, GDS, full sign-off
+     - +144.0 at SS (extracted, func); +155.5 sign-off
+     - 0
+     - +9.6 at FF, +33.2 at SS
+     - 0
+     - 0 router markers
+     - 9,303 um2 of cells, 56%; clock insertion 255.4 ps, skew 63.3 ps at SS
    * - *Engine clock as one tree: the trunk on its extraction*
      - ecb011e to 7db949d
      - rwb_top
@@ -159,6 +169,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - -
      - 79,953 um2 of cells, 71%; flat insertion 572.4 ps, engine skew 144.9 ps at SS
+   * - *Engine clock: a trunk of eight taps for the spine*
+     - see record
+     - rwb_top
+     - tree, routed trunk, repair, global route; detailed routing started
+     - +1.4 at SS (global-route estimates, func); flat +9.1
+     - 0
+     - +9.6 at FF, +33.5 at SS; flat +6.2 at FF
+     - 0
+     - -
+     - 79,629 um2 of cells, 71%; flat insertion 528.2 ps, engine skew 76.7 ps at SS
    * - *At-speed capture on the stitched netlists*
      - ecb011e
      - both

@@ -216,8 +216,9 @@ proc tree_register_pins {inst} {
   return $pins
 }
 
-# The spine's taps, each the root of a tree of its own, are brought within the tolerance of the
-# latest one by delay stages ahead of the early ones, on placement estimates.
+# The spine's taps, each the root of a tree of its own, get delay stages ahead of them until each
+# is within half a stage of the latest tap's first figure, on placement estimates. The target
+# stays fixed, since chasing a tap that a stage has just made the latest adds stages to all.
 proc balance_taps {taps tolerance} {
   global balance_master
   set block [ord::get_db_block]
@@ -225,7 +226,10 @@ proc balance_taps {taps tolerance} {
   foreach tap $taps {
     dict set pins [$tap getName] [tree_register_pins $tap]
   }
+  set target {}
+  set step 16.0
   set added 0
+  set before {}
   for {set round 0} {$round < 12} {incr round} {
     detailed_placement
     estimate_parasitics -placement
@@ -235,23 +239,31 @@ proc balance_taps {taps tolerance} {
     foreach tap $taps {
       dict set means [$tap getName] [mean_arrival [dict get $pins [$tap getName]]]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    if {[llength $before]} {
+      set steps [lmap name $before {expr {[dict get $means $name] - [dict get $previous $name]}}]
+      set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+    }
     puts "clock taps: [join [lmap {name mean} $means {format "%s %.1f" $name $mean}] {, }] ps"
-    set early {}
+    set before {}
     foreach tap $taps {
-      if {[dict get $means [$tap getName]] < $latest - $tolerance} {
-        lappend early $tap
+      if {$target - [dict get $means [$tap getName]] > $step / 2} {
+        lappend before [$tap getName]
       }
     }
-    if {![llength $early]} break
-    foreach tap $early {
+    if {![llength $before]} break
+    set previous $means
+    foreach name $before {
+      set tap [$block findInst $name]
       set input [[$tap findITerm A] getNet]
-      set name [unused_name [$tap getName]_delay]
-      set stage [odb::dbInst_create $block $balance_master $name]
+      set stage_name [unused_name ${name}_delay]
+      set stage [odb::dbInst_create $block $balance_master $stage_name]
       lassign [$tap getLocation] x y
       $stage setLocation $x [expr {$y - [$balance_master getHeight]}]
       $stage setPlacementStatus PLACED
-      set net [odb::dbNet_create $block ${name}_net]
+      set net [odb::dbNet_create $block ${stage_name}_net]
       $net setSigType CLOCK
       [$tap findITerm A] disconnect
       [$tap findITerm A] connect $net
@@ -260,6 +272,7 @@ proc balance_taps {taps tolerance} {
       incr added
     }
   }
-  puts [format "clock taps: %d delay stages added, spread %.1f ps" $added \
-    [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]]
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+  puts [format "clock taps: %d delay stages added, %.1f ps a stage, spread %.1f ps (tolerance %.1f)" \
+    $added $step $spread $tolerance]
 }

@@ -202,6 +202,38 @@ foreach inst [$block getInsts] {
 puts [format "leaf clusters: %d leaves over %.0f um or %d sinks split, %d buffers added" $split_leaves \
   $leaf_diameter_um $leaf_size $split_buffers]
 
+# A gated tree of the builder's can hang registers straight on a buffer far from them: on the
+# rebuilt top one drove six flops and a lockup latch 92 um away, at 78.7 ps of clock slew at TT.
+# A buffer that drives only registers moves to their middle if it stands more than half a
+# leaf's span away, and the net that feeds it is recentred below.
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set leaf_net [[$inst findITerm Y] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![$iterm isClocked] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set xs {}
+      break
+    }
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  lassign [lrange [[$inst findITerm Y] getAvgXY] 1 2] driver_x driver_y
+  if {abs($driver_x - $x) + abs($driver_y - $y) <= $leaf_diameter / 2} continue
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  set input [[$inst findITerm A] getNet]
+  dict set fed_nets [$input getName] $input
+  incr moved_leaves
+}
+puts "leaf clusters: $moved_leaves leaf buffers moved to their sinks"
+
 # Each bank gets a buffer of its own beside its clk pin, which sits at the bank's north end, far
 # from the registers. Fed from the net above the nearest leaf, it matches a leaf's latency, and
 # the long wire to the pin hangs on no register's leaf.

@@ -146,7 +146,35 @@ if {$hold_worst < $hold_floor && $hold_eco} {
     dict set kept [$net getName] [list [$wire length] [$wire count]]
   }
   global_route -end_incremental
-  detailed_route -output_drc $out_dir/eco_route_drc.rpt -verbose 1
+
+  # The router can stop on a pin that has no access point left (DRT-1231), after a new cell was
+  # legalised beside it. The nets of that pin's cell then lose their wires too, and routing starts
+  # again; on the rebuilt top's first hold ECO it stopped on the SE pin of a scan flop.
+  for {set attempt 1} {1} {incr attempt} {
+    sta::redirect_string_begin
+    set failed [catch {detailed_route -output_drc $out_dir/eco_route_drc.rpt -verbose 1} message]
+    set route_log [sta::redirect_string_end]
+    puts $route_log
+    if {!$failed} break
+    if {![regexp {\[ERROR DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $route_log -> inst_name] \
+        || $attempt >= 4} {
+      error "eco: detailed routing stopped: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name"
+    }
+    set freed {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      dict set touched [$net getName] $net
+      dict unset kept [$net getName]
+      lappend freed [$net getName]
+    }
+    puts "eco hold: DRT-1231 at $inst_name, rerouting [llength $freed] of its nets ($freed), attempt [expr {$attempt + 1}]"
+  }
   set moved {}
   dict for {name size} $kept {
     set wire [[$block findNet $name] getWire]
