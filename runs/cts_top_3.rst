@@ -55,7 +55,7 @@ Global route
 ------------
 
 The top went through the tree, the trunk, repair and global route with the fourth routed slice's
-views at the commit that follows ``ab046e2`` (0 overflow, 600,707 um of wire)::
+views at commit ``dc9e97d`` (0 overflow, 600,707 um of wire)::
 
     global route fast: setup wns 97.5 tns 0.0, hold wns -9.0 tns -33.4
     after repair slow: setup wns 1.4 tns 0.0, hold wns 33.5 tns 0.0

@@ -170,7 +170,7 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - -
      - 79,953 um2 of cells, 71%; flat insertion 572.4 ps, engine skew 144.9 ps at SS
    * - *Engine clock: a trunk of eight taps for the spine*
-     - see record
+     - dc9e97d
      - rwb_top
      - tree, routed trunk, repair, global route; detailed routing started
      - +1.4 at SS (global-route estimates, func); flat +9.1
