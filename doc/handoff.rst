@@ -67,9 +67,12 @@ corner at a time, so it may pick another register of that spread at a corner.
 Times are in ps and capacitances in fF, as the kit's libraries give them, and
 ``set_units`` at the head of each file states this.
 
-The scan definition of each level, ``rwb_LEVEL.scandef``, is traced from
-``scan_in`` to ``scan_out`` in the routed database. Its format is given in
-*Onida-RWB production test*, section Scan definition file.
+The scan definition of each level, ``rwb_LEVEL.scandef``, is a copy of the
+committed ``doc/scan/rwb_LEVEL.scandef``, which ``make scandef-update`` traces
+from ``scan_in`` to ``scan_out`` in the routed database. The hand-off traces
+the database again and stops unless the committed file holds the same records
+and its first line names that database. Its format is given in *Onida-RWB
+production test*, section Scan definition file.
 
 
 Checks

@@ -479,13 +479,14 @@ stitched netlists*).
 Chains
 ------
 
-Each chain is listed cell by cell in the scan definition that scan stitching
-writes beside each level's netlist (``scan_chains.txt`` in the level's build
-folder, one line per scan flop with its chain, position, instance and clock
-branch). A DLLx1 lockup latch sits at every change of clock branch and is not
-listed. Every scan flop is an SDFH, whose only output is QN, so every flop
-inverts, and a chain with an odd number of flops leaves its bits inverted at
-``scan_out``.
+Each chain is listed cell by cell in the committed scan definition of its
+level (see `Scan definition file`_). A DLLx1 lockup latch sits at every change
+of clock branch. Scan stitching also writes a chain list beside each level's
+database (``scan_chains.txt`` in the level's build folder, one line per scan
+flop with its chain, position, instance and clock branch, without the lockup
+latches), to which the hand-off holds the definitions. Every scan flop is an
+SDFH, whose only output is QN, so every flop inverts, and a chain with an odd
+number of flops leaves its bits inverted at ``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -512,16 +513,25 @@ inverts, and a chain with an odd number of flops leaves its bits inverted at
 The engine has 29,631 scan flops in 20 chains. A full load of the longest
 chain takes 2,593 shift cycles, 25.9 us at 100 MHz. The scan shift simulation
 passes a pattern through all 20 chains on the routed netlists (*BIST on the
-final netlists, frozen RTL*).
+final netlists, frozen RTL*). It takes the chains from the committed scan
+definitions and checks every bit at ``scan_out`` and, once the chains are
+full, the QN of every listed flop at 100 shift cycles against the bit due at
+its position, so a definition with a wrong length, inversion or order fails.
+On the slice of *Slice, fourth routing* all 4,815 flops were in place, and a
+copy of the definition with two neighbouring flops of chain 1 swapped failed
+with 102 of that chain's 120,400 checked states wrong.
 
 Scan definition file
 --------------------
 
-Each level's scan definition for the chip, ``rwb_slice.scandef`` and
-``rwb_top.scandef``, comes with its netlist in the hand-off (*Onida-RWB
-hand-off views*). It is traced in the routed database from each ``scan_in``
-port to its ``scan_out`` port, past buffers, inverters and lockup latches.
-Unlike ``scan_chains.txt`` it lists the lockup latches, and at the top it
+Each level's scan definition for the chip is committed as
+``doc/scan/rwb_slice.scandef`` and ``doc/scan/rwb_top.scandef`` and comes with
+its netlist in the hand-off (*Onida-RWB hand-off views*). ``make
+scandef-update`` traces it in the routed database with
+``flow/scripts/write_scandef.tcl``, from each ``scan_in`` port to its
+``scan_out`` port, past buffers, inverters and lockup latches, and its first
+line names the generator, the database and the commit the database was built
+at. Unlike ``scan_chains.txt`` it lists the lockup latches, and at the top it
 names the slice chain that each slice's ``scan_in`` pin leads to. The file is
 plain text, one record a line with its fields separated by single spaces, and
 lines that begin with ``#`` are comments. A comment at the head of the file
@@ -568,9 +578,13 @@ through ``lockup 1 659 scan_lockup_1_0 ungated u_crossbar.u_lane_gate.u_icg``.
 The top lists its own chains 0 to 3 cell by cell. Each of chains 4 to 19 is a
 single block record, so ``scan_in[4]`` leads to chain 0 of ``u_slice0``
 (``block 4 0 u_slice0 rwb_slice 0 1204``), and the cells of that chain are
-those of ``rwb_slice.scandef``. ``make handoff`` holds each definition to
-``scan_chains.txt`` and fails on any difference of cells, order, branches or
-lockup latches.
+those of ``rwb_slice.scandef``. ``make scandef-check`` and ``make handoff``
+trace the databases again and fail while a committed definition differs from
+its database in any record or names another database. ``make handoff`` also
+holds each definition to ``scan_chains.txt`` and fails on any difference of
+cells, order, branches or lockup latches. The top's definition was traced in
+its scan-stage database (``4_1_scan.odb``), where the chain order is fixed,
+and is to be written again from the routed top.
 
 
 BIST record

@@ -6,6 +6,12 @@ GATE_SLICE_NETLIST ?= build/backend/rwb_slice/final.v
 GATE_TOP_CHAINS ?= $(dir $(GATE_TOP_NETLIST))scan_chains.txt
 GATE_SLICE_CHAINS ?= $(dir $(GATE_SLICE_NETLIST))scan_chains.txt
 
+# The scan shift reads its chains from the committed scan definitions, so that it fails on one
+# that no longer matches the netlists (make scandef-update after a routing that moves a chain).
+GATE_TOP_SCANDEF ?= $(SCANDEF_TOP)
+GATE_SLICE_SCANDEF ?= $(SCANDEF_SLICE)
+GATE_SHIFT_LEVEL ?= rwb_top
+
 # Verilator's build threads, and the BIST's two simulations side by side
 GATE_THREADS ?= 3
 
@@ -29,7 +35,8 @@ gate-reset:
 	@$(GATE_RUN) scripts/gate/gate_reset.py $(GATE_NETLISTS) --work $(GATE_BUILD)/reset $(GATE_RESET_ARGS)
 
 gate-scan-shift:
-	@$(GATE_RUN) scripts/gate/scan_shift.py rwb_top $(GATE_NETLISTS) --work $(GATE_BUILD)/scan_shift $(GATE_SHIFT_ARGS)
+	@$(GATE_RUN) scripts/gate/scan_shift.py $(GATE_SHIFT_LEVEL) --top $(GATE_TOP_NETLIST) --slice $(GATE_SLICE_NETLIST) \
+	  --top-scandef $(GATE_TOP_SCANDEF) --slice-scandef $(GATE_SLICE_SCANDEF) --work $(GATE_BUILD)/scan_shift $(GATE_SHIFT_ARGS)
 
 gate-capture:
 	@$(GATE_RUN) scripts/gate/scan_capture.py rwb_top $(GATE_NETLISTS) --work $(GATE_BUILD)/capture $(GATE_CAPTURE_ARGS)

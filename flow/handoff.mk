@@ -22,6 +22,20 @@ HANDOFF_SLICE_VIEWS := $(shell python3 -c 'import sys, tomllib; \
   print(macro["lef"], *(macro["lib"][corner] for corner in ("slow", "typical", "fast")))' \
   $(HANDOFF_TOP_CONFIG) 2> /dev/null)
 
+# Committed scan definitions, which the hand-off ships and the scan shift simulation reads. They
+# are traced again after every routing (make scandef-update), and scandef-check fails while one
+# differs from its routed database.
+SCANDEF_SLICE ?= doc/scan/rwb_slice.scandef
+SCANDEF_TOP ?= doc/scan/rwb_top.scandef
+SCANDEF_BUILD ?= build/scandef
+SCANDEF_SLICE_DB ?= $(HANDOFF_SLICE_DB)
+SCANDEF_TOP_DB ?= $(HANDOFF_TOP_DB)
+
+# The commit of a database is taken as the last one before the database was written. Give
+# SCANDEF_SLICE_COMMIT or SCANDEF_TOP_COMMIT when it was built from another.
+SCANDEF_SLICE_COMMIT ?=
+SCANDEF_TOP_COMMIT ?=
+
 HANDOFF_MODES = func bist shift capture
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_SLICE = $(HANDOFF_BUILD)/rwb_slice
@@ -30,6 +44,10 @@ HANDOFF_TOP = $(HANDOFF_BUILD)/rwb_top
 HANDOFF_SLICE_ENV = $(SLICE_ENV) RWB_SCRIPTS=flow/scripts
 HANDOFF_TOP_ENV = RWB_VT="$(TOP_VT)" RWB_MACROS="$(TOP_MACROS)" RWB_SDC=flow/sdc/rwb_top.sdc \
   RWB_MAX_LAYER=$(TOP_MAX_LAYER) RWB_SLICE_VIEWS=$(HANDOFF_SLICE) RWB_SCRIPTS=flow/scripts
+
+SCANDEF_TOP_ENV = RWB_VT="$(TOP_VT)" RWB_MACROS="$(TOP_MACROS)" RWB_SDC=flow/sdc/rwb_top.sdc \
+  RWB_MAX_LAYER=$(TOP_MAX_LAYER) RWB_SLICE_VIEWS=$(BACKEND_SLICE)/views RWB_SCRIPTS=flow/scripts \
+  RWB_BLOCK_SCANDEFS=$(SCANDEF_SLICE)
 
 # Files of each level, in the order of doc/handoff.rst
 HANDOFF_SLICE_FILES = $(HANDOFF_SLICE)/rwb_slice.gds $(HANDOFF_SLICE)/rwb_slice.lef \
@@ -71,6 +89,63 @@ $(2)/$(1)_%.sdc: $(2)/inputs.key flow/sdc/$(1).sdc flow/scripts/mode_sdc.tcl flo
 	$$(call handoff_session,$(1)_$$*_sdc,mode_sdc.tcl,$(5) RWB_IN=$(3) RWB_SPEF=$(4) RWB_MODE=$$* RWB_OUT=$$@)
 endef
 
+# Scan definition traced in a database: $(1) level, $(2) database, $(3) settings, $(4) commit or
+# empty, $(5) output
+define scandef_trace
+	@test -s $(2) || { echo "FAIL scan definition $(1): no $(2), which the back end writes"; exit 1; }
+	@mkdir -p $(SCANDEF_BUILD) $(dir $(5))
+	@commit=$(or $(4),$$(git log -1 --format=%h --before=@$$(stat -c %Y $(2)))); \
+	test -n "$$commit" || { echo "FAIL scan definition $(1): no commit found for $(2)"; exit 1; }; \
+	echo "== scan definition $(1) from $(2), commit $$commit"; \
+	env $(3) RWB_IN=$(2) RWB_COMMIT=$$commit RWB_OUT=$(5) $(HANDOFF_RUN) flow/scripts/write_scandef.tcl \
+	  > $(SCANDEF_BUILD)/$(1).log 2>&1 || { tail -20 $(SCANDEF_BUILD)/$(1).log; exit 1; }
+	@tail -1 $(SCANDEF_BUILD)/$(1).log
+endef
+
+# A committed definition must hold the same records as one traced now, and its first line must
+# name the same database. $(1) level, $(2) committed, $(3) traced, $(4) database, $(5) target that
+# writes it again
+define scandef_compare
+	@test -s $(2) -a -s $(3) || { echo "FAIL scan definition $(1): $(2) or $(3) is missing"; exit 1; }
+	@records=$$(diff <(grep -v '^#' $(2)) <(grep -v '^#' $(3)) | grep '^[<>]'); \
+	chains() { awk '$$1 == "chain" {printf "%s%s", (n++ ? "/" : ""), $$5} END {if (!n) printf "none"}' $$1; }; \
+	source=$$(sed -n '1s/^# .* from \([^ ,]*\).*/\1/p' $(2)); \
+	if [ -n "$$records" ]; then \
+	  echo "FAIL scan definition $(1): $(2) differs from $(4) in $$(grep -c . <<< "$$records") records," \
+	    "chains $$(chains $(2)) against $$(chains $(3)), first '$$(head -1 <<< "$$records")' (make $(5))"; exit 1; \
+	elif [ "$$source" != "$(4)" ]; then \
+	  echo "FAIL scan definition $(1): $(2) was written from $${source:-no named database}, not from $(4) (make $(5))"; exit 1; \
+	fi; \
+	echo "PASS scan definition $(1): $(2) as traced in $(4), chains $$(chains $(2)), $$(grep -c '^lockup ' $(2)) lockup latches"
+endef
+
+.PHONY: scandef-update scandef-update-slice scandef-update-top scandef-check scandef-check-slice scandef-check-top
+
+scandef-update-slice:
+	$(call scandef_trace,rwb_slice,$(SCANDEF_SLICE_DB),$(HANDOFF_SLICE_ENV),$(SCANDEF_SLICE_COMMIT),$(SCANDEF_SLICE))
+
+scandef-update-top:
+	$(call scandef_trace,rwb_top,$(SCANDEF_TOP_DB),$(SCANDEF_TOP_ENV),$(SCANDEF_TOP_COMMIT),$(SCANDEF_TOP))
+
+# The top's block records take the slice's chains from the slice's committed definition.
+scandef-update: scandef-update-slice
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scandef-update-top
+
+scandef-check-slice:
+	$(call scandef_trace,rwb_slice,$(SCANDEF_SLICE_DB),$(HANDOFF_SLICE_ENV),$(SCANDEF_SLICE_COMMIT),$(SCANDEF_BUILD)/rwb_slice.scandef)
+	$(call scandef_compare,rwb_slice,$(SCANDEF_SLICE),$(SCANDEF_BUILD)/rwb_slice.scandef,$(SCANDEF_SLICE_DB),scandef-update-slice)
+
+scandef-check-top:
+	$(call scandef_trace,rwb_top,$(SCANDEF_TOP_DB),$(SCANDEF_TOP_ENV),$(SCANDEF_TOP_COMMIT),$(SCANDEF_BUILD)/rwb_top.scandef)
+	$(call scandef_compare,rwb_top,$(SCANDEF_TOP),$(SCANDEF_BUILD)/rwb_top.scandef,$(SCANDEF_TOP_DB),scandef-update-top)
+
+scandef-check:
+	@status=0; \
+	for level in slice top; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scandef-check-$$level || status=1; \
+	done; \
+	exit $$status
+
 # slice
 $(HANDOFF_SLICE)/inputs.key: rwb-flow-force
 	$(call handoff_inputs,rwb_slice,$(HANDOFF_SLICE_DB) $(HANDOFF_SLICE_GDS) $(HANDOFF_SLICE_SPEF))
@@ -94,8 +169,12 @@ $(HANDOFF_SLICE)/rwb_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLI
 
 $(eval $(call handoff_level,rwb_slice,$(HANDOFF_SLICE),$(HANDOFF_SLICE_DB),$(HANDOFF_SLICE_SPEF),$(HANDOFF_SLICE_ENV),))
 
-$(HANDOFF_SLICE)/rwb_slice.scandef: $(HANDOFF_SLICE)/inputs.key flow/scripts/write_scandef.tcl flow/scripts/libraries.tcl
-	$(call handoff_session,rwb_slice_scandef,write_scandef.tcl,$(HANDOFF_SLICE_ENV) RWB_IN=$(HANDOFF_SLICE_DB) RWB_OUT=$@)
+# The committed scan definition is handed over once it equals the one traced in the database.
+$(HANDOFF_SLICE)/rwb_slice.scandef: $(HANDOFF_SLICE)/inputs.key $(SCANDEF_SLICE) flow/scripts/write_scandef.tcl flow/scripts/libraries.tcl
+	$(call handoff_session,rwb_slice_scandef,write_scandef.tcl,$(HANDOFF_SLICE_ENV) RWB_IN=$(HANDOFF_SLICE_DB) \
+	  RWB_OUT=$(HANDOFF_SLICE)/traced.scandef)
+	$(call scandef_compare,rwb_slice,$(SCANDEF_SLICE),$(HANDOFF_SLICE)/traced.scandef,$(HANDOFF_SLICE_DB),scandef-update-slice)
+	cp $(SCANDEF_SLICE) $@
 
 # top
 $(HANDOFF_TOP)/inputs.key: rwb-flow-force
@@ -121,9 +200,11 @@ $(eval $(call handoff_level,rwb_top,$(HANDOFF_TOP),$(HANDOFF_TOP_DB),$(HANDOFF_T
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/rwb_slice_$(corner).lib)))
 
 $(HANDOFF_TOP)/rwb_top.scandef: $(HANDOFF_TOP)/inputs.key $(HANDOFF_SLICE)/rwb_slice.scandef $(HANDOFF_SLICE)/rwb_slice_TT.lib \
-  flow/scripts/write_scandef.tcl flow/scripts/libraries.tcl
+  $(SCANDEF_TOP) flow/scripts/write_scandef.tcl flow/scripts/libraries.tcl
 	$(call handoff_session,rwb_top_scandef,write_scandef.tcl,$(HANDOFF_TOP_ENV) RWB_IN=$(HANDOFF_TOP_DB) \
-	  RWB_BLOCK_SCANDEFS=$(HANDOFF_SLICE)/rwb_slice.scandef RWB_OUT=$@)
+	  RWB_BLOCK_SCANDEFS=$(HANDOFF_SLICE)/rwb_slice.scandef RWB_OUT=$(HANDOFF_TOP)/traced.scandef)
+	$(call scandef_compare,rwb_top,$(SCANDEF_TOP),$(HANDOFF_TOP)/traced.scandef,$(HANDOFF_TOP_DB),scandef-update-top)
+	cp $(SCANDEF_TOP) $@
 
 # Checks of a level: every file there and not empty, each copy equal to its source, and the scan
 # definition held to the chain list of scan stitching. The same cells must stand in the same order
@@ -154,8 +235,10 @@ define handoff_checks
 endef
 
 HANDOFF_SLICE_COPIES = $(HANDOFF_SLICE_GDS):$(HANDOFF_SLICE)/rwb_slice.gds $(HANDOFF_SLICE_SPEF):$(HANDOFF_SLICE)/rwb_slice.spef \
-  $(join $(addsuffix :,$(HANDOFF_SLICE_VIEWS)),$(addprefix $(HANDOFF_SLICE)/,rwb_slice.lef rwb_slice_SS.lib rwb_slice_TT.lib rwb_slice_FF.lib))
-HANDOFF_TOP_COPIES = $(HANDOFF_TOP_GDS):$(HANDOFF_TOP)/rwb_top.gds $(HANDOFF_TOP_SPEF):$(HANDOFF_TOP)/rwb_top.spef
+  $(join $(addsuffix :,$(HANDOFF_SLICE_VIEWS)),$(addprefix $(HANDOFF_SLICE)/,rwb_slice.lef rwb_slice_SS.lib rwb_slice_TT.lib rwb_slice_FF.lib)) \
+  $(SCANDEF_SLICE):$(HANDOFF_SLICE)/rwb_slice.scandef
+HANDOFF_TOP_COPIES = $(HANDOFF_TOP_GDS):$(HANDOFF_TOP)/rwb_top.gds $(HANDOFF_TOP_SPEF):$(HANDOFF_TOP)/rwb_top.spef \
+  $(SCANDEF_TOP):$(HANDOFF_TOP)/rwb_top.scandef
 
 handoff-slice: $(HANDOFF_SLICE_FILES)
 	$(call handoff_checks,rwb_slice,$(HANDOFF_SLICE)/rwb_slice.scandef,$(HANDOFF_SLICE_CHAINS),$(HANDOFF_SLICE_COPIES))

@@ -328,8 +328,12 @@ if {[dict size $enables] != 1} {
 lassign [lindex [dict keys $enables] 0] enable_port enable_flops enable_inverted
 
 # definition
+set origin $::env(RWB_IN)
+if {[info exists ::env(RWB_COMMIT)]} {
+  append origin ", built at commit $::env(RWB_COMMIT)"
+}
 set out [open $::env(RWB_OUT).partial w]
-puts $out "# $design scan definition, traced in [file tail $::env(RWB_IN)] by flow/scripts/write_scandef.tcl"
+puts $out "# $design scan definition, written by flow/scripts/write_scandef.tcl from $origin"
 puts $out "#"
 puts $out "# design NAME"
 puts $out "# enable PORT LEVEL DEPTH"

@@ -41,6 +41,10 @@ def command_line(description, name, levels=False):
                         help="chain list of rwb_top, by default scan_chains.txt beside its netlist")
     parser.add_argument("--slice-chains", type=pathlib.Path,
                         help="chain list of rwb_slice, by default scan_chains.txt beside its netlist")
+    parser.add_argument("--top-scandef", type=pathlib.Path, default=ROOT / "doc/scan/rwb_top.scandef",
+                        help="committed scan definition of rwb_top")
+    parser.add_argument("--slice-scandef", type=pathlib.Path, default=ROOT / "doc/scan/rwb_slice.scandef",
+                        help="committed scan definition of rwb_slice")
     parser.add_argument("--work", type=pathlib.Path, required=True, help="build folder")
     return parser
 
@@ -52,6 +56,8 @@ def parse(parser):
     args.slice = absolute(args.slice)
     args.top_chains = absolute(args.top_chains or args.top.parent / "scan_chains.txt")
     args.slice_chains = absolute(args.slice_chains or args.slice.parent / "scan_chains.txt")
+    args.top_scandef = absolute(args.top_scandef)
+    args.slice_scandef = absolute(args.slice_scandef)
     args.work = absolute(args.work)
     args.work.mkdir(parents=True, exist_ok=True)
     return args
@@ -127,6 +133,62 @@ def level_chains(args, level):
     for index in range(4):
         chains += [[f"u_slice{index} {name}" for name in chain] for chain in inside]
     return retiming, chains
+
+
+def read_scandef(path, design, blocks=None):
+    """Chains of a scan definition in record order, each with its ports, length, inversion and
+    cells in shift order as (hierarchy, instance). Lockup latches hold no bit of their own and are
+    left out. A block record takes its cells from the block's own chains, given in blocks."""
+    if not path.is_file():
+        fail(f"scan definition {path} does not exist")
+    found = None
+    chains = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or line.startswith("#"):
+            continue
+        try:
+            kind = fields[0]
+            if kind == "design" and len(fields) == 2:
+                found = fields[1]
+            elif kind == "enable" and len(fields) == 4:
+                pass
+            elif kind == "chain" and len(fields) == 8:
+                chains.append({"index": int(fields[1]), "scan_in": fields[2], "scan_out": fields[3],
+                               "length": int(fields[4]), "inverts": {"no": 0, "yes": 1}[fields[7]],
+                               "cells": []})
+            elif kind in ("cell", "lockup", "block") and chains and int(fields[1]) == chains[-1]["index"]:
+                cells = chains[-1]["cells"]
+                if int(fields[2]) != len(cells):
+                    raise ValueError
+                if kind == "cell" and len(fields) == 5:
+                    cells.append(((), fields[3]))
+                elif kind == "block" and len(fields) == 7:
+                    inside = next(chain for chain in blocks[fields[4]] if chain["index"] == int(fields[5]))
+                    if len(inside["cells"]) != int(fields[6]):
+                        raise ValueError
+                    cells += [((fields[3],) + hierarchy, name) for hierarchy, name in inside["cells"]]
+                elif kind != "lockup" or len(fields) != 6:
+                    raise ValueError
+            else:
+                raise ValueError
+        except (ValueError, KeyError, TypeError, StopIteration):
+            fail(f"{relative(path)} line {number} does not fit the records before it: {line}")
+    if found != design or not chains:
+        fail(f"{relative(path)} gives no chains of {design}")
+    for chain in chains:
+        if len(chain["cells"]) != chain["length"]:
+            fail(f"{relative(path)} lists {len(chain['cells'])} cells in chain {chain['index']}, "
+                 f"whose length is {chain['length']}")
+    return chains
+
+
+def level_scandef(args, level):
+    """Chains of a level from the committed definitions, a slice's once for each of its instances."""
+    inside = read_scandef(args.slice_scandef, "rwb_slice")
+    if level == "rwb_slice":
+        return inside
+    return read_scandef(args.top_scandef, "rwb_top", {"rwb_slice": inside})
 
 
 def build(simulator, top, sources, work, parameters=None):
