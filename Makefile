@@ -11,7 +11,7 @@ include flow/checks.mk
 include flow/gate.mk
 include flow/handoff.mk
 
-.PHONY: help ci signoff test-models bench bench-slice mutants mutants-slice bench-p2 picture
+.PHONY: help ci signoff test-models bench bench-slice mutants mutants-slice bench-p2 picture clock-picture
 
 help:
 	@echo "make ci            landing checks (the test command of the README)"
@@ -27,6 +27,11 @@ ci:
 
 signoff:
 	scripts/run_signoff.sh
+
+# clock nets of the routed top, with the slice drawn as a hardened block
+clock-picture:
+	$(PYTHON_EXE) scripts/clock_png.py build/backend/rwb_top/final.def runs/rwb_top_clock.png 1200 \
+	  build/backend/rwb_slice/views/rwb_slice.lef
 
 # SRAM models, in Icarus with four-state values
 MODEL_TB_FILES := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_256x32.sv \
