@@ -149,6 +149,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 0 router markers
      - 9,303 um2 of cells, 56%; clock insertion 255.4 ps, skew 63.3 ps at SS
+   * - *Sign-off of the fourth routed slice*
+     - 0e527cd
+     - rwb_slice
+     - ``signoff run --record``: SIGNOFF PASS
+     - +155.5 at SS, all four modes
+     - 0
+     - +9.6 at FF
+     - -
+     - 0 beyond the kit's stock markers
+     - 28 checks passed; clock slew 22.7 ps at TT, IR 0.353%
    * - *Engine clock as one tree: the trunk on its extraction*
      - ecb011e to 7db949d
      - rwb_top
