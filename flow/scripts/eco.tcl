@@ -115,6 +115,13 @@ if {$hold_worst < $hold_floor && $hold_eco} {
       lappend added $inst
     }
   }
+  # New cells keep RWB_ECO_PADDING sites from their neighbours. Abutted to a locked flop on the
+  # top, a hold buffer left its SE pin without an access point for the router (DRT-1231).
+  if {[info exists ::env(RWB_ECO_PADDING)] && $::env(RWB_ECO_PADDING) > 0} {
+    foreach inst $added {
+      dpl::set_padding_inst $inst $::env(RWB_ECO_PADDING) $::env(RWB_ECO_PADDING)
+    }
+  }
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
