@@ -58,7 +58,11 @@ TOP_TRUNK_SLICE_DELAY ?= 4
 # 6 ps worse than the block alone; the third routed slice ended at +3.6 ps at FF.
 SLICE_ECO_HOLD ?= 1
 SLICE_ECO_HOLD_BELOW ?= 8
-TOP_ECO_HOLD ?= 1
+# The top's hold ECO is off: on the top routed on the spine trunk its router stopped with DRT-1231
+# on the D pin of a flop whose net a hold buffer had changed, 43 minutes into its first pass, with
+# one free site beside each new cell; freeing that cell's nets and starting again had not finished
+# on the last top after 60 minutes. Hold at FF then rests on repair at global route.
+TOP_ECO_HOLD ?= 0
 TOP_ECO_HOLD_BELOW ?= 0
 # Sites kept free beside each new cell of the top's ECO
 TOP_ECO_PADDING ?= 1
