@@ -86,19 +86,20 @@ the database). The cells must stand in the same order on the same clock branches
 a lockup latch must sit at every change of branch and nowhere else, and each
 chain's length must equal its count of cells. Any difference fails the target.
 
-The hand-off has not yet been built from the final databases of both levels.
-The target was run on the routed slice, with its GDS, SPEF and the views that
-``signoff/rwb_top.toml`` names, and on the top after clock tree synthesis,
-with placement estimates for its parasitics and a stand-in for its GDS. Both
-levels passed the checks above, and the slice's netlist equalled the back
-end's ``final.v``. None of those files was handed over.
+``make handoff`` was run on the databases of the release, the slice of *Slice,
+fourth routing* (routed at ``ab046e2``) and the top of *Top, third routing*
+(routed at ``dc9e97d``, taken to GDS at ``0ddd595``), at commit ``c422b28``
+with an edit of ``eco.tcl`` not yet committed, which the hand-off does not run.
+Both levels passed the checks above (13 files each), and the scan definitions
+equalled the committed ones in ``doc/scan/``. ``build/handoff/MANIFEST`` holds
+the checksum of every file.
 
 
 Manifest
 ========
 
-The column of commit and run is filled from ``build/handoff/MANIFEST`` when
-the hand-off is built from the final run.
+The last column names the commit at which the level's database was routed
+and the run record that describes it.
 
 .. list-table::
    :header-rows: 1
@@ -109,83 +110,83 @@ the hand-off is built from the final run.
      - Commit and run
    * - ``rwb_slice/rwb_slice.gds``
      - layout of the slice, filled
-     - not built yet
+     - ``ab046e2``, *Slice, fourth routing*
    * - ``rwb_slice/rwb_slice.lef``
      - abstract of the slice: pins, M6 supply straps, M1 to M6 blocked
-     - not built yet
+     - ``ab046e2``, *Slice, fourth routing*
    * - ``rwb_slice/rwb_slice_SS.lib``
      - timing model of the slice at SS, all modes
-     - not built yet
+     - ``ab046e2``, *Slice, fourth routing*
    * - ``rwb_slice/rwb_slice_TT.lib``
      - timing model of the slice at TT, all modes
-     - not built yet
+     - ``ab046e2``, *Slice, fourth routing*
    * - ``rwb_slice/rwb_slice_FF.lib``
      - timing model of the slice at FF, all modes
-     - not built yet
+     - ``ab046e2``, *Slice, fourth routing*
    * - ``rwb_slice/rwb_slice.v``
      - routed netlist of the slice with scan flops and lockup latches
-     - not built yet
+     - ``ab046e2``, *Slice, fourth routing*
    * - ``rwb_slice/rwb_slice_power.v``
      - routed netlist of the slice with supply pins and physical cells, for
        LVS
-     - not built yet
+     - ``ab046e2``, *Slice, fourth routing*
    * - ``rwb_slice/rwb_slice.spef``
      - parasitics of the slice, for SS, TT and FF
-     - not built yet
+     - ``ab046e2``, *Slice, fourth routing*
    * - ``rwb_slice/rwb_slice_func.sdc``
      - constraints of the slice in functional mode
-     - not built yet
+     - ``ab046e2``, *Slice, fourth routing*
    * - ``rwb_slice/rwb_slice_bist.sdc``
      - constraints of the slice in BIST mode
-     - not built yet
+     - ``ab046e2``, *Slice, fourth routing*
    * - ``rwb_slice/rwb_slice_shift.sdc``
      - constraints of the slice in scan shift
-     - not built yet
+     - ``ab046e2``, *Slice, fourth routing*
    * - ``rwb_slice/rwb_slice_capture.sdc``
      - constraints of the slice in at-speed capture
-     - not built yet
+     - ``ab046e2``, *Slice, fourth routing*
    * - ``rwb_slice/rwb_slice.scandef``
      - scan definition of the slice's four chains
-     - not built yet
+     - ``ab046e2``, *Slice, fourth routing*
    * - ``rwb_top/rwb_top.gds``
      - layout of the engine, filled, with the four slices
-     - not built yet
+     - ``0ddd595``, *Top, third routing*
    * - ``rwb_top/rwb_top.lef``
      - abstract of the engine for the chip's floorplan and routing
-     - not built yet
+     - ``0ddd595``, *Top, third routing*
    * - ``rwb_top/rwb_top_SS.lib``
      - timing model of the engine at SS, all modes
-     - not built yet
+     - ``0ddd595``, *Top, third routing*
    * - ``rwb_top/rwb_top_TT.lib``
      - timing model of the engine at TT, all modes
-     - not built yet
+     - ``0ddd595``, *Top, third routing*
    * - ``rwb_top/rwb_top_FF.lib``
      - timing model of the engine at FF, all modes
-     - not built yet
+     - ``0ddd595``, *Top, third routing*
    * - ``rwb_top/rwb_top.v``
      - routed netlist of the top with scan flops and lockup latches, the
        slices as instances of ``rwb_slice``
-     - not built yet
+     - ``0ddd595``, *Top, third routing*
    * - ``rwb_top/rwb_top_power.v``
      - routed netlist of the top with supply pins and physical cells, for
        LVS
-     - not built yet
+     - ``0ddd595``, *Top, third routing*
    * - ``rwb_top/rwb_top.spef``
      - parasitics of the top's nets, for SS, TT and FF
-     - not built yet
+     - ``0ddd595``, *Top, third routing*
    * - ``rwb_top/rwb_top_func.sdc``
      - constraints of the engine in functional mode
-     - not built yet
+     - ``0ddd595``, *Top, third routing*
    * - ``rwb_top/rwb_top_bist.sdc``
      - constraints of the engine in BIST mode
-     - not built yet
+     - ``0ddd595``, *Top, third routing*
    * - ``rwb_top/rwb_top_shift.sdc``
      - constraints of the engine in scan shift
-     - not built yet
+     - ``0ddd595``, *Top, third routing*
    * - ``rwb_top/rwb_top_capture.sdc``
      - constraints of the engine in at-speed capture
-     - not built yet
+     - ``0ddd595``, *Top, third routing*
    * - ``rwb_top/rwb_top.scandef``
      - scan definition of all 20 chains of the engine, the slices' through
        their own definition
-     - not built yet
+     - ``0ddd595``, *Top, third routing*

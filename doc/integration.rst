@@ -6,8 +6,8 @@ Onida-RWB is delivered as two hardened levels. ``rwb_slice`` is placed four
 times inside ``rwb_top``, and the chip sees only ``rwb_top``. The ports and
 registers are specified in *Onida-RWB interface* and the design in
 *Onida-RWB specification*. Figures below name the run record that holds them
-and are given as of that run. Insertion, skew, IR drop and hold are still
-being closed, so those figures will change.
+and are given as of that run. The slice is signed off; the top's hold, the
+engine's skew at SS and flat timing are still open (`Open items`_).
 
 
 Outline and pins
@@ -151,10 +151,14 @@ the chip must bring the clock to it from the corner and not from another side.
 The specification counts insertion from the pin, so the chip's own latency up
 to the pin comes on top.
 
-The flat clock check on the routed netlists and parasitics of *Top, second
-routing* and the slice of *Slice, ECO attempts and second routing* gives these
-figures. Insertion is the late arrival at the latest register, and skew the
-spread of the registers' mean arrivals.
+The engine's tree is one tree from that pin. An H of BUFx16f buffers on wide M6
+and M7 wires reaches the four slices' ``clk`` pins, and a second trunk along
+the spine feeds eight taps, each the root of the tree of its stretch of the
+band (*Onida-RWB specification*, section Clock insertion and skew). The flat
+clock check on the routed netlists and parasitics of *Top, third routing* and
+the slice of *Slice, fourth routing* gives these figures. Insertion is the late
+arrival at the latest register, and skew the spread of the registers' mean
+arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -165,32 +169,39 @@ spread of the registers' mean arrivals.
      - FF
      - Limit
    * - insertion from the ``clk`` pin
-     - 661.8 ps
-     - 548.3 ps
-     - 488.5 ps
+     - 565.9 ps
+     - 468.9 ps
+     - 417.9 ps
      - 595 ps
    * - skew over the engine
-     - 195.6 ps
-     -
-     -
+     - 104.2 ps
+     - 93.2 ps
+     - 86.7 ps
      - 100 ps
    * - skew of the top's registers alone
-     - 94.4 ps
-     -
-     -
+     - 82.9 ps
+     - 66.4 ps
+     - 59.3 ps
      -
    * - skew within each slice
-     - 78.7 ps
-     -
-     -
+     - 63.3 ps
+     - 59.9 ps
+     - 59.0 ps
      - 80 ps
+   * - worst clock-pin slew at TT
+     -
+     - 36.7 ps (top), 21.8 ps (slices)
+     -
+     - 60 ps
 
-Insertion and the engine's skew are open. The port budgets of the interface
-count from the engine's mean register arrival, which the flat timing puts at
-562 ps at SS, set by the slices' registers, while the top's port registers
-arrive at about 443 ps. The chip's tree must clock the composer's and the NoC port's registers at that
-mean arrival for the outside shares to hold, and the flat timing of the port
-paths against it is open (see `Open items`_).
+The engine's skew at SS is open by 4.2 ps. Detailed routing loaded the
+slices' side of the trunk more than the trunk's own extraction had shown, so
+the slices' registers (465 to 530 ps at SS) now sit at the late end and the
+top's at the early end (426 to 509 ps). The port budgets of the interface count
+from the engine's mean register arrival. The chip's tree must clock the
+composer's and the NoC port's registers at that mean arrival, which lies
+within the 426 to 530 ps span above at SS, plus the chip's own latency to the
+pin, for the outside shares to hold.
 
 Resets
 ------
@@ -343,33 +354,18 @@ run that last measured it.
    * - Item
      - Figure
      - Run
-   * - slice slew
-     - 28 pins over the limit at SS, worst 0.414 ns against 0.32 ns
-     - *Sign-off of the second routed slice*
-   * - slice clock slew
-     - 4 clock pins at 88.5 ps against 60 ps at TT
-     - *Sign-off of the second routed slice*
-   * - slice IR drop
-     - 0.607% on VDD against the slice's 0.4% share
-     - *Sign-off of the second routed slice*
    * - top hold
-     - -18.8 ps at FF in all four modes, 160 endpoints, all at the slices'
-       pins
-     - *Sign-off of the second routed top*
-   * - top clock slew
-     - 127.9 ps against 60 ps at TT on 50 of 10,804 clock pins
-     - *Sign-off of the second routed top*
-   * - top levels
-     - the slice's sign-off is open, which leaves the top open
-     - *Sign-off of the second routed top*
+     - -3.5 ps at FF in all four modes, 40 endpoints, the top's own
+       registers (worst into ``g_slice[0].u_stage.wr_data[57]``)
+     - *Sign-off of the third routed top*
    * - flat timing
-     - setup -48.6 ps at SS on 48 port paths in func, bist and capture, hold
-       -23.2 ps at FF on 474 endpoints into the slices
-     - flat timing on the netlists of *Top, second routing*
+     - setup -6.6 ps at SS on 4 clock-gate enables in ``u_axi`` (func, bist
+       and capture), hold -4.0 ps at FF on 43 endpoints
+     - flat timing on the netlists of *Top, third routing*
    * - clock targets
-     - insertion 661.8 ps against 595 ps, engine skew 195.6 ps against
-       100 ps, at SS
-     - flat clock check on the netlists of *Top, second routing*
+     - engine skew 104.2 ps against 100 ps at SS (86.7 ps at FF, 93.2 ps at
+       TT); insertion and clock-pin slew pass
+     - flat clock check on the netlists of *Top, third routing*
 
 The reference edge of the TAP's output budget also waits for the customer's
 confirmation (design review S5).

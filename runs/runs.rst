@@ -199,6 +199,26 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - -
      - -
      - 29,631 scan flops, 0 bits off the reference
+   * - *Top, third routing: on the spine trunk*
+     - 0ddd595
+     - rwb_top
+     - routed to M7 (0 markers, 91 minutes), hold ECO stopped on DRT-1231, filled, GDS
+     - +14.8 at SS (extracted, func); flat -6.6
+     - 0; flat -19.3
+     - -4.6 at FF (flow, 20 ps at the slice pins); flat -4.0 at FF
+     - 0
+     - 0 router markers
+     - 79,629 um2 of cells, 71%; flat insertion 565.9 ps, engine skew 104.2 ps at SS
+   * - *Gate-level runs on the third routed top*
+     - c422b28
+     - both
+     - BIST, reset, scan shift, capture and at-speed capture on the routed netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - BIST 5,480 core cycles; 0 of 29,631 bits off in capture and at speed
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL* and *Bench and mutants,
 survivors on the frozen RTL*.

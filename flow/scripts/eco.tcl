@@ -156,7 +156,8 @@ if {$hold_worst < $hold_floor && $hold_eco} {
 
   # The router can stop on a pin that has no access point left (DRT-1231), after a new cell was
   # legalised beside it. The nets of that pin's cell then lose their wires too, and routing starts
-  # again; on the rebuilt top's first hold ECO it stopped on the SE pin of a scan flop.
+  # again; on the rebuilt top's first hold ECO it stopped on the SE pin of a scan flop. The nets
+  # of the cells within 2 um go too, since their wires can cover the pin's access points.
   for {set attempt 1} {1} {incr attempt} {
     sta::redirect_string_begin
     set failed [catch {detailed_route -output_drc $out_dir/eco_route_drc.rpt -verbose 1} message]
@@ -171,16 +172,24 @@ if {$hold_worst < $hold_floor && $hold_eco} {
     if {$inst eq "NULL"} {
       error "eco: no instance $inst_name"
     }
+    # the cell's own nets and those of its neighbours, whose wires may cover the pin
+    set box [$inst getBBox]
+    set reach [expr {2 * [$block getDbUnitsPerMicron]}]
     set freed {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      dict set touched [$net getName] $net
-      dict unset kept [$net getName]
-      lappend freed [$net getName]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach \
+          || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        dict set touched [$net getName] $net
+        dict unset kept [$net getName]
+        lappend freed [$net getName]
+      }
     }
-    puts "eco hold: DRT-1231 at $inst_name, rerouting [llength $freed] of its nets ($freed), attempt [expr {$attempt + 1}]"
+    puts "eco hold: DRT-1231 at $inst_name, rerouting [llength $freed] nets of it and its neighbours, attempt [expr {$attempt + 1}]"
   }
   set moved {}
   dict for {name size} $kept {
