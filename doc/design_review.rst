@@ -140,9 +140,9 @@ both levels. Runs on layout name the run record in ``runs/`` that holds them.
      - the scan shift and capture simulation, which comes with the scan
        chains
      - two-cycle latency built at both levels; ``make gate-atspeed`` steps
-       ``scan_en`` at 1 ns on the scan-stage netlists and passes (*At-speed
-       capture on the stitched netlists*); the routed netlists are still to
-       run
+       ``scan_en`` at 1 ns and passes on the scan-stage netlists (*At-speed
+       capture on the stitched netlists*) and on the routed netlists
+       (*Gate-level runs on the third routed top*)
    * - S4
      - A 16-cycle core reset after an odd number of starts clears the clk
        side of the start toggle while the APB side holds 1, and the core

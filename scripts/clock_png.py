@@ -2,7 +2,6 @@
 
 usage: $PYTHON_EXE scripts/clock_png.py LEVEL.def OUT.png [PIXELS [HARDENED.lef ...]]
 """
-import glob
 import os
 import re
 import sys
@@ -10,10 +9,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from level_view import open_level
+
 def_file, out = sys.argv[1], sys.argv[2]
 pixels = int(sys.argv[3]) if len(sys.argv) > 3 else 800
 hardened_lefs = [os.path.abspath(lef) for lef in sys.argv[4:]]
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")
 
 
 def fail(message):
@@ -70,31 +70,12 @@ for statement in nets.group(1).split(";"):
 if not clock_nets:
     fail(f"{def_file} marks no net + USE CLOCK")
 
-# LEF views of the kit's cells and macros, and of any hardened level beside the DEF
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.macro_resolution_mode = 1
-config.lef_files = ([platform + "/lef/asap7_tech_1x_201209.lef"]
-                    + sorted(glob.glob(platform + "/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
-                    + sorted(glob.glob(platform + "/lef/fakeram*.lef"))
-                    + sorted(glob.glob(os.path.join(os.path.dirname(def_file), "*.lef")))
-                    + hardened_lefs)
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE (235/0)"
-config.net_property_name = "net"
-
 hardened_blocks = set()
 for lef in hardened_lefs:
     with open(lef) as stream:
         hardened_blocks.update(re.findall(r"^MACRO (\S+)", stream.read(), re.M))
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-index = view.load_layout(def_file, options, True)
-layout = view.cellview(index).layout()
-top = view.cellview(index).cell
+view, layout, top = open_level(def_file, hardened_lefs, "net")
 
 # one layer a kind of object, and one a metal for the clock routing
 die = layout.layer(1000, 0)

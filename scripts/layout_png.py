@@ -2,36 +2,16 @@
 
 usage: $PYTHON_EXE scripts/layout_png.py LEVEL.def OUT.png [PIXELS [HARDENED.lef ...]]
 """
-import glob
-import os
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
+from level_view import open_level
+
 def_file, out = sys.argv[1], sys.argv[2]
 pixels = int(sys.argv[3]) if len(sys.argv) > 3 else 800
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")
-
-# LEF views of the kit's cells and macros, and of any hardened level beside the DEF
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.macro_resolution_mode = 1
-config.lef_files = ([platform + "/lef/asap7_tech_1x_201209.lef"]
-                    + sorted(glob.glob(platform + "/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
-                    + sorted(glob.glob(platform + "/lef/fakeram*.lef"))
-                    + sorted(glob.glob(os.path.join(os.path.dirname(def_file), "*.lef")))
-                    + [os.path.abspath(lef) for lef in sys.argv[4:]])
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE (235/0)"
-
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-index = view.load_layout(def_file, options, True)
-layout = view.cellview(index).layout()
-top = view.cellview(index).cell
+view, layout, top = open_level(def_file, sys.argv[4:])
 
 # one layer a kind of object
 die = layout.layer(1000, 0)
