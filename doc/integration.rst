@@ -100,22 +100,21 @@ becomes 3.0% at 1.25 times.
      - Run
    * - ``rwb_slice``
      - 0.4%
-     - 0.353% and 0.305%
-     - *Sign-off of the third routed slice*
+     - 0.353% and 0.306%
+     - *Sign-off of the fourth routed slice*
    * - ``rwb_top``
      - 2.0%
-     - 1.75% and 1.77%
-     - *Sign-off of the second routed top*
+     - 1.813% and 1.825%
+     - *Sign-off of the third routed top*
    * - sum of the worst of each level
      - 2.4%
-     - 2.12%, 2.66% at 1.25 times the power
-     - the two runs above
+     - 2.18%, 2.72% at 1.25 times the power
+     - ``make check-targets`` on the two runs above
 
-Both levels are within their shares. The top's figure is from its second
-routing and will be measured again on the rebuilt top. Sign-off takes every
-bump as an ideal source, so the drop in the bumps, the package and any chip
-grid above them is not in these figures. Of the 3%, 0.34% at 1.25 times the
-power remains for all of that.
+Both levels are within their shares. Sign-off takes every bump as an ideal
+source, so the drop in the bumps, the package and any chip grid above them is
+not in these figures. Of the 3%, 0.28% at 1.25 times the power remains for all
+of that.
 
 
 Clocks and resets
@@ -302,24 +301,24 @@ and is an estimate.
      - Power
      - Run
    * - one slice
-     - 34.94 mW, of which 27.33 mW in its four banks (estimate)
-     - *Sign-off of the second routed slice*
+     - 36.11 mW, of which 27.33 mW in its four banks (estimate)
+     - *Sign-off of the fourth routed slice*
    * - four slices
-     - 139.75 mW, of which 109.3 mW in the banks (estimate)
+     - 144.43 mW, of which 109.3 mW in the banks (estimate)
      - as above
    * - the top's own cells
-     - 19.2 mW
-     - *Sign-off of the second routed top*
+     - 21.1 mW
+     - *Sign-off of the third routed top*
    * - the top's three SRAMs
      - 18.6 mW (estimate)
-     - *Sign-off of the second routed top*
+     - *Sign-off of the third routed top*
    * - engine
-     - 177.5 mW
-     - *Sign-off of the second routed top*
+     - 184.1 mW
+     - *Sign-off of the third routed top*
 
-The SRAMs take 127.9 mW of the 177.5 mW by these estimates. The
+The SRAMs take 127.9 mW of the 184.1 mW by these estimates. The
 specification's own estimates for the 19 macros come to 74 mW. The IR limit
-applies at 1.25 times the engine's power, 222 mW.
+applies at 1.25 times the engine's power, 230 mW.
 
 
 Test
@@ -354,6 +353,10 @@ run that last measured it.
    * - Item
      - Figure
      - Run
+   * - top routing
+     - 101 metal spacing misses on M6 and M7 between signal wires and the
+       trunk's wide wires
+     - *Sign-off of the third routed top*
    * - top hold
      - -3.5 ps at FF in all four modes, 40 endpoints, the top's own
        registers (worst into ``g_slice[0].u_stage.wr_data[57]``)

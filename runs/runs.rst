@@ -219,6 +219,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - -
      - -
      - BIST 5,480 core cycles; 0 of 29,631 bits off in capture and at speed
+   * - *Sign-off of the third routed top*
+     - c422b28
+     - rwb_top
+     - ``signoff run --record``: SIGNOFF FAIL (routing failed, slack open)
+     - +7.7 at SS, all four modes
+     - 0
+     - -3.5 at FF (40 endpoints)
+     - -
+     - 0 beyond the kit's stock markers; 101 spacing misses beside the trunk (routing)
+     - 27 checks passed; IR 1.825%, clock slew 36.6 ps at TT, 184.1 mW
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL* and *Bench and mutants,
 survivors on the frozen RTL*.

@@ -73,6 +73,29 @@ foreach entry $swapped {
   puts "  swapped $entry"
 }
 
+# Wires wider than 0.033 um need 0.072 um of spacing on M6 and M7 by the LEF, and a non-default
+# rule below that is what the router keeps. The trunk's rule of 0.064 um left 101 spacing misses
+# beside the third routed top's trunk, which the router had not reported. A rule under the LEF's
+# spacing for its width is raised here, and the router then repairs the routed level.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set respaced {}
+foreach ndr [$block getNonDefaultRules] {
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set rule [$ndr getLayerRule $layer]
+    if {$rule eq "NULL"} continue
+    set needed [$layer getSpacing [$rule getWidth] 0]
+    if {[$rule getSpacing] < $needed} {
+      lappend respaced "[$ndr getName] [$layer getName] [$rule getSpacing] to $needed"
+      $rule setSpacing $needed
+    }
+  }
+}
+if {[llength $respaced]} {
+  puts "eco spacing: rules raised to the LEF's spacing (dbu): [join $respaced {, }]"
+}
+
 # Hold, when RWB_ECO_HOLD is 1. The router keeps the wires of untouched nets, but its first pass
 # still visits the whole level, so this costs a detailed route's start-up even for a few buffers.
 # A slice keeps a floor of hold slack (RWB_ECO_HOLD_BELOW, ps), since flat timing reads hold inside
@@ -84,14 +107,13 @@ if {[info exists ::env(RWB_ECO_HOLD_BELOW)]} {
   set hold_floor $::env(RWB_ECO_HOLD_BELOW)
 }
 if {$hold_worst < $hold_floor && !$hold_eco} {
-  puts [format "eco hold: worst %.1f ps, left as it is (RWB_ECO_HOLD is not set)" $hold_worst]
+  puts [format "eco hold: worst %.1f ps, left as it is (RWB_ECO_HOLD is 0)" $hold_worst]
 }
 if {$hold_worst >= $hold_floor} {
   puts [format "eco hold: worst %.1f ps, at or over the floor of %.1f ps" $hold_worst $hold_floor]
 }
-if {$hold_worst < $hold_floor && $hold_eco} {
-  puts [format "eco hold: worst %.1f ps under the floor of %.1f ps, repairing" $hold_worst $hold_floor]
-  set block [ord::get_db_block]
+set hold_repair [expr {$hold_worst < $hold_floor && $hold_eco}]
+if {$hold_repair || [llength $respaced]} {
   set_dont_use $::env(RWB_DONT_USE)
   set_routing_layers -signal M2-$::env(RWB_MAX_LAYER) -clock M4-$::env(RWB_MAX_LAYER)
   set_global_routing_layer_adjustment M2-$::env(RWB_MAX_LAYER) 0.25
@@ -108,7 +130,10 @@ if {$hold_worst < $hold_floor && $hold_eco} {
       $inst setPlacementStatus LOCKED
     }
   }
-  repair_timing -hold -hold_margin $::env(RWB_HOLD_MARGIN) -max_buffer_percent 10
+  if {$hold_repair} {
+    puts [format "eco hold: worst %.1f ps under the floor of %.1f ps, repairing" $hold_worst $hold_floor]
+    repair_timing -hold -hold_margin $::env(RWB_HOLD_MARGIN) -max_buffer_percent 10
+  }
   set added {}
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {

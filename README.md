@@ -11,22 +11,22 @@ controls. Nineteen SRAMs sit behind our own wrappers.
 
 ![rwb_top routed](runs/rwb_top_routed.png)
 
-The design is **not signed off**. Both levels have been routed with a GDS. The
-RTL is frozen at commit `7f4ed8c`. The slice was rebuilt on a new clock tree,
-power grid and wire estimates (*Slice, third routing*, commit `7db949d`). Its
-full `signoff run` passes 27 checks, electrical and IR drop among them, and
-misses only the clock-pin slew limit at TT by 0.2 ps at three pins
-(*Sign-off of the third routed slice*; listed in `signoff/pending`).
+The routed clock nets of the top, the trunk on M6 and M7 in red and blue: `runs/rwb_top_clock.png`.
 
-The engine's clock is being rebuilt as one tree (*Engine clock as one tree:
-the trunk on its extraction*). The top's trunk now runs on wide M6 and M7
-wires, is routed and extracted ahead of the other nets, and reaches the slice
-pins at 248.0 ps at SS, and the spine's tree is balanced to the slices' mean
-within 12 ps on that extraction. The top has not yet been routed on it, so the
-top's sign-off figures below are still those of *Top, second routing* (SIGNOFF
-FAIL with 24 checks passed: hold at FF into the slices, the engine's insertion
-and skew, and clock-pin slew at TT open). Open items stand in
-`signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit `7f4ed8c`.
+`rwb_slice` is signed off: its full `signoff run` gives SIGNOFF PASS with 28
+checks (*Sign-off of the fourth routed slice*, commit `0e527cd`). `rwb_top` was
+routed a third time on a rebuilt engine clock, with a trunk of its own for the
+spine (*Engine clock: a trunk of eight taps for the spine*, *Top, third
+routing*, commit `0ddd595`). Its own hold at FF misses by 3.5 ps at 40
+endpoints, since the hold ECO's router stopped on a pin with no access point,
+and on the flat engine the clock skew is 104.2 ps at SS against 100 ps, with
+setup -6.6 ps at 4 endpoints and hold -4.0 ps at 43. Its `signoff run` gives
+SIGNOFF FAIL with 27 checks passed: hold is open, and sign-off's routing rules
+find 101 spacing misses beside the trunk's wide wires, whose non-default rule
+kept less spacing than the LEF asks (*Sign-off of the third routed top*,
+commit `c422b28`). Every open item stands in `signoff/pending` with its figure
+and cause, and *Onida-RWB release 1.0* (`doc/release.rst`) lists them.
 
 ## Targets and measured results
 
@@ -35,34 +35,34 @@ means not yet measured or not yet met.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| core clock 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | routed slice (`7db949d`): setup +156.4 ps, worst of all modes and corners; second routed top alone: setup +14.2 ps, worst of all modes and corners; flat engine at SS: -48.6 ps at 48 top endpoints in func, bist and capture, on port paths budgeted from the engine's mean register arrival | slice `signoff run`; top `signoff run` (*Sign-off of the second routed top*); flat: `make flat-timing` on the routed netlists and SPEF | slice and top alone met; flat timing open (pending) |
-| hold, 8 ps uncertainty, at SS and FF | slice +3.6 ps at FF (third routing, `7db949d`, sign-off); second top -18.8 ps at FF (160 endpoints, all into the slices' pins), met at SS and TT; flat engine -23.2 ps at FF (474 endpoints) | as above | slice met; top and flat open (pending) |
-| throughput at least 3,990 pixels per 1,000 cycles | 4,000 (`FIGURE pixels_per_kcycle`, 90 degrees, incompressible, 2,048 px) | `signoff run` bench, `22bb0f9` | met on RTL |
-| BIST through the TAP under 40,000 core cycles on the final netlists | 5,480 core cycles on the routed netlists of both levels, stuck bits seeded in macros 6 and 17 reported | `make gate-bist` on the netlists of *Top, second routing* and the routed slice (*BIST on the final netlists, frozen RTL*) | met |
-| no control output unknown after reset (four-state, Icarus) | 9 of 9 control outputs known after the resets, on the routed netlists | `make gate-reset`, same netlists | met |
-| testbench on RTL and netlists, mutants, coverage 90% | slice: 15 bench items, 24 of 24 gate-level runs, mutants 30 of 30 and 19 of 20 (*Sign-off of the third routed slice*), lines 99.3% and branches 99.2%; top mutants 27 of 30 and 19 of 20 after the new bench steps (*Bench and mutants, survivors on the frozen RTL*); top: 17 bench items, 24 of 24 gate-level runs, mutants, lines and branches pass | slice and top `signoff run` | met |
+| core clock 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | slice (`0e527cd`): setup +155.5 ps, worst of all modes and corners; third top alone (`c422b28`): setup +7.7 ps, worst of all modes and corners; flat engine at SS: -6.6 ps at 4 endpoints (clock-gate enables in `u_axi`) in func, bist and capture | slice and top `signoff run --record`; flat: `make flat-timing` on the routed netlists and SPEF (*Top, third routing*) | slice and top alone met; flat setup open (pending) |
+| hold, 8 ps uncertainty, at SS and FF | slice +9.6 ps at FF (sign-off); third top -3.5 ps at FF at 40 endpoints, its own registers (sign-off); flat engine -4.0 ps at FF (43 endpoints) | as above | slice met; top and flat open (pending) |
+| throughput at least 3,990 pixels per 1,000 cycles | 4,000 (`FIGURE pixels_per_kcycle`, 90 degrees, incompressible, 2,048 px) | `signoff run` bench, `0e527cd` | met on RTL |
+| BIST through the TAP under 40,000 core cycles on the final netlists | 5,480 core cycles on the routed netlists of both levels, stuck bits seeded in macros 6 and 17 reported as 6 and 17 | `make gate-bist` on the netlists of *Top, third routing* and the fourth routed slice (*Gate-level runs on the third routed top*) | met |
+| no control output unknown after reset (four-state, Icarus) | 9 of 9 control outputs known after the resets | `make gate-reset`, same netlists | met |
+| testbench on RTL and netlists, mutants, coverage 90% | slice: 15 bench items, 24 of 24 gate-level runs, mutants 30 of 30 and 19 of 20, lines 99.3% and branches 99.2% (*Sign-off of the fourth routed slice*); top: 17 bench items, mutants 28 of 30 and 20 of 20 with the hold-off and last-line checks (*Bench and mutants, survivors on the frozen RTL*), lines 99.1% and branches 96.8% | slice and top `signoff run` | met |
 | modes func, bist, shift, capture | one SDC a level, switched by mode; the slice's timing passes in all four at SS, TT and FF; the top's setup passes in all four, its hold at FF does not | slice and top `signoff run` | slice met; top hold open |
-| port budgets: pixel 0.4 ns, AXI 0.55 ns, APB 4.5 ns, TAP 20 ns, scan 45% | in the SDC through `at_mean_arrival`; slice port skew 18.1 ps | slice `signoff run` | slice met |
-| clock insertion at most 595 ps, skew 100 ps engine, 80 ps slice | slice alone (`7db949d`): 251.6 ps at SS and 175.8 at FF, skew 64.3 ps; top's trunk to the slice pins 248.0 ps at SS on its extraction, spine within 12 ps of the slices' mean on the placed top; flat engine at global route of the rebuilt top (`4d635a1`, development figures): insertion 572.4 ps and engine skew 144.9 ps at SS, the spine's own registers spread over 143.8 ps (*Engine clock as one tree*); flat engine on the second routed top (extracted): insertion 661.8 ps, engine skew 195.6 ps | `make clock-report-slice`; trunk stage `4_2_trunk`; `make clock-targets` (second top) | slice met; engine open until the top is routed on the new tree (pending) |
-| SLVT at most 25% of cells a level | slice 11.1%, second top 11.6% (routed) | `make check-targets` | met |
-| slice utilization 54% | 54.03% placed on a 128.574 x 128.790 um core; 55.5% routed | `make check-floorplan`, `signoff` `utilisation_pct` | met; outline 130.734 x 130.950 um at RTL freeze (`doc/spec.rst`) |
+| port budgets: pixel 0.4 ns, AXI 0.55 ns, APB 4.5 ns, TAP 20 ns, scan 45% | in the SDC through `at_mean_arrival`; slice port skew 20.1 ps at SS | slice `signoff run` | slice met |
+| clock insertion at most 595 ps, skew 100 ps engine, 80 ps slice | slice alone (`ab046e2`): 255.4 ps at SS against its 260 ps share, skew 63.3 ps; flat engine on the third routed top (`0ddd595`): insertion 565.9 ps at SS (417.9 FF, 468.9 TT), engine skew 104.2 ps at SS, 86.7 at FF, 93.2 at TT, each slice 63.3 ps; at global route the engine read 528.2 ps and 76.7 ps | `make clock-report-slice`; `make clock-targets` (*Top, third routing*) | slice and insertion met; engine skew open at SS (pending) |
+| SLVT at most 25% of cells a level | slice 11.6%, third top 11.6% (routed) | `make check-targets` | met |
+| slice utilization 54% | 54.03% placed on a 128.574 x 128.790 um core; 56% routed | `make check-floorplan`, `signoff` `utilisation_pct` | met; outline 130.734 x 130.950 um at RTL freeze (goal `die_area_um2` passes) |
 | channels between slices at most 10 um | 8.08 um | placed top | met |
-| slices route to M6, top to M7, M8 and M9 for power | slice to M6, 0 router markers, DRC and LVS pass; top to M7, 0 router markers, DRC (231 of 1,155 windows, as sign-off draws them), LVS and routing pass | slice and top `signoff run` | met |
-| slew, capacitance and fanout | slice (`7db949d`): electrical passes; clock-pin slew at TT 60.212 ps at 3 of 4,823 pins against 60 ps; second top: electrical passes, 50 clock pins at 127.9 ps against 60 ps at TT | slice and top `signoff run` | slice electrical met, slice and top clock slew open (pending) |
-| static IR drop at most 3% (0.4% slice plus 2.0% top at workload power) | slice (`7db949d`) 0.353% on VDD and 0.305% on VSS; second top 1.77% (VSS; 1.75% VDD); sum 2.12%, 2.66% at 1.25 times the power, taken by hand from the two runs | slice `signoff run` (*Sign-off of the third routed slice*); top `signoff run` (second top) | slice and top shares met; `make check-targets` not run again, since the top's report is from an earlier build |
-| about 124,000 placed instances, 19 SRAMs | 138,573 (4 x 23,284 + 45,437) routed, 19 SRAMs | `make check-targets` (sign-off's `placed_cells` of each level) | 11.8% over the estimate |
-| slice about 27,000 cells, top about 16,000 | slice 23,284 at P = 4 (the largest P), top 45,437, both routed | as above | off the estimates (see below) |
-| four balanced chains a level within 2%, lockup latches, shift through all 20 | slice 1204/1204/1203/1204, 7 lockups; top 2593/2593/2592/2593, 57 lockups, now laid from each `scan_in` pin to its `scan_out` pin (heads 58 to 69 um from their pins, up to 467 um before); 20 of 20 chains shift on the netlist of the new order | `scan_report.tcl` in the back end; `make gate-scan-shift` | met |
-| no unknown captured in capture mode; at-speed launch and capture | 0 of 29,631 scan flops capture an unknown on the routed netlists of the frozen RTL; `scan_en` stepped at 1 ns at the port: both levels leave shift on the launch edge, and 0 of 29,631 unloaded bits differ from the reference, on the scan-stage netlists | `make gate-capture`; `make gate-atspeed` (*At-speed capture on the stitched netlists*) | met; the at-speed run is still to repeat on the routed netlists |
-| DRC and LVS, full sign-off in four modes | slice (`7db949d`): SIGNOFF FAIL with 27 checks passed, DRC and LVS among them, clocks failed by 0.2 ps (since listed, so the next run reads OPEN); second top: SIGNOFF FAIL with 24 checks passed, DRC and LVS among them | `signoff run --record` of each level (*Sign-off of the third routed slice*, *Sign-off of the second routed top*) | open |
+| slices route to M6, top to M7, M8 and M9 for power | slice to M6, 0 router markers, DRC and LVS pass; third top to M7, 0 router markers in 91 minutes; LVS passes, DRC passes (231 of 1,155 windows, as sign-off draws them), and sign-off's routing rules find 101 M6 and M7 spacing misses between signal wires and the trunk's wide wires | slice and top `signoff run` | slice met; top open (pending `rwb_top:routing`) |
+| slew, capacitance and fanout | slice: electrical passes, clock-pin slew 22.7 ps at TT; third top: electrical passes (worst slew 0.291 ns at SS), clock-pin slew 36.7 ps at TT on the flat check | slice and top `signoff run`; `make clock-targets` | met |
+| static IR drop at most 3% (0.4% slice plus 2.0% top at workload power) | slice 0.353% on VDD and 0.306% on VSS; third top 1.813% on VDD and 1.825% on VSS; sum 2.18%, 2.72% at 1.25 times the power | slice and top `signoff run` | met (`make check-targets`) |
+| about 124,000 placed instances, 19 SRAMs | 140,852 (4 x 24,170 + 44,172) routed, 19 SRAMs | `make check-targets` (sign-off's `placed_cells` of each level) | 13.6% over the estimate |
+| slice about 27,000 cells, top about 16,000 | slice 24,170 at P = 4 (the largest P), top 44,172, both routed | as above | off the estimates (see below) |
+| four balanced chains a level within 2%, lockup latches, shift through all 20 | slice 1204/1204/1203/1204, 7 lockups; top 2593/2593/2592/2593, 57 lockups, laid from each `scan_in` pin to its `scan_out` pin; 20 of 20 chains shift on the routed netlists, every flop's state checked against the committed scan definitions (`doc/scan/`) | `scan_report.tcl` in the back end; `make gate-scan-shift` | met |
+| no unknown captured in capture mode; at-speed launch and capture | 0 of 29,631 scan flops capture an unknown on the routed netlists; `scan_en` stepped at 1 ns at the port: both levels leave shift on the same edge, and 0 of 29,631 unloaded bits differ from the reference, on the routed netlists | `make gate-capture`; `make gate-atspeed` (*Gate-level runs on the third routed top*) | met |
+| DRC and LVS, full sign-off in four modes | slice (`0e527cd`): SIGNOFF PASS, 28 checks; third top (`c422b28`): SIGNOFF FAIL with 27 checks passed, DRC and LVS among them, slack open (pending) and routing failed (101 spacing misses beside the trunk, since listed) | `signoff run --record` of each level (*Sign-off of the fourth routed slice*, *Sign-off of the third routed top*) | slice met; top open |
 
 The slice is smaller than the customer's estimate even at P = 4, the top of
 the range, because P moves the slice by only about 2% (19,213 cells at P = 2
 against 19,566 at P = 4 in a generic synthesis). The top is larger than its
 estimate, mainly because of the packer's four 8-deep coded-stream FIFOs (4,416
 flops) and the AXI W FIFO (1,024 flops). The second top carries 3,252 hold
-buffers and 589 port buffers. Its synthesized netlist (34,599 cells) is within
-the size check's ceiling of 48,000.
+buffers and 589 port buffers, the third top 4,394 and 589. Its synthesized
+netlist (34,599 cells) is within the size check's ceiling of 48,000.
 
 ## Where things are
 
@@ -106,17 +106,19 @@ and then the project's own checks: `make flat-timing` and `make clock-targets`
 (the whole engine in OpenSTA, one mode and corner a session), `make
 check-targets` (utilization, channels, SLVT share, chains and lockups, placed
 instances, the IR sum of design review R7) and the gate-level runs of
-`flow/gate.mk`. It takes several hours. On the machine of the third slice
-routing, the slice's detailed routing took 31 minutes at 8 threads and its
-sign-off run 26 minutes at 3; the top's trunk stage takes about 10 minutes,
-most of it the detailed router's pin access. The second top took 128 minutes
-in detailed routing at 12 threads on a slower machine, and its sign-off run
-55 minutes at 11, most of it in DRC. The top's hold ECO (`TOP_ECO_HOLD`)
-destroys the wires of only the nets that its buffers touch and reports how many
-other nets the router changed; it has not yet run on the rebuilt top.
+`flow/gate.mk`. It takes several hours. On this machine the fourth slice's detailed routing
+took 29 minutes at 8 threads, its ECO 17 minutes and its sign-off run 35
+minutes at 3; the third top's detailed routing took 91 minutes at 12 threads.
+The hold ECO (`eco.tcl`) destroys the wires of only the nets that its buffers
+touch and reports how many other nets the router changed (36 of 24,532 on the
+slice). It is on for the slice, below 8 ps of hold, and off for the top
+(`TOP_ECO_HOLD = 0`), whose router stopped on a pin with no access point
+(*Top, third routing*).
 
 Other targets: `make bench-p2` (the bench at P = 2, outside sign-off), `make place-slice`, `make place-top`, `make early`,
-`make bench`, `make mutants`, `make clock-report-slice`, `make bump-sources`, `make gate-atspeed`
+`make bench`, `make mutants`, `make clock-report-slice`, `make bump-sources`, `make clock-picture`
+(the routed top's clock nets, `runs/rwb_top_clock.png`), `make scandef-update` and `make scandef-check`
+(the committed scan definitions against the routed databases), `make gate-atspeed`
 (the at-speed scan capture), and `make handoff`, which copies or writes the
 hand-off files of both routed levels into `build/handoff` (*Onida-RWB hand-off views*).
 Build products go to `build/`, which is not part of the repository.
