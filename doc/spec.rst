@@ -450,12 +450,17 @@ The slices' clock pins stand in a row along the top of the spine, at 66.5,
 205.4, 344.2 and 483.0 um, symmetric about the outline's centre. The engine's
 clock is one tree from the clk pin, built in three parts:
 
-* The trunk is an H of BUFx16f buffers on 0.16 um wide M6 and M7 wires at
-  twice the spacing, from a root buffer at the clk pin to the centre of the
-  pin row, then to the middle of each pair, then to each pin. Stages are up to
-  150 um apart, which a wide wire drives in about the time of the buffer
-  itself. The trunk is routed and extracted ahead of every other net, so the
-  balance below is set on its real wires.
+* The trunk is an H of BUFx16f buffers on 0.16 um wide M6 and M7 wires, from
+  a root buffer at the clk pin to the centre of the pin row, then to the
+  middle of each pair, then to each pin. Stages are up to 150 um apart, which
+  a wide wire drives in about the time of the buffer itself. The trunk is
+  routed and extracted ahead of every other net, so the balance below is set
+  on its real wires. Its wires keep 0.128 um from any other wire, four times
+  the least spacing and above the 0.072 um that the LEF asks beside wires this
+  wide, so that the signals routed later add little coupling to the wires that
+  were balanced: at 0.064 um, the net after the slices' balancing stages grew
+  from 28 to 47 fF in detailed routing and the slices' registers moved about
+  30 ps later against the spine's.
 * Each slice has its own tree from its pin, in clusters of up to 16 sinks
   within 35 um (half perimeter) at the leaves.
 * The spine's registers, clock gates and SRAMs hang on a trunk of their own
@@ -464,7 +469,11 @@ clock is one tree from the clk pin, built in three parts:
   BUFx16f buffers on the same wide wires reaches eight taps 66 um apart. Each
   tap takes the loads in its stretch of the band and is the root of one tree
   of the tree builder's, and a tap more than 12 ps ahead of the latest gets
-  delay stages of its own. The chain is set so that the spine's mean register
+  delay stages of its own. A net of those trees that feeds only buffers and
+  clock gates over more than 80 um (half perimeter) gets one buffer for each
+  group of its loads within 40 um: the builder hangs a gated tree's last-level
+  buffers on one net from its root, and one such net of 156 um added 93 ps at
+  FF to the registers at its far end. The chain is set so that the spine's mean register
   arrival meets the slices' mean, within 12 ps, on the trunk's extraction.
 
 The spine is about eight times as wide as it is tall. A single tree from its

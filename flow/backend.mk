@@ -30,6 +30,9 @@ TOP_CLOCK_LEAF_DIAMETER ?= 40
 # The top's split leaves hang below their leaf buffer, since its copies would load the nets above
 # across the spine's width.
 TOP_CLOCK_LEAF_SPLIT ?= below
+# Nets of the top's trees that feed only buffers and gates over more than this span (half
+# perimeter, um) get a buffer for each group of their loads (see cts.tcl): twice a leaf's span.
+TOP_CLOCK_BRANCH_SPAN ?= 80
 
 # Clock wire as the tree builder and the estimates see it. A slice's tree is mostly leaf nets,
 # which route on M2 and M3: with the stock M5 its tree measured 274 ps and 75 ps of skew at global
@@ -117,7 +120,8 @@ TOP_BACKEND_ENV = RWB_VT="$(TOP_VT)" RWB_MACROS="$(TOP_MACROS)" RWB_SDC=flow/sdc
   RWB_CLOCK_BUFFER=$(TOP_CLOCK_BUFFER) RWB_CLOCK_OPTIONS="$(TOP_CLOCK_OPTIONS)" \
   RWB_CLOCK_CLUSTER_SIZE=$(TOP_CLOCK_CLUSTER_SIZE) RWB_CLOCK_CLUSTER_DIAMETER=$(TOP_CLOCK_CLUSTER_DIAMETER) \
   RWB_CLOCK_LEAF_SIZE=$(TOP_CLOCK_LEAF_SIZE) RWB_CLOCK_LEAF_DIAMETER=$(TOP_CLOCK_LEAF_DIAMETER) \
-  RWB_CLOCK_LEAF_SPLIT=$(TOP_CLOCK_LEAF_SPLIT) RWB_CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
+  RWB_CLOCK_LEAF_SPLIT=$(TOP_CLOCK_LEAF_SPLIT) RWB_CLOCK_BRANCH_SPAN=$(TOP_CLOCK_BRANCH_SPAN) \
+  RWB_CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
   RWB_SETUP_MARGIN=$(TOP_SETUP_MARGIN) RWB_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RWB_SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
   RWB_MACRO_HOLD_UNCERTAINTY=$(TOP_MACRO_HOLD_UNCERTAINTY) \
   RWB_LAYER_ADJUSTMENT="$(TOP_LAYER_ADJUSTMENT)" RWB_ECO_HOLD=$(TOP_ECO_HOLD) RWB_ECO_HOLD_BELOW=$(TOP_ECO_HOLD_BELOW) \

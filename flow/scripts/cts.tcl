@@ -234,6 +234,58 @@ foreach inst [$block getInsts] {
 }
 puts "leaf clusters: $moved_leaves leaf buffers moved to their sinks"
 
+# The builder gives a gated tree one net from its root buffer to all of its last-level buffers.
+# On the third routed top that net of g_slice[0].u_stage's gate reached 16 buffers over 156 um
+# (14 of them within 10 um of each other, two 140 um east): 5.2 kohm of wire that delayed its
+# western registers by 93 ps at FF and made the top's worst hold misses. A net that feeds only
+# clock buffers and gates over more than RWB_CLOCK_BRANCH_SPAN um gets one buffer for each group
+# of its loads within a leaf's span, at the group's middle, fed from the net.
+set branch_nets 0
+set branch_buffers 0
+if {[info exists ::env(RWB_CLOCK_BRANCH_SPAN)]} {
+  set branch_span [expr {round($::env(RWB_CLOCK_BRANCH_SPAN) * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [[[$iterm getInst] getMaster] getName]
+      if {!([string match BUF* $name] || [string match INV* $name] || [string match ICG* $name])} {
+        set loads {}
+        break
+      }
+      lappend loads [concat [list $iterm] [lrange [$iterm getAvgXY] 1 2]]
+    }
+    if {[llength $loads] < 2} continue
+    lassign [sink_span $loads] width height
+    if {$width + $height <= $branch_span} continue
+    set parts [split_sinks $loads $leaf_diameter [llength $loads]]
+    if {[llength $parts] < 2} continue
+    incr branch_nets
+    foreach part $parts {
+      set xs [lmap load $part {lindex $load 1}]
+      set ys [lmap load $part {lindex $load 2}]
+      set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_branch_$branch_buffers]
+      $buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0) \
+        - [[$inst getMaster] getWidth] / 2}] [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set part_net [odb::dbNet_create $block clknet_branch_$branch_buffers]
+      $part_net setSigType CLOCK
+      [$buffer findITerm Y] connect $part_net
+      foreach load $part {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      incr branch_buffers
+    }
+    dict set fed_nets [$net getName] $net
+  }
+}
+puts "clock branches: $branch_nets nets over their span split, $branch_buffers buffers added"
+
 # Each bank gets a buffer of its own beside its clk pin, which sits at the bank's north end, far
 # from the registers. Fed from the net above the nearest leaf, it matches a leaf's latency, and
 # the long wire to the pin hangs on no register's leaf.
