@@ -229,6 +229,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - -
      - 0 beyond the kit's stock markers; 101 spacing misses beside the trunk (routing)
      - 27 checks passed; IR 1.825%, clock slew 36.6 ps at TT, 184.1 mW
+   * - *Top tree, fourth build: trunk spacing and split gated-tree nets*
+     - 0cb142d
+     - rwb_top
+     - tree, routed trunk, repair, global route; detailed routing started
+     - +20.0 at SS (global-route estimates, func); flat +29.6
+     - 0
+     - +7.3 at FF, +33.5 at SS; flat +5.9 at FF
+     - 0
+     - -
+     - flat insertion 529.6 ps, engine skew 74.5 ps at SS, top registers 56.4 ps
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL* and *Bench and mutants,
 survivors on the frozen RTL*.
