@@ -76,7 +76,9 @@ foreach entry $swapped {
 # Wires wider than 0.033 um need 0.072 um of spacing on M6 and M7 by the LEF, and a non-default
 # rule below that is what the router keeps. The trunk's rule of 0.064 um left 101 spacing misses
 # beside the third routed top's trunk, which the router had not reported. A rule under the LEF's
-# spacing for its width is raised here, and the router then repairs the routed level.
+# spacing for its width is raised here, and the router then repairs the routed level. A layer whose
+# spacing a rule leaves at 0 takes the LEF's own (the trunk's rule sets only M6 and M7), so it is
+# left alone: raising it started a detailed route of the whole fourth top for nothing.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set respaced {}
@@ -84,7 +86,7 @@ foreach ndr [$block getNonDefaultRules] {
   foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set rule [$ndr getLayerRule $layer]
-    if {$rule eq "NULL"} continue
+    if {$rule eq "NULL" || [$rule getSpacing] == 0} continue
     set needed [$layer getSpacing [$rule getWidth] 0]
     if {[$rule getSpacing] < $needed} {
       lappend respaced "[$ndr getName] [$layer getName] [$rule getSpacing] to $needed"
