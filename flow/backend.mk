@@ -61,12 +61,14 @@ TOP_TRUNK_SLICE_DELAY ?= 4
 # 6 ps worse than the block alone; the third routed slice ended at +3.6 ps at FF.
 SLICE_ECO_HOLD ?= 1
 SLICE_ECO_HOLD_BELOW ?= 8
-# The top's hold ECO is off: on the top routed on the spine trunk its router stopped with DRT-1231
-# on the D pin of a flop whose net a hold buffer had changed, 43 minutes into its first pass, with
-# one free site beside each new cell; freeing that cell's nets and starting again had not finished
-# on the last top after 60 minutes. Hold at FF then rests on repair at global route.
-TOP_ECO_HOLD ?= 0
+# The top's hold ECO: on the third routed top it added 773 buffers, with 12 ps of margin over
+# the slices' extra repair uncertainty, and its router stopped with DRT-1231 on the D pin of a
+# flop whose net a buffer had changed. The fourth routed top missed hold at FF by 5.4 ps at six
+# SRAM data pins on sign-off's extraction, where the flow's own read 5.7 ps; the ECO mends those
+# with a margin of its own, on the SDC's uncertainty, so that it touches few nets.
+TOP_ECO_HOLD ?= 1
 TOP_ECO_HOLD_BELOW ?= 0
+TOP_ECO_HOLD_MARGIN ?= 4
 # Sites kept free beside each new cell of the top's ECO
 TOP_ECO_PADDING ?= 1
 
@@ -125,7 +127,7 @@ TOP_BACKEND_ENV = RWB_VT="$(TOP_VT)" RWB_MACROS="$(TOP_MACROS)" RWB_SDC=flow/sdc
   RWB_SETUP_MARGIN=$(TOP_SETUP_MARGIN) RWB_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RWB_SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
   RWB_MACRO_HOLD_UNCERTAINTY=$(TOP_MACRO_HOLD_UNCERTAINTY) \
   RWB_LAYER_ADJUSTMENT="$(TOP_LAYER_ADJUSTMENT)" RWB_ECO_HOLD=$(TOP_ECO_HOLD) RWB_ECO_HOLD_BELOW=$(TOP_ECO_HOLD_BELOW) \
-  RWB_ECO_PADDING=$(TOP_ECO_PADDING)
+  RWB_ECO_PADDING=$(TOP_ECO_PADDING) RWB_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 TOP_VIEW_FILES = $(foreach corner,SS FF,$(TOP_SLICE_VIEWS)/rwb_slice_$(corner).lib)
 TOP_TRUNK_FILES = $(TOP_VIEW_FILES) flow/scripts/top_clock_trunk.tcl flow/scripts/clock_balance.tcl flow/scripts/spef_nets.py
 

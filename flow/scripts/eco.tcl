@@ -7,6 +7,9 @@
 # touch lose their wires, and the router fills those in while every other wire stays.
 
 source $::env(RWB_SCRIPTS)/corners.tcl
+# The extra hold uncertainty at the slices' clk pins stands for the trunk's wires that the
+# estimates lack; here the wires are extracted, so the SDC's own uncertainty holds.
+unset -nocomplain ::env(RWB_MACRO_HOLD_UNCERTAINTY)
 set out_dir [file dirname $::env(RWB_OUT)]
 exec env RWB_IN=$::env(RWB_IN) RWB_SPEF=$out_dir/eco.spef \
   openroad -no_splash -no_init -exit $::env(RWB_SCRIPTS)/extract.tcl > $out_dir/logs/eco_extract.log 2>@1
@@ -134,7 +137,11 @@ if {$hold_repair || [llength $respaced]} {
   }
   if {$hold_repair} {
     puts [format "eco hold: worst %.1f ps under the floor of %.1f ps, repairing" $hold_worst $hold_floor]
-    repair_timing -hold -hold_margin $::env(RWB_HOLD_MARGIN) -max_buffer_percent 10
+    set hold_margin $::env(RWB_HOLD_MARGIN)
+    if {[info exists ::env(RWB_ECO_HOLD_MARGIN)]} {
+      set hold_margin $::env(RWB_ECO_HOLD_MARGIN)
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
   }
   set added {}
   foreach inst [$block getInsts] {
