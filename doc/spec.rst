@@ -457,10 +457,12 @@ clock is one tree from the clk pin, built in three parts:
   routed and extracted ahead of every other net, so the balance below is set
   on its real wires. Its wires keep 0.128 um from any other wire, four times
   the least spacing and above the 0.072 um that the LEF asks beside wires this
-  wide, so that the signals routed later add little coupling to the wires that
-  were balanced: at 0.064 um, the net after the slices' balancing stages grew
-  from 28 to 47 fF in detailed routing and the slices' registers moved about
-  30 ps later against the spine's.
+  wide. The signals routed later still load it: the net after the slices'
+  balancing stages grows from 28 fF on the trunk's extraction to about 48 fF
+  when the top is routed, which moves the slices' registers about 27 ps later
+  against the spine's. On the fourth build the slices' registers stood 13 ps
+  ahead of the spine's on the trunk's extraction and 14 ps behind them once
+  routed.
 * Each slice has its own tree from its pin, in clusters of up to 16 sinks
   within 35 um (half perimeter) at the leaves.
 * The spine's registers, clock gates and SRAMs hang on a trunk of their own

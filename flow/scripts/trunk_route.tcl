@@ -31,13 +31,13 @@ foreach inst [$block getInsts] {
 puts "trunk: [llength $trunk_nets] nets"
 
 # Five times the least width, the next one that M6 and M7 allow. Only these nets are routed here,
-# so they may take M6 and M7 whatever their loads. The spacing keeps signals off the trunk: at
-# 0.064 um (under the LEF's 0.072 um for wires this wide) the routed signals beside the trunk
-# broke the spacing rule 101 times on the third routed top, and their coupling took the net after
-# the slices' delay stages from 28 fF on the trunk's own extraction to 47 fF (17 fF of coupling
-# to 69 signal nets), which put the slices' registers about 30 ps later against the spine's.
-# At 0.192 um the global router stopped (GRT-0228, edge usage 1005 against 800 where the trunk's
-# nets meet at the centre), so 0.128 um.
+# so they may take M6 and M7 whatever their loads. At 0.064 um of spacing (under the LEF's 0.072 um
+# for wires this wide) the routed signals beside the trunk broke the spacing rule 101 times on the
+# third routed top. At 0.192 um the global router stopped (GRT-0228, edge usage 1005 against 800
+# where the trunk's nets meet at the centre), so 0.128 um. The wider spacing did not keep the
+# trunk's load from growing in detailed routing: the net after the slices' delay stages went from
+# 28 fF on this extraction to 47 fF on the third routed top and 49 fF on the fourth (less coupling
+# to neighbours, more ground from the wires crossing above and below), about 27 ps at the slices.
 create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.128 M7 0.128}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
