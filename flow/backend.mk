@@ -159,7 +159,7 @@ $(eval $(call backend_stage,$(1),4_2_cts,$(3),$(1)/4_1_scan.odb,$(4) $(7),$(5),$
 $(eval $(call backend_stage,$(1),4_3_repair,repair.tcl,$(8),$(4) $(7),$(5),$(6)))
 $(eval $(call backend_stage,$(1),5_1_global_route,route_global.tcl,$(1)/4_3_repair.odb,$(4) $(7),$(5),$(6)))
 $(eval $(call backend_stage,$(1),5_2_detail_route,route_detail.tcl,$(1)/5_1_global_route.odb,,$(5),$(6)))
-$(eval $(call backend_stage,$(1),5_3_eco,eco.tcl,$(1)/5_2_detail_route.odb,flow/scripts/extract.tcl $(4) $(7),$(5),$(6)))
+$(eval $(call backend_stage,$(1),5_3_eco,eco.tcl,$(1)/5_2_detail_route.odb,flow/scripts/extract.tcl flow/scripts/route_violations.tcl $(4) $(7),$(5),$(6)))
 $(eval $(call backend_stage,$(1),5_4_fill,fill.tcl,$(1)/5_3_eco.odb,,$(5),$(6)))
 $(eval $(call backend_stage,$(1),final,final.tcl,$(1)/5_4_fill.odb,$(4) $(7),$(5),$(6)))
 

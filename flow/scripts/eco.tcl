@@ -225,6 +225,12 @@ if {$hold_repair || [llength $respaced]} {
     }
     puts "eco hold: DRT-1231 at $inst_name, rerouting [llength $freed] nets of it and its neighbours, attempt [expr {$attempt + 1}]"
   }
+  # The router's markers: on the fourth routed top's hold ECO it kept 749 spacing markers, every one
+  # beside a clock net of the tree's non-default rule (twice the LEF's spacing), to the rails,
+  # to signals and to other clock nets, where the full route had none; sign-off's routing check,
+  # which holds such nets to the LEF's spacing, passed that database. Any other marker stops here.
+  source $::env(RWB_SCRIPTS)/route_violations.tcl
+  route_violations $out_dir/eco_route_drc.rpt
   set moved {}
   dict for {name size} $kept {
     set wire [[$block findNet $name] getWire]
