@@ -141,7 +141,7 @@ both levels. Runs on layout name the run record in ``runs/`` that holds them.
      - two-cycle latency built at both levels; ``make gate-atspeed`` steps
        ``scan_en`` at 1 ns and passes on the scan-stage netlists (*At-speed
        capture on the stitched netlists*) and on the routed netlists
-       (*Gate-level runs on the third routed top*)
+       (*Gate-level runs on the fourth routed top*)
    * - S4
      - A 16-cycle core reset after an odd number of starts clears the clk
        side of the start toggle while the APB side holds 1, and the core

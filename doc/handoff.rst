@@ -87,11 +87,11 @@ a lockup latch must sit at every change of branch and nowhere else, and each
 chain's length must equal its count of cells. Any difference fails the target.
 
 ``make handoff`` was run on the databases of the release, the slice of *Slice,
-fourth routing* (routed at ``ab046e2``) and the top of *Top, third routing*
-(routed at ``dc9e97d``, taken to GDS at ``0ddd595``), at commit ``c422b28``
-with an edit of ``eco.tcl`` not yet committed, which the hand-off does not run.
-Both levels passed the checks above (13 files each), and the scan definitions
-equalled the committed ones in ``doc/scan/``. ``build/handoff/MANIFEST`` holds
+fourth routing* (routed at ``ab046e2``) and the top of *Top, fourth routing*
+(routed at ``0cb142d``, its hold ECO and GDS at ``e058bbd``), at commit
+``17a1e46``. Both levels passed the checks above (13 files each). The top's
+scan definition, written again from that database (``make scandef-update-top``),
+differs from the last one in its header's commit alone. ``build/handoff/MANIFEST`` holds
 the checksum of every file.
 
 
@@ -150,43 +150,43 @@ and the run record that describes it.
      - ``ab046e2``, *Slice, fourth routing*
    * - ``rwb_top/rwb_top.gds``
      - layout of the engine, filled, with the four slices
-     - ``0ddd595``, *Top, third routing*
+     - ``e058bbd``, *Top, fourth routing*
    * - ``rwb_top/rwb_top.lef``
      - abstract of the engine for the chip's floorplan and routing
-     - ``0ddd595``, *Top, third routing*
+     - ``e058bbd``, *Top, fourth routing*
    * - ``rwb_top/rwb_top_SS.lib``
      - timing model of the engine at SS, all modes
-     - ``0ddd595``, *Top, third routing*
+     - ``e058bbd``, *Top, fourth routing*
    * - ``rwb_top/rwb_top_TT.lib``
      - timing model of the engine at TT, all modes
-     - ``0ddd595``, *Top, third routing*
+     - ``e058bbd``, *Top, fourth routing*
    * - ``rwb_top/rwb_top_FF.lib``
      - timing model of the engine at FF, all modes
-     - ``0ddd595``, *Top, third routing*
+     - ``e058bbd``, *Top, fourth routing*
    * - ``rwb_top/rwb_top.v``
      - routed netlist of the top with scan flops and lockup latches, the
        slices as instances of ``rwb_slice``
-     - ``0ddd595``, *Top, third routing*
+     - ``e058bbd``, *Top, fourth routing*
    * - ``rwb_top/rwb_top_power.v``
      - routed netlist of the top with supply pins and physical cells, for
        LVS
-     - ``0ddd595``, *Top, third routing*
+     - ``e058bbd``, *Top, fourth routing*
    * - ``rwb_top/rwb_top.spef``
      - parasitics of the top's nets, for SS, TT and FF
-     - ``0ddd595``, *Top, third routing*
+     - ``e058bbd``, *Top, fourth routing*
    * - ``rwb_top/rwb_top_func.sdc``
      - constraints of the engine in functional mode
-     - ``0ddd595``, *Top, third routing*
+     - ``e058bbd``, *Top, fourth routing*
    * - ``rwb_top/rwb_top_bist.sdc``
      - constraints of the engine in BIST mode
-     - ``0ddd595``, *Top, third routing*
+     - ``e058bbd``, *Top, fourth routing*
    * - ``rwb_top/rwb_top_shift.sdc``
      - constraints of the engine in scan shift
-     - ``0ddd595``, *Top, third routing*
+     - ``e058bbd``, *Top, fourth routing*
    * - ``rwb_top/rwb_top_capture.sdc``
      - constraints of the engine in at-speed capture
-     - ``0ddd595``, *Top, third routing*
+     - ``e058bbd``, *Top, fourth routing*
    * - ``rwb_top/rwb_top.scandef``
      - scan definition of all 20 chains of the engine, the slices' through
        their own definition
-     - ``0ddd595``, *Top, third routing*
+     - ``e058bbd``, *Top, fourth routing*

@@ -154,7 +154,7 @@ The engine's tree is one tree from that pin. An H of BUFx16f buffers on wide M6
 and M7 wires reaches the four slices' ``clk`` pins, and a second trunk along
 the spine feeds eight taps, each the root of the tree of its stretch of the
 band (*Onida-RWB specification*, section Clock insertion and skew). The flat
-clock check on the routed netlists and parasitics of *Top, third routing* and
+clock check on the routed netlists and parasitics of *Top, fourth routing* and
 the slice of *Slice, fourth routing* gives these figures. Insertion is the late
 arrival at the latest register, and skew the spread of the registers' mean
 arrivals.
@@ -168,19 +168,19 @@ arrivals.
      - FF
      - Limit
    * - insertion from the ``clk`` pin
-     - 565.9 ps
-     - 468.9 ps
-     - 417.9 ps
+     - 569.4 ps
+     - 472.0 ps
+     - 420.8 ps
      - 595 ps
    * - skew over the engine
-     - 104.2 ps
-     - 93.2 ps
-     - 86.7 ps
+     - 80.7 ps
+     - 77.1 ps
+     - 76.3 ps
      - 100 ps
    * - skew of the top's registers alone
-     - 82.9 ps
-     - 66.4 ps
-     - 59.3 ps
+     - 61.0 ps
+     - 49.5 ps
+     - 50.0 ps
      -
    * - skew within each slice
      - 63.3 ps
@@ -189,17 +189,17 @@ arrivals.
      - 80 ps
    * - worst clock-pin slew at TT
      -
-     - 36.7 ps (top), 21.8 ps (slices)
+     - 27.6 ps (top), 21.8 ps (slices)
      -
      - 60 ps
 
-The engine's skew at SS is open by 4.2 ps. Detailed routing loaded the
-slices' side of the trunk more than the trunk's own extraction had shown, so
-the slices' registers (465 to 530 ps at SS) now sit at the late end and the
-top's at the early end (426 to 509 ps). The port budgets of the interface count
+Every figure meets its limit. Detailed routing loads the slices' side of the
+trunk more than the trunk's own extraction shows, so the slices' registers
+(459.8 to 533.6 ps at SS) sit at the late end and the top's at the early end
+(452.8 to 513.8 ps). The port budgets of the interface count
 from the engine's mean register arrival. The chip's tree must clock the
 composer's and the NoC port's registers at that mean arrival, which lies
-within the 426 to 530 ps span above at SS, plus the chip's own latency to the
+within the 452.8 to 533.6 ps span above at SS, plus the chip's own latency to the
 pin, for the outside shares to hold.
 
 Resets

@@ -108,12 +108,15 @@ check-targets` (utilization, channels, SLVT share, chains and lockups, placed
 instances, the IR sum of design review R7) and the gate-level runs of
 `flow/gate.mk`. It takes several hours. On this machine the fourth slice's detailed routing
 took 29 minutes at 8 threads, its ECO 17 minutes and its sign-off run 35
-minutes at 3; the third top's detailed routing took 91 minutes at 12 threads.
-The hold ECO (`eco.tcl`) destroys the wires of only the nets that its buffers
-touch and reports how many other nets the router changed (36 of 24,532 on the
-slice). It is on for the slice, below 8 ps of hold, and off for the top
-(`TOP_ECO_HOLD = 0`), whose router stopped on a pin with no access point
-(*Top, third routing*).
+minutes at 3; the fourth top's detailed routing took 61 minutes at 12 threads
+and its hold ECO 75. The hold ECO (`eco.tcl`) destroys the wires of only the
+nets that its buffers touch, starts the router again with the nets around a
+pin that it finds without an access point (DRT-1231), reports how many other
+nets the router changed (36 of 24,532 on the slice, 314 of 45,280 on the top)
+and stops on any router marker but a spacing beside a net with a non-default
+rule, which sign-off's routing check judges by the LEF (`route_violations.tcl`).
+It is on for the slice, below 8 ps of hold, and for the top below 0 ps with a
+margin of 4 ps (*Top, fourth routing*).
 
 Other targets: `make bench-p2` (the bench at P = 2, outside sign-off), `make place-slice`, `make place-top`, `make early`,
 `make bench`, `make mutants`, `make clock-report-slice`, `make bump-sources`, `make clock-picture`
