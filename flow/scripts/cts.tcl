@@ -127,6 +127,29 @@ proc crosses_macro {sinks} {
   return 0
 }
 
+# A buffer of the given master at the middle of a group of sinks ({iterm x y} each), fed from
+# the input net, whose new net takes the group's sinks
+proc part_buffer {master name net_name input part} {
+  global block
+  set xs [lmap sink $part {lindex $sink 1}]
+  set ys [lmap sink $part {lindex $sink 2}]
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach sink $part {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $buffer
+}
+
 proc split_sinks {sinks diameter size} {
   lassign [sink_span $sinks] width height
   if {(($width + $height <= $diameter && [llength $sinks] <= $size) && ![crosses_macro $sinks]) \
@@ -180,22 +203,8 @@ foreach inst [$block getInsts] {
   }
   dict set fed_nets [$input getName] $input
   foreach part $copied {
-    set xs [lmap sink $part {lindex $sink 1}]
-    set ys [lmap sink $part {lindex $sink 2}]
-    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
-    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_leaf_split_$split_buffers]
-    $copy setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect $input
-    set net [odb::dbNet_create $block clknet_leaf_split_$split_buffers]
-    $net setSigType CLOCK
-    [$copy findITerm Y] connect $net
-    foreach sink $part {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
+    part_buffer [$inst getMaster] clkbuf_leaf_split_$split_buffers clknet_leaf_split_$split_buffers \
+      $input $part
     incr split_buffers
   }
 }
@@ -264,21 +273,7 @@ if {[info exists ::env(RWB_CLOCK_BRANCH_SPAN)]} {
     if {[llength $parts] < 2} continue
     incr branch_nets
     foreach part $parts {
-      set xs [lmap load $part {lindex $load 1}]
-      set ys [lmap load $part {lindex $load 2}]
-      set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_branch_$branch_buffers]
-      $buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0) \
-        - [[$inst getMaster] getWidth] / 2}] [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
-      set part_net [odb::dbNet_create $block clknet_branch_$branch_buffers]
-      $part_net setSigType CLOCK
-      [$buffer findITerm Y] connect $part_net
-      foreach load $part {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $part_net
-      }
+      part_buffer [$inst getMaster] clkbuf_branch_$branch_buffers clknet_branch_$branch_buffers $net $part
       incr branch_buffers
     }
     dict set fed_nets [$net getName] $net
