@@ -93,9 +93,9 @@ both levels. Runs on layout name the run record in ``runs/`` that holds them.
        top and 0.4% in a slice, 3% at 1.25 times the workload power.
      - ``signoff run --only ir`` at both levels on the first routed
        databases, and the own target check of the sum
-     - met: slice 0.353% and top 1.825%, 2.72% at 1.25 times the power
+     - met: slice 0.353% and top 1.826%, 2.72% at 1.25 times the power
        (``make check-targets``; *Sign-off of the fourth routed slice*,
-       *Sign-off of the third routed top*)
+       *Sign-off of the fourth routed top*)
    * - R8
      - 4 x 27,000 + 16,000 is 124,000 cells at synthesis already, and taps
        and hold buffers on 2,778 SRAM inputs bring the placed design near

@@ -104,8 +104,8 @@ becomes 3.0% at 1.25 times.
      - *Sign-off of the fourth routed slice*
    * - ``rwb_top``
      - 2.0%
-     - 1.813% and 1.825%
-     - *Sign-off of the third routed top*
+     - 1.813% and 1.826%
+     - *Sign-off of the fourth routed top*
    * - sum of the worst of each level
      - 2.4%
      - 2.18%, 2.72% at 1.25 times the power
@@ -307,16 +307,16 @@ and is an estimate.
      - 144.43 mW, of which 109.3 mW in the banks (estimate)
      - as above
    * - the top's own cells
-     - 21.1 mW
-     - *Sign-off of the third routed top*
+     - 21.0 mW
+     - *Sign-off of the fourth routed top*
    * - the top's three SRAMs
      - 18.6 mW (estimate)
-     - *Sign-off of the third routed top*
+     - *Sign-off of the fourth routed top*
    * - engine
-     - 184.1 mW
-     - *Sign-off of the third routed top*
+     - 184.0 mW
+     - *Sign-off of the fourth routed top*
 
-The SRAMs take 127.9 mW of the 184.1 mW by these estimates. The
+The SRAMs take 127.9 mW of the 184.0 mW by these estimates. The
 specification's own estimates for the 19 macros come to 74 mW. The IR limit
 applies at 1.25 times the engine's power, 230 mW.
 
@@ -343,32 +343,23 @@ top's sign-off compares with the slice's layout.
 Open items
 ==========
 
-The design is not signed off. These items are open at release, each as of the
-run that last measured it.
+Both levels give SIGNOFF PASS (*Sign-off of the fourth routed slice*, *Sign-off
+of the fourth routed top*) and the project's own checks pass on their routed
+netlists. These items are open at release.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 52 24
+   :widths: 30 70
 
    * - Item
-     - Figure
-     - Run
-   * - top routing
-     - 101 metal spacing misses on M6 and M7 between signal wires and the
-       trunk's wide wires
-     - *Sign-off of the third routed top*
-   * - top hold
-     - -3.5 ps at FF in all four modes, 40 endpoints, the top's own
-       registers (worst into ``g_slice[0].u_stage.wr_data[57]``)
-     - *Sign-off of the third routed top*
-   * - flat timing
-     - setup -6.6 ps at SS on 4 clock-gate enables in ``u_axi`` (func, bist
-       and capture), hold -4.0 ps at FF on 43 endpoints
-     - flat timing on the netlists of *Top, third routing*
-   * - clock targets
-     - engine skew 104.2 ps against 100 ps at SS (86.7 ps at FF, 93.2 ps at
-       TT); insertion and clock-pin slew pass
-     - flat clock check on the netlists of *Top, third routing*
+     - State
+   * - ``make signoff`` from a clean checkout
+     - not run (about five hours); its steps were run one by one on the build
+       that the figures come from
+   * - the top's hold ECO
+     - its router kept 749 spacing markers beside clock nets of the tree's
+       non-default rule, which asks twice the LEF's spacing; sign-off's
+       routing rules (the LEF's) and DRC find none, and the cause was not found
 
 The reference edge of the TAP's output budget also waits for the customer's
 confirmation (design review S5).

@@ -1,12 +1,90 @@
 =========================
-Onida-RWB release 1.0
+Onida-RWB releases
 =========================
 
-Release 1.0 of Onida-RWB is tagged ``v1.0``. The README's figures and this release come from the
-runs named below, on the frozen RTL of commit ``7f4ed8c``.
+Release 1.1
+===========
+
+Release 1.1 of Onida-RWB is tagged ``v1.1``, on the commit that records its runs. The RTL is
+the frozen RTL of commit ``7f4ed8c``, as in release 1.0; only the top's back end changed.
 
 Verdict
-=======
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Database
+     - Sign-off
+   * - ``rwb_slice``
+     - *Slice, fourth routing*, routed at ``ab046e2``
+     - SIGNOFF PASS, 28 checks (*Sign-off of the fourth routed slice*, ``0e527cd``); with
+       ``--release``, 29 checks
+   * - ``rwb_top``
+     - *Top, fourth routing*, routed at ``0cb142d``, hold ECO and GDS at ``e058bbd``
+     - SIGNOFF PASS, 29 checks (*Sign-off of the fourth routed top*, ``17a1e46``)
+
+Both levels are signed off, and ``signoff/pending`` is empty. The project's own checks pass on
+the routed netlists of both levels: flat timing in all four modes at SS and FF (setup +16.9 ps,
+hold +4.6 ps), the clock targets (insertion 569.4 ps and engine skew 80.7 ps at SS, clock-pin
+slew 27.6 ps at TT), ``make check-targets`` (IR sum 2.72% at 1.25 times the power, 140,755
+placed cells, SLVT 11.7% at the top) and ``make gate-all`` (BIST in 5,480 core cycles with
+seeded faults reported by macro number, reset, scan shift, capture and at-speed capture).
+
+What changed since 1.0
+----------------------
+
+* The trunk's non-default rule keeps 0.128 um of spacing (0.064 um broke the LEF's 0.072 um
+  beside wide wires 101 times).
+* A net of the top's trees that feeds only buffers and clock gates over more than 80 um gets a
+  buffer for each group of its loads: the gated tree of ``g_slice[0].u_stage`` had added 93 ps at
+  FF to its far registers, which made the top's hold misses and the early end of its skew.
+* The top's hold ECO is on, with a 4 ps margin on the SDC's uncertainty: 16 buffers mended the
+  last 5.4 ps at one SRAM's data pins. Its router kept 749 spacing markers beside clock nets of
+  the tree's non-default rule, which sign-off's routing rules (the LEF's) and DRC do not find;
+  the ECO stage now reads the router's markers and stops on any other kind.
+* Records: *Top tree, fourth build*, *Top, fourth routing*, *Gate-level runs on the fourth routed
+  top* (the BIST simulation record), *Sign-off of the fourth routed top*.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - ``make signoff`` from a clean checkout
+     - not run; it rebuilds both levels to GDS and signs them off, about five hours on this
+       machine. Its steps were run one by one on the build that the figures come from.
+   * - TAP output budget
+     - its reference edge (TDO launched on the falling edge of TCK) waits for the customer's
+       confirmation (design review S5)
+   * - hold ECO's router markers
+     - why the incremental route breaks the clock tree's non-default spacing where the full
+       route did not was not found; sign-off does not judge that rule
+
+Contents
+--------
+
+``make handoff`` builds the hand-off of each level from the databases above into
+``build/handoff``: GDS, LEF, Liberty at SS, TT and FF, the routed and the power-aware netlists,
+SPEF, the SDC of each mode and the scan definition, listed in *Onida-RWB hand-off views*; it was
+run on these databases at ``17a1e46``. The scan definitions are committed in ``doc/scan/``. The
+test protocol, the TAP instruction list and the worked BIST sequence are in *Onida-RWB
+production test*, and chip integration reads *Onida-RWB integration notes*.
+
+
+Release 1.0
+===========
+
+Release 1.0 of Onida-RWB is tagged ``v1.0``. Its figures come from the runs named below, on the
+frozen RTL of commit ``7f4ed8c``.
+
+Verdict
+-------
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +104,7 @@ The engine as a whole is **not signed off**. The slice is. The top and the proje
 checks leave the items below open, each kept in ``signoff/pending`` with its figure and cause.
 
 Open items
-==========
+----------
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +136,7 @@ Open items
      - design review S5
 
 Contents
-========
+--------
 
 ``make handoff`` builds the hand-off of each level from the databases above into
 ``build/handoff``: GDS, LEF, Liberty at SS, TT and FF, the routed and the power-aware netlists,
@@ -69,7 +147,7 @@ on the final netlists is *Gate-level runs on the third routed top*. Chip integra
 *Onida-RWB integration notes*.
 
 What was run
-============
+------------
 
 * ``signoff run --record`` of each level, as above.
 * ``make flat-timing`` and ``make clock-targets`` on the routed netlists and SPEF of both levels

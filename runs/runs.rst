@@ -239,6 +239,36 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - -
      - flat insertion 529.6 ps, engine skew 74.5 ps at SS, top registers 56.4 ps
+   * - *Top, fourth routing*
+     - e058bbd
+     - rwb_top
+     - detailed route (61 min, 0 markers), hold ECO of 16 buffers, fill, GDS
+     - +18.2 at SS (flow's extraction); flat +16.9
+     - 0
+     - +4.6 at FF (flow's extraction and flat), +31.0 at SS
+     - 0
+     - 0 router markers after the full route; the ECO's router kept 749 spacing markers beside clock nets of the tree's rule
+     - flat insertion 569.4 ps, engine skew 80.7 ps at SS (76.3 FF, 77.1 TT), top registers 61.0 ps
+   * - *Gate-level runs on the fourth routed top*
+     - 17a1e46
+     - both
+     - BIST, reset, scan shift, capture and at-speed capture on the routed netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - BIST 5,480 core cycles; 0 of 29,631 bits off in capture and at speed
+   * - *Sign-off of the fourth routed top*
+     - 17a1e46
+     - rwb_top
+     - ``signoff run --record``: SIGNOFF PASS, 29 checks
+     - +20.9 at SS, all four modes
+     - 0
+     - +4.9 at FF
+     - -
+     - 0 beyond the kit's stock markers; routing rules 0
+     - IR 1.826%, clock slew 27.6 ps at TT, 184.0 mW
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL* and *Bench and mutants,
 survivors on the frozen RTL*.

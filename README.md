@@ -13,20 +13,20 @@ controls. Nineteen SRAMs sit behind our own wrappers.
 
 The routed clock nets of the top, the trunk on M6 and M7 in red and blue: `runs/rwb_top_clock.png`.
 
-The design is **not signed off**. The RTL is frozen at commit `7f4ed8c`.
-`rwb_slice` is signed off: its full `signoff run` gives SIGNOFF PASS with 28
-checks (*Sign-off of the fourth routed slice*, commit `0e527cd`). `rwb_top` was
-routed a third time on a rebuilt engine clock, with a trunk of its own for the
-spine (*Engine clock: a trunk of eight taps for the spine*, *Top, third
-routing*, commit `0ddd595`). Its own hold at FF misses by 3.5 ps at 40
-endpoints, since the hold ECO's router stopped on a pin with no access point,
-and on the flat engine the clock skew is 104.2 ps at SS against 100 ps, with
-setup -6.6 ps at 4 endpoints and hold -4.0 ps at 43. Its `signoff run` gives
-SIGNOFF FAIL with 27 checks passed: hold is open, and sign-off's routing rules
-find 101 spacing misses beside the trunk's wide wires, whose non-default rule
-kept less spacing than the LEF asks (*Sign-off of the third routed top*,
-commit `c422b28`). Every open item stands in `signoff/pending` with its figure
-and cause, and *Onida-RWB release 1.0* (`doc/release.rst`) lists them.
+Both levels are **signed off**: each level's full `signoff run` gives SIGNOFF
+PASS, `rwb_slice` with 28 checks (*Sign-off of the fourth routed slice*,
+commit `0e527cd`) and `rwb_top` with 29 (*Sign-off of the fourth routed top*,
+commit `17a1e46`, on the database of *Top, fourth routing*, GDS at `e058bbd`).
+The RTL is frozen at commit `7f4ed8c`. The project's own checks pass on the
+routed netlists of both levels: flat timing in all four modes (setup +16.9 ps
+at SS, hold +4.6 ps at FF), the clock targets (insertion 569.4 ps, engine skew
+80.7 ps at SS), `make check-targets`, and the gate-level BIST, reset, scan
+shift, capture and at-speed runs. `signoff/pending` is empty. Not yet run:
+`make signoff` from a clean checkout, which rebuilds both levels (about five
+hours); the figures here come from the same steps run one by one on the build.
+The top's `signoff run --release` is recorded in *Sign-off of the fourth
+routed top*, and *Onida-RWB releases* (`doc/release.rst`), section Release
+1.1, lists what the release holds.
 
 ## Targets and measured results
 
@@ -35,33 +35,34 @@ means not yet measured or not yet met.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| core clock 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | slice (`0e527cd`): setup +155.5 ps, worst of all modes and corners; third top alone (`c422b28`): setup +7.7 ps, worst of all modes and corners; flat engine at SS: -6.6 ps at 4 endpoints (clock-gate enables in `u_axi`) in func, bist and capture | slice and top `signoff run --record`; flat: `make flat-timing` on the routed netlists and SPEF (*Top, third routing*) | slice and top alone met; flat setup open (pending) |
-| hold, 8 ps uncertainty, at SS and FF | slice +9.6 ps at FF (sign-off); third top -3.5 ps at FF at 40 endpoints, its own registers (sign-off); flat engine -4.0 ps at FF (43 endpoints) | as above | slice met; top and flat open (pending) |
+| core clock 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | slice (`0e527cd`): setup +155.5 ps, worst of all modes and corners; fourth top alone (`17a1e46`): setup +20.9 ps, worst of all modes and corners; flat engine at SS: +16.9 ps in func, bist and capture, +284.8 ps in shift | slice and top `signoff run --record`; flat: `make flat-timing` on the routed netlists and SPEF (*Top, fourth routing*) | met |
+| hold, 8 ps uncertainty, at SS and FF | slice +9.6 ps at FF (sign-off); fourth top +4.9 ps at FF, +31.0 ps at SS (sign-off); flat engine +4.6 ps at FF in all four modes | as above | met |
 | throughput at least 3,990 pixels per 1,000 cycles | 4,000 (`FIGURE pixels_per_kcycle`, 90 degrees, incompressible, 2,048 px) | `signoff run` bench, `0e527cd` | met on RTL |
-| BIST through the TAP under 40,000 core cycles on the final netlists | 5,480 core cycles on the routed netlists of both levels, stuck bits seeded in macros 6 and 17 reported as 6 and 17 | `make gate-bist` on the netlists of *Top, third routing* and the fourth routed slice (*Gate-level runs on the third routed top*) | met |
+| BIST through the TAP under 40,000 core cycles on the final netlists | 5,480 core cycles on the routed netlists of both levels, stuck bits seeded in macros 6 and 17 reported as 6 and 17 | `make gate-bist` on the netlists of *Top, fourth routing* and the fourth routed slice (*Gate-level runs on the fourth routed top*) | met |
 | no control output unknown after reset (four-state, Icarus) | 9 of 9 control outputs known after the resets | `make gate-reset`, same netlists | met |
 | testbench on RTL and netlists, mutants, coverage 90% | slice: 15 bench items, 24 of 24 gate-level runs, mutants 30 of 30 and 19 of 20, lines 99.3% and branches 99.2% (*Sign-off of the fourth routed slice*); top: 17 bench items, mutants 28 of 30 and 20 of 20 with the hold-off and last-line checks (*Bench and mutants, survivors on the frozen RTL*), lines 99.1% and branches 96.8% | slice and top `signoff run` | met |
-| modes func, bist, shift, capture | one SDC a level, switched by mode; the slice's timing passes in all four at SS, TT and FF; the top's setup passes in all four, its hold at FF does not | slice and top `signoff run` | slice met; top hold open |
-| port budgets: pixel 0.4 ns, AXI 0.55 ns, APB 4.5 ns, TAP 20 ns, scan 45% | in the SDC through `at_mean_arrival`; slice port skew 20.1 ps at SS | slice `signoff run` | slice met |
-| clock insertion at most 595 ps, skew 100 ps engine, 80 ps slice | slice alone (`ab046e2`): 255.4 ps at SS against its 260 ps share, skew 63.3 ps; flat engine on the third routed top (`0ddd595`): insertion 565.9 ps at SS (417.9 FF, 468.9 TT), engine skew 104.2 ps at SS, 86.7 at FF, 93.2 at TT, each slice 63.3 ps; at global route the engine read 528.2 ps and 76.7 ps | `make clock-report-slice`; `make clock-targets` (*Top, third routing*) | slice and insertion met; engine skew open at SS (pending) |
-| SLVT at most 25% of cells a level | slice 11.6%, third top 11.6% (routed) | `make check-targets` | met |
+| modes func, bist, shift, capture | one SDC a level, switched by mode; the timing of each level passes in all four at SS, TT and FF | slice and top `signoff run` | met |
+| port budgets: pixel 0.4 ns, AXI 0.55 ns, APB 4.5 ns, TAP 20 ns, scan 45% | in the SDC through `at_mean_arrival`; port skew 20.1 ps at SS in the slice, 27.7 ps on `clk` at the top (limit 50 ps); `pix_sof` to `pix_ready` +33.8 ps | slice and top `signoff run` | met |
+| clock insertion at most 595 ps, skew 100 ps engine, 80 ps slice | slice alone (`ab046e2`): 255.4 ps at SS against its 260 ps share, skew 63.3 ps; flat engine on the fourth routed top (`e058bbd`): insertion 569.4 ps at SS (420.8 FF, 472.0 TT), engine skew 80.7 ps at SS, 76.3 at FF, 77.1 at TT, the top's registers 61.0 ps, each slice 63.3 ps | `make clock-report-slice`; `make clock-targets` (*Top, fourth routing*) | met |
+| SLVT at most 25% of cells a level | slice 11.6%, fourth top 11.7% (routed) | `make check-targets` | met |
 | slice utilization 54% | 54.03% placed on a 128.574 x 128.790 um core; 56% routed | `make check-floorplan`, `signoff` `utilisation_pct` | met; outline 130.734 x 130.950 um at RTL freeze (goal `die_area_um2` passes) |
 | channels between slices at most 10 um | 8.08 um | placed top | met |
-| slices route to M6, top to M7, M8 and M9 for power | slice to M6, 0 router markers, DRC and LVS pass; third top to M7, 0 router markers in 91 minutes; LVS passes, DRC passes (231 of 1,155 windows, as sign-off draws them), and sign-off's routing rules find 101 M6 and M7 spacing misses between signal wires and the trunk's wide wires | slice and top `signoff run` | slice met; top open (pending `rwb_top:routing`) |
-| slew, capacitance and fanout | slice: electrical passes, clock-pin slew 22.7 ps at TT; third top: electrical passes (worst slew 0.291 ns at SS), clock-pin slew 36.7 ps at TT on the flat check | slice and top `signoff run`; `make clock-targets` | met |
-| static IR drop at most 3% (0.4% slice plus 2.0% top at workload power) | slice 0.353% on VDD and 0.306% on VSS; third top 1.813% on VDD and 1.825% on VSS; sum 2.18%, 2.72% at 1.25 times the power | slice and top `signoff run` | met (`make check-targets`) |
-| about 124,000 placed instances, 19 SRAMs | 140,852 (4 x 24,170 + 44,172) routed, 19 SRAMs | `make check-targets` (sign-off's `placed_cells` of each level) | 13.6% over the estimate |
-| slice about 27,000 cells, top about 16,000 | slice 24,170 at P = 4 (the largest P), top 44,172, both routed | as above | off the estimates (see below) |
+| slices route to M6, top to M7, M8 and M9 for power | slice to M6, 0 router markers, DRC and LVS pass; fourth top to M7, 0 router markers in 61 minutes, then a hold ECO whose router kept 749 spacing markers beside clock nets of the tree's non-default rule (twice the LEF's spacing); sign-off's routing rules (the LEF's) find 0, DRC passes (231 of 1,155 windows, as sign-off draws them) and LVS passes | slice and top `signoff run` | met |
+| slew, capacitance and fanout | slice: electrical passes, clock-pin slew 22.7 ps at TT; fourth top: electrical passes (worst slew 0.217 ns at TT against 0.32), clock-pin slew 27.6 ps at TT | slice and top `signoff run`; `make clock-targets` | met |
+| static IR drop at most 3% (0.4% slice plus 2.0% top at workload power) | slice 0.353% on VDD and 0.306% on VSS; fourth top 1.813% on VDD and 1.826% on VSS; sum 2.18%, 2.72% at 1.25 times the power | slice and top `signoff run` | met (`make check-targets`) |
+| about 124,000 placed instances, 19 SRAMs | 140,755 (4 x 24,170 + 44,075) routed, 19 SRAMs | `make check-targets` (sign-off's `placed_cells` of each level) | 13.5% over the estimate |
+| slice about 27,000 cells, top about 16,000 | slice 24,170 at P = 4 (the largest P), top 44,075, both routed | as above | off the estimates (see below) |
 | four balanced chains a level within 2%, lockup latches, shift through all 20 | slice 1204/1204/1203/1204, 7 lockups; top 2593/2593/2592/2593, 57 lockups, laid from each `scan_in` pin to its `scan_out` pin; 20 of 20 chains shift on the routed netlists, every flop's state checked against the committed scan definitions (`doc/scan/`) | `scan_report.tcl` in the back end; `make gate-scan-shift` | met |
-| no unknown captured in capture mode; at-speed launch and capture | 0 of 29,631 scan flops capture an unknown on the routed netlists; `scan_en` stepped at 1 ns at the port: both levels leave shift on the same edge, and 0 of 29,631 unloaded bits differ from the reference, on the routed netlists | `make gate-capture`; `make gate-atspeed` (*Gate-level runs on the third routed top*) | met |
-| DRC and LVS, full sign-off in four modes | slice (`0e527cd`): SIGNOFF PASS, 28 checks; third top (`c422b28`): SIGNOFF FAIL with 27 checks passed, DRC and LVS among them, slack open (pending) and routing failed (101 spacing misses beside the trunk, since listed) | `signoff run --record` of each level (*Sign-off of the fourth routed slice*, *Sign-off of the third routed top*) | slice met; top open |
+| no unknown captured in capture mode; at-speed launch and capture | 0 of 29,631 scan flops capture an unknown on the routed netlists; `scan_en` stepped at 1 ns at the port: both levels leave shift on the same edge, and 0 of 29,631 unloaded bits differ from the reference, on the routed netlists | `make gate-capture`; `make gate-atspeed` (*Gate-level runs on the fourth routed top*) | met |
+| DRC and LVS, full sign-off in four modes | slice (`0e527cd`): SIGNOFF PASS, 28 checks; fourth top (`17a1e46`): SIGNOFF PASS, 29 checks | `signoff run --record` of each level (*Sign-off of the fourth routed slice*, *Sign-off of the fourth routed top*) | met |
 
 The slice is smaller than the customer's estimate even at P = 4, the top of
 the range, because P moves the slice by only about 2% (19,213 cells at P = 2
 against 19,566 at P = 4 in a generic synthesis). The top is larger than its
 estimate, mainly because of the packer's four 8-deep coded-stream FIFOs (4,416
 flops) and the AXI W FIFO (1,024 flops). The second top carries 3,252 hold
-buffers and 589 port buffers, the third top 4,394 and 589. Its synthesized
+buffers and 589 port buffers, the third top 4,394 and 589, the fourth top
+4,308 and 589. Its synthesized
 netlist (34,599 cells) is within the size check's ceiling of 48,000.
 
 ## Where things are
