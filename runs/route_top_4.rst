@@ -134,6 +134,8 @@ nothing failed under any more). The flow's final timing::
     routed fast: setup wns 99.6 tns 0.0, hold wns 4.6 tns 0.0
 
 Why the incremental route breaks the tree's rule where the full route did not was not found.
+One lead: comparing the wires of every net before and after the ECO, the router changed 185
+clock nets, 156 of them under the tree's rule, although the ECO frees signal nets only.
 
 Sign-off of the database before the ECO
 ---------------------------------------
