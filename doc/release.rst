@@ -23,7 +23,8 @@ Verdict
        ``--release``, 29 checks
    * - ``rwb_top``
      - *Top, fourth routing*, routed at ``0cb142d``, hold ECO and GDS at ``e058bbd``
-     - SIGNOFF PASS, 29 checks (*Sign-off of the fourth routed top*, ``17a1e46``)
+     - SIGNOFF PASS, 29 checks (*Sign-off of the fourth routed top*, ``17a1e46``); with
+       ``--release``, 30 checks (``8b73dd9``)
 
 Both levels are signed off, and ``signoff/pending`` is empty. The project's own checks pass on
 the routed netlists of both levels: flat timing in all four modes at SS and FF (setup +16.9 ps,

@@ -71,4 +71,12 @@ found none, and its DRC deck passed.
 The release sign-off of the top
 -------------------------------
 
-See the section added below once ``signoff run --release`` has run on this database.
+``signoff run signoff/rwb_top.toml -j 8 --release --out ...`` at ``8b73dd9``, after the record
+above was committed, on the same database (about 30 minutes)::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS rwb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its 20 recorded figures equalled those in ``runs/signoff.csv``. The slice's release run is in
+*Sign-off of the third routed top* (``c422b28``, 29 checks, SIGNOFF PASS) and its database has
+not changed since.
