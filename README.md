@@ -25,7 +25,8 @@ shift, capture and at-speed runs. `signoff/pending` is empty. Not yet run:
 `make signoff` from a clean checkout, which rebuilds both levels (about five
 hours); the figures here come from the same steps run one by one on the build.
 With `--release` (recorded figures compared), the top gives SIGNOFF PASS with
-30 checks and the slice with 29 (*Sign-off of the fourth routed top*), and *Onida-RWB releases* (`doc/release.rst`), section Release
+30 checks and the slice with 29 (*Sign-off of the fourth routed top*; the
+slice's run in *Sign-off of the third routed top*), and *Onida-RWB releases* (`doc/release.rst`), section Release
 1.1, lists what the release holds.
 
 ## Targets and measured results
