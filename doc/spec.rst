@@ -497,16 +497,16 @@ The latency budget at SS, where the tree is slowest, is set as follows.
      - Measured
    * - clk pin to slice pin (trunk and its four balancing stages)
      - 300 ps
-     - 283.3 ps, trunk extraction on the placed top
+     - 283.2 ps on the trunk's extraction, 330.2 ps routed (fourth top)
    * - slice pin to slice register (a slice's insertion)
      - 260 ps, 80 ps of skew
      - 251.6 ps, 64.3 ps of skew, routed slice
    * - margin for routing and OCV
      - 35 ps
-     -
+     - the routed trunk takes 30 ps of it
    * - engine insertion
      - 595 ps, 100 ps of skew
-     -
+     - 569.4 ps, 80.7 ps of skew, flat on the fourth routed top
 
 The spine's tree is not a separate term, since the chain brings it to the
 slices' arrival. At FF the slice measures 175.8 ps against 251.6 at SS, so
