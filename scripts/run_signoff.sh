@@ -1,5 +1,8 @@
 #!/usr/bin/env bash
-# Whole sign-off: both levels from the sources to GDS, sign-off of each, and the project's own checks
+# Whole sign-off: both levels from the sources to GDS, sign-off of each, and the project's own checks.
+# Independent work runs side by side: the top's synthesis and placement beside the slice's layout,
+# the slice's sign-off beside the top's layout, and the own checks beside the top's sign-off.
+# Each OpenROAD stage keeps its own pinned thread count, so the results do not depend on this order.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,7 +16,7 @@ failed=()
 step() {
   local name=$1
   shift
-  echo "== $name"
+  echo "== $name $(date -u +%H:%M)"
   if "$@" > "$logs/$name.log" 2>&1; then
     echo "PASS $name"
   else
@@ -23,35 +26,45 @@ step() {
   fi
 }
 
-# layout of both levels; the top needs the routed slice's views
-step layout_slice make backend-slice FLOW_THREADS="$threads"
-step layout_top make backend-top FLOW_THREADS="$threads"
-
-# sign-off of each level, side by side
-signoff run signoff/rwb_slice.toml -j $((threads / 2)) --out build/signoff/rwb_slice > "$logs/signoff_slice.log" 2>&1 &
-slice_job=$!
-signoff run signoff/rwb_top.toml -j $((threads / 2)) --out build/signoff/rwb_top > "$logs/signoff_top.log" 2>&1
-top_status=$?
-wait $slice_job
-slice_status=$?
-for level in slice top; do
-  status_name=${level}_status
-  verdict=$(grep -E "^SIGNOFF " "$logs/signoff_$level.log" | tail -1)
-  echo "${verdict:-no verdict from signoff_$level}"
-  # OPEN exits 0 but is not a sign-off
-  if [ "${!status_name}" -ne 0 ] || [[ "$verdict" != "SIGNOFF PASS"* ]]; then
+# verdict LEVEL STATUS: a level signs off only on exit 0 and SIGNOFF PASS (OPEN exits 0)
+verdict() {
+  local level=$1 status=$2 line
+  line=$(grep -E "^SIGNOFF " "$logs/signoff_$level.log" | tail -1)
+  echo "${line:-no verdict from signoff_$level}"
+  if [ "$status" -ne 0 ] || [[ "$line" != "SIGNOFF PASS"* ]]; then
     failed+=("signoff_$level")
   fi
-done
+}
 
-# the project's own checks
-step flat_timing make flat-timing
-step clock_targets make clock-targets
-step check_targets make check-targets
+# The slice's layout, and the top's synthesis and placement (which need only the placed
+# slice's views), in one make so that no key file is written twice at once.
+step layout_slice make -j2 backend-slice place-top FLOW_THREADS="$threads"
+
+# The slice's sign-off beside the top's layout. The top's levels check reads the slice's
+# run, so the top's sign-off waits for it.
+echo "== signoff_slice $(date -u +%H:%M) (beside layout_top)"
+signoff run signoff/rwb_slice.toml -j 3 --out build/signoff/rwb_slice > "$logs/signoff_slice.log" 2>&1 &
+slice_job=$!
+step layout_top make backend-top FLOW_THREADS="$threads"
+wait $slice_job
+verdict slice $?
+
+# The top's sign-off beside the own checks that read only the layouts
+echo "== signoff_top $(date -u +%H:%M) (beside flat_timing, clock_targets and the gate-level runs)"
+signoff run signoff/rwb_top.toml -j 10 --out build/signoff/rwb_top > "$logs/signoff_top.log" 2>&1 &
+top_job=$!
+step flat_timing make -j3 flat-timing
+step clock_targets make -j3 clock-targets
 step gate_reset make gate-reset
 step gate_bist make gate-bist
 step gate_scan_shift make gate-scan-shift
 step gate_capture make gate-capture
+step gate_atspeed make gate-atspeed
+wait $top_job
+verdict top $?
+
+# check-targets reads both sign-off reports
+step check_targets make check-targets
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "not signed off: ${failed[*]}"
