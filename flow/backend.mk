@@ -136,7 +136,7 @@ TOP_TRUNK_FILES = $(TOP_VIEW_FILES) flow/scripts/top_clock_trunk.tcl flow/script
 # One back-end stage: $(1) level folder, $(2) stage, $(3) script, $(4) input, $(5) further files
 # of the key, $(6) settings, $(7) threads
 define backend_stage
-$(1)/$(2).key: $(4) rwb-flow-force
+$(1)/$(2).key: $(4) $(5) rwb-flow-force
 	$$(call write_key,$(4) flow/scripts/$(3) flow/scripts/corners.tcl flow/scripts/libraries.tcl flow/scripts/layer_rc.tcl $(5),$(6))
 
 $(1)/$(2).odb: $(1)/$(2).key

@@ -49,16 +49,18 @@ rwb-flow-force:
 
 # A stage's key holds the hashes of its inputs and the settings that it reads. The key is
 # rewritten only when that content changes, so a stage is redone on new content, not on a date.
+# A missing input fails the key, and every file of a stage's key is also its prerequisite, so
+# that make builds it first (a clean checkout has none of the slice's views).
 define write_key
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; echo "FAIL key $@: an input named above is missing"; exit 1; }
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
 # One OpenROAD stage: $(1) level folder, $(2) stage, $(3) script, $(4) input,
 # $(5) further files of the key, $(6) settings as NAME=VALUE words.
 define openroad_stage
-$(1)/$(2).key: $(4) rwb-flow-force
+$(1)/$(2).key: $(4) $(5) rwb-flow-force
 	$$(call write_key,$(4) flow/scripts/$(3) flow/scripts/libraries.tcl flow/scripts/layer_rc.tcl $(5),$(6))
 
 $(1)/$(2).odb: $(1)/$(2).key
