@@ -94,6 +94,11 @@ scan definition, written again from that database (``make scandef-update-top``),
 differs from the last one in its header's commit alone. ``build/handoff/MANIFEST`` holds
 the checksum of every file.
 
+It was run again at commit ``1783816`` in a clean clone, after ``make signoff`` there had
+rebuilt both levels from the RTL (*Sign-off from a clean checkout*). Both levels passed (13 files
+each), and 22 of the 26 files equal those of the run above byte for byte; each level's GDS and
+SPEF differ only in their date stamps (the GDS compared equal by KLayout's ``LayoutDiff``).
+
 
 Manifest
 ========

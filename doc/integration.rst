@@ -345,7 +345,8 @@ Open items
 
 Both levels give SIGNOFF PASS (*Sign-off of the fourth routed slice*, *Sign-off
 of the fourth routed top*) and the project's own checks pass on their routed
-netlists. These items are open at release.
+netlists; ``make signoff`` from a clean checkout rebuilt the same databases and
+passed (*Sign-off from a clean checkout*). These items are open at release.
 
 .. list-table::
    :header-rows: 1
@@ -353,9 +354,6 @@ netlists. These items are open at release.
 
    * - Item
      - State
-   * - ``make signoff`` from a clean checkout
-     - not run (about five hours); its steps were run one by one on the build
-       that the figures come from
    * - the top's hold ECO
      - its router kept 749 spacing markers beside clock nets of the tree's
        non-default rule, which asks twice the LEF's spacing; sign-off's

@@ -2,6 +2,77 @@
 Onida-RWB releases
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 of Onida-RWB is tagged ``v1.2``, on the commit that records its runs. It holds the
+databases of release 1.1, unchanged: the frozen RTL of commit ``7f4ed8c``, the slice of *Slice,
+fourth routing* and the top of *Top, fourth routing*. What is new is that ``make signoff`` from
+a clean checkout has been run and passes.
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Database
+     - Sign-off
+   * - ``rwb_slice``
+     - *Slice, fourth routing*, rebuilt byte for byte from the RTL at ``1783816``
+     - SIGNOFF PASS, 29 checks, its 19 recorded figures compared (*Sign-off from a clean
+       checkout*); earlier SIGNOFF PASS, 28 checks, with ``--record`` (``0e527cd``)
+   * - ``rwb_top``
+     - *Top, fourth routing*, rebuilt byte for byte from the RTL at ``1783816``
+     - SIGNOFF PASS, 30 checks, its 20 recorded figures compared (*Sign-off from a clean
+       checkout*); earlier SIGNOFF PASS with ``--record`` (29 checks, ``17a1e46``) and
+       ``--release`` (30 checks, ``8b73dd9``)
+
+Both levels are signed off and ``signoff/pending`` is empty. ``make signoff`` in a fresh clone
+with an empty build folder rebuilt both levels in 3 h 22 min, gave SIGNOFF PASS at both and
+passed every own check: flat timing in all four modes (setup +16.9 ps at SS, hold +4.6 ps at
+FF), the clock targets (insertion 569.4 ps, engine skew 80.7 ps at SS, clock-pin slew 27.6 ps at
+TT), the gate-level reset, BIST (5,480 core cycles, seeded macros 6 and 17 reported), scan
+shift, capture and at-speed runs, and ``make check-targets`` (IR sum 2.72%, 140,755 placed
+cells). ``make handoff`` then built the hand-off in the same clone.
+
+What changed since 1.1
+----------------------
+
+* Every file that a flow stage's key hashes is now also that stage's prerequisite, and a missing
+  one fails the key. A clean checkout had started the top's floorplan before the placed slice's
+  abstract existed, and the old order of ``make signoff`` had the same gap.
+* ``make signoff`` runs independent steps side by side (the top's synthesis and placement beside
+  the slice's layout, the slice's sign-off beside the top's layout, the own checks beside the
+  top's sign-off) and includes the at-speed capture run.
+* Record: *Sign-off from a clean checkout*.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - TAP output budget
+     - its reference edge (TDO launched on the falling edge of TCK) waits for the customer's
+       confirmation (design review S5)
+   * - hold ECO's router markers
+     - why the incremental route breaks the clock tree's non-default spacing where the full
+       route did not was not found; sign-off does not judge that rule. The clean rebuild's ECO
+       kept the same 749 markers.
+
+Contents
+--------
+
+As in release 1.1 below; ``make handoff`` was also run at ``1783816`` after the clean
+``make signoff``, and its files equal those of release 1.1 but for the date stamps in the GDS
+and SPEF (*Onida-RWB hand-off views*).
+
+
 Release 1.1
 ===========
 

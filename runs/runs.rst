@@ -269,6 +269,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - -
      - 0 beyond the kit's stock markers; routing rules 0
      - IR 1.826%, clock slew 27.6 ps at TT, 184.0 mW
+   * - *Sign-off from a clean checkout*
+     - 1783816
+     - both
+     - ``make signoff`` from an empty build: SIGNOFF PASS at both levels (29 and 30 checks) and every own check, in 3 h 22 min
+     - +20.9 top, +155.5 slice, all four modes
+     - 0
+     - +4.9 top, +9.6 slice, at FF
+     - -
+     - 0 router markers after each full route; the top's ECO router kept the same 749 markers beside clock nets of the tree's rule
+     - the same databases as *Slice, fourth routing* and *Top, fourth routing*, byte for byte
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL* and *Bench and mutants,
 survivors on the frozen RTL*.

@@ -21,13 +21,15 @@ The RTL is frozen at commit `7f4ed8c`. The project's own checks pass on the
 routed netlists of both levels: flat timing in all four modes (setup +16.9 ps
 at SS, hold +4.6 ps at FF), the clock targets (insertion 569.4 ps, engine skew
 80.7 ps at SS), `make check-targets`, and the gate-level BIST, reset, scan
-shift, capture and at-speed runs. `signoff/pending` is empty. Not yet run:
-`make signoff` from a clean checkout, which rebuilds both levels (about five
-hours); the figures here come from the same steps run one by one on the build.
-With `--release` (recorded figures compared), the top gives SIGNOFF PASS with
-30 checks and the slice with 29 (*Sign-off of the fourth routed top*; the
-slice's run in *Sign-off of the third routed top*), and *Onida-RWB releases* (`doc/release.rst`), section Release
-1.1, lists what the release holds.
+shift, capture and at-speed runs. `signoff/pending` is empty. `make signoff`
+from a clean checkout (commit `1783816`, *Sign-off from a clean checkout*)
+rebuilt both levels in 3 h 22 min into the same databases byte for byte, gave
+SIGNOFF PASS at both levels (29 and 30 checks, recorded figures compared) and
+passed every own check; `make handoff` then built the hand-off in the same
+clone. With `--release`, the top gives SIGNOFF PASS with 30 checks and the
+slice with 29 (*Sign-off of the fourth routed top*; the slice's run in
+*Sign-off of the third routed top*), and *Onida-RWB releases*
+(`doc/release.rst`), section Release 1.2, lists what the release holds.
 
 ## Targets and measured results
 
@@ -55,7 +57,7 @@ means not yet measured or not yet met.
 | slice about 27,000 cells, top about 16,000 | slice 24,170 at P = 4 (the largest P), top 44,075, both routed | as above | off the estimates (see below) |
 | four balanced chains a level within 2%, lockup latches, shift through all 20 | slice 1204/1204/1203/1204, 7 lockups; top 2593/2593/2592/2593, 57 lockups, laid from each `scan_in` pin to its `scan_out` pin; 20 of 20 chains shift on the routed netlists, every flop's state checked against the committed scan definitions (`doc/scan/`) | `scan_report.tcl` in the back end; `make gate-scan-shift` | met |
 | no unknown captured in capture mode; at-speed launch and capture | 0 of 29,631 scan flops capture an unknown on the routed netlists; `scan_en` stepped at 1 ns at the port: both levels leave shift on the same edge, and 0 of 29,631 unloaded bits differ from the reference, on the routed netlists | `make gate-capture`; `make gate-atspeed` (*Gate-level runs on the fourth routed top*) | met |
-| DRC and LVS, full sign-off in four modes | slice (`0e527cd`): SIGNOFF PASS, 28 checks; fourth top (`17a1e46`): SIGNOFF PASS, 29 checks | `signoff run --record` of each level (*Sign-off of the fourth routed slice*, *Sign-off of the fourth routed top*) | met |
+| DRC and LVS, full sign-off in four modes | slice (`0e527cd`): SIGNOFF PASS, 28 checks; fourth top (`17a1e46`): SIGNOFF PASS, 29 checks; from a clean checkout (`1783816`), the same databases rebuilt: SIGNOFF PASS, 29 checks at the slice and 30 at the top, every own check passing | `signoff run --record` of each level (*Sign-off of the fourth routed slice*, *Sign-off of the fourth routed top*); `make signoff` (*Sign-off from a clean checkout*) | met |
 
 The slice is smaller than the customer's estimate even at P = 4, the top of
 the range, because P moves the slice by only about 2% (19,213 cells at P = 2
@@ -102,13 +104,19 @@ A clean clone ran `.ci/run` in 15 minutes at commit `82839b8`, with the flow
 at 4 threads and each sign-off run at 4 threads side by side, on a machine busy
 with the top's global routing.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS
-(`make backend-slice`, then `make backend-top`), runs `signoff run` on each,
-and then the project's own checks: `make flat-timing` and `make clock-targets`
-(the whole engine in OpenSTA, one mode and corner a session), `make
-check-targets` (utilization, channels, SLVT share, chains and lockups, placed
-instances, the IR sum of design review R7) and the gate-level runs of
-`flow/gate.mk`. It takes several hours. On this machine the fourth slice's detailed routing
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs
+`signoff run` on each, and then the project's own checks: `make flat-timing`
+and `make clock-targets` (the whole engine in OpenSTA, one mode and corner a
+session), the gate-level runs of `flow/gate.mk` (reset, BIST, scan shift,
+capture, at-speed capture) and `make check-targets` (utilization, channels,
+SLVT share, chains and lockups, placed instances, the IR sum of design review
+R7). Independent steps run side by side: the top's synthesis and placement
+beside the slice's layout (`make -j2 backend-slice place-top`), the slice's
+sign-off beside the top's layout, and the own checks beside the top's
+sign-off; each stage keeps its pinned thread count, so the order changes no
+result. From a clean checkout it took 3 h 22 min (*Sign-off from a clean
+checkout*). Every file that a stage's key hashes is also its prerequisite,
+and a missing one fails the key. On this machine the fourth slice's detailed routing
 took 29 minutes at 8 threads, its ECO 17 minutes and its sign-off run 35
 minutes at 3; the fourth top's detailed routing took 61 minutes at 12 threads
 and its hold ECO 75. The hold ECO (`eco.tcl`) destroys the wires of only the
