@@ -354,10 +354,13 @@ passed (*Sign-off from a clean checkout*). These items are open at release.
 
    * - Item
      - State
-   * - the top's hold ECO
-     - its router kept 749 spacing markers beside clock nets of the tree's
-       non-default rule, which asks twice the LEF's spacing; sign-off's
-       routing rules (the LEF's) and DRC find none, and the cause was not found
+   * - the top's router markers
+     - the hold ECO's router kept 749 spacing markers beside nets of the
+       tree's non-default rule, which asks twice the LEF's spacing, mostly to
+       the M1 and M2 rails; a router pass over the unchanged full route finds
+       the same 749 (*Router markers on the fourth routed top*), so the ECO
+       does not make them, though the full route counted 0. Sign-off's
+       routing rules (the LEF's) and DRC find none.
 
 The reference edge of the TAP's output budget also waits for the customer's
 confirmation (design review S5).

@@ -46,7 +46,7 @@ What changed since 1.1
 * ``make signoff`` runs independent steps side by side (the top's synthesis and placement beside
   the slice's layout, the slice's sign-off beside the top's layout, the own checks beside the
   top's sign-off) and includes the at-speed capture run.
-* Record: *Sign-off from a clean checkout*.
+* Records: *Sign-off from a clean checkout*, *Router markers on the fourth routed top*.
 
 Open items
 ----------
@@ -60,10 +60,12 @@ Open items
    * - TAP output budget
      - its reference edge (TDO launched on the falling edge of TCK) waits for the customer's
        confirmation (design review S5)
-   * - hold ECO's router markers
-     - why the incremental route breaks the clock tree's non-default spacing where the full
-       route did not was not found; sign-off does not judge that rule. The clean rebuild's ECO
-       kept the same 749 markers.
+   * - router markers beside the clock tree's rule
+     - the ECO kept 749 spacing markers beside nets of the tree's non-default rule (twice the
+       LEF's spacing), mostly to the M1 and M2 rails; one router pass over the unchanged full
+       route finds the same 749 (*Router markers on the fourth routed top*), so the ECO does not
+       make them, but why the full route counted 0 was not found. Sign-off's routing (LEF)
+       rules and DRC find none.
 
 Contents
 --------

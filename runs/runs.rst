@@ -279,6 +279,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - -
      - 0 router markers after each full route; the top's ECO router kept the same 749 markers beside clock nets of the tree's rule
      - the same databases as *Slice, fourth routing* and *Top, fourth routing*, byte for byte
+   * - *Router markers on the fourth routed top*
+     - 874f1aa
+     - rwb_top
+     - one detailed-route pass (``-droute_end_iter 0``) over the unchanged full route
+     - -
+     - -
+     - -
+     - -
+     - 749 spacing markers, the same as the hold ECO's router kept, each beside a net of the tree's rule
+     - -
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL* and *Bench and mutants,
 survivors on the frozen RTL*.

@@ -50,7 +50,7 @@ means not yet measured or not yet met.
 | SLVT at most 25% of cells a level | slice 11.6%, fourth top 11.7% (routed) | `make check-targets` | met |
 | slice utilization 54% | 54.03% placed on a 128.574 x 128.790 um core; 56% routed | `make check-floorplan`, `signoff` `utilisation_pct` | met; outline 130.734 x 130.950 um at RTL freeze (goal `die_area_um2` passes) |
 | channels between slices at most 10 um | 8.08 um | placed top | met |
-| slices route to M6, top to M7, M8 and M9 for power | slice to M6, 0 router markers, DRC and LVS pass; fourth top to M7, 0 router markers in 61 minutes, then a hold ECO whose router kept 749 spacing markers beside clock nets of the tree's non-default rule (twice the LEF's spacing); sign-off's routing rules (the LEF's) find 0, DRC passes (231 of 1,155 windows, as sign-off draws them) and LVS passes | slice and top `signoff run` | met |
+| slices route to M6, top to M7, M8 and M9 for power | slice to M6, 0 router markers, DRC and LVS pass; fourth top to M7, 0 router markers in 61 minutes, then a hold ECO whose router kept 749 spacing markers beside clock nets of the tree's non-default rule (twice the LEF's spacing), the same 749 that one router pass finds on the unchanged full route (*Router markers on the fourth routed top*); sign-off's routing rules (the LEF's) find 0, DRC passes (231 of 1,155 windows, as sign-off draws them) and LVS passes | slice and top `signoff run` | met |
 | slew, capacitance and fanout | slice: electrical passes, clock-pin slew 22.7 ps at TT; fourth top: electrical passes (worst slew 0.217 ns at TT against 0.32), clock-pin slew 27.6 ps at TT | slice and top `signoff run`; `make clock-targets` | met |
 | static IR drop at most 3% (0.4% slice plus 2.0% top at workload power) | slice 0.353% on VDD and 0.306% on VSS; fourth top 1.813% on VDD and 1.826% on VSS; sum 2.18%, 2.72% at 1.25 times the power | slice and top `signoff run` | met (`make check-targets`) |
 | about 124,000 placed instances, 19 SRAMs | 140,755 (4 x 24,170 + 44,075) routed, 19 SRAMs | `make check-targets` (sign-off's `placed_cells` of each level) | 13.5% over the estimate |
