@@ -11,11 +11,12 @@ include flow/checks.mk
 include flow/gate.mk
 include flow/handoff.mk
 
-.PHONY: help ci signoff test-models bench bench-slice mutants mutants-slice bench-p2 picture clock-picture
+.PHONY: help ci signoff test-models test-flow-checks bench bench-slice mutants mutants-slice bench-p2 picture clock-picture
 
 help:
 	@echo "make ci            landing checks (the test command of the README)"
 	@echo "make test-models   directed test of the SRAM simulation models"
+	@echo "make test-flow-checks  the flow's own checks on small good and bad inputs"
 	@echo "make bench         sign-off's design and bench checks of rwb_top"
 	@echo "make bench-p2      the bench with the compressor at 2 pixels a cycle"
 	@echo "make place-slice   slice through detailed placement; place-top for the top"
@@ -43,6 +44,10 @@ test-models:
 	vvp -n build/models/tb.vvp +ram_stuck=rwb_sram_model_tb.u_faulty.u_macro > build/models/run.log 2>&1 || true
 	@grep -E "^BENCH (PASS|FAIL)" build/models/run.log
 	@test "$$(grep -E '^BENCH (PASS|FAIL)' build/models/run.log)" = "BENCH PASS"
+
+# The flow's own checks (router markers, estimate against routes) on small good and bad inputs
+test-flow-checks:
+	tests/flow/run.sh
 
 bench:
 	$(SIGNOFF) signoff/rwb_top.toml --only lock,design,bench --out build/signoff/rwb_top.bench

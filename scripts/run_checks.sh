@@ -17,6 +17,7 @@ step() {
 
 # signoff groups that need only the sources
 step models make -s test-models
+step flow_checks make -s test-flow-checks
 step bench_slice signoff run signoff/rwb_slice.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/rwb_slice.bench
 step bench_top signoff run signoff/rwb_top.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/rwb_top.bench
 
@@ -43,7 +44,7 @@ done
 grep -h -E "^(SIGNOFF|placed_cells|FIGURE)" "$logs"/*.log || true
 
 # a step that never reported is a failure too
-expected=4
+expected=5
 if [ $((passed + failed)) -ne $expected ]; then
   failed=$((failed + expected - passed - failed))
 fi

@@ -1,45 +1,55 @@
 # Markers that a detailed route left, read from its -output_drc report
 #
-# The router holds a net with a non-default rule to that rule's spacing, which for the clock
-# tree's nets is twice the LEF's, and sign-off holds such nets to the LEF's spacing only. A
-# spacing marker with such a net among its sources can therefore stand, to be judged by
-# sign-off's routing and DRC checks; every other marker, and any line of the report that is not
-# understood, stops the stage. Returns the number of markers that stand.
+# Each marker is a "violation type:" line followed by its "srcs:" and "bbox = ... on Layer" lines.
+# Any marker stops the stage, with the count of each kind and layer; so do a line of the report
+# that is not understood, a marker without its sources or box, and a missing report. Until the
+# tree's rule was confined to the clock's own layers (cts.tcl), the top's hold ECO kept 749 spacing
+# markers between root nets of that rule and the M1 and M2 rails, and this check let such markers
+# stand. Returns 0.
 proc route_violations {report} {
-  set block [ord::get_db_block]
+  if {![file exists $report]} {
+    error "route violations: no report $report"
+  }
   set file [open $report]
   set lines [split [read $file] "\n"]
   close $file
-  set kinds [dict create]
-  set standing 0
-  set type ""
+  set markers {}
+  set marker {}
   foreach line $lines {
     if {[string trim $line] eq ""} continue
-    if {[regexp {^violation type: (.+)$} $line -> type]} continue
-    if {[regexp {^\s+bbox = } $line]} continue
-    if {![regexp {^\s+srcs: (.*)$} $line -> sources] || $type eq ""} {
+    if {[regexp {^violation type: (.+)$} $line -> type]} {
+      if {[llength $marker]} {
+        lappend markers $marker
+      }
+      set marker [dict create type $type]
+    } elseif {[llength $marker] && [regexp {^\s+srcs: (.*)$} $line -> sources]} {
+      dict set marker sources $sources
+    } elseif {[llength $marker] && [regexp {^\s+bbox = (.*)$} $line -> box]} {
+      if {![regexp {on Layer (\S+)} $box -> layer]} {
+        set layer "(layer not given)"
+      }
+      dict set marker layer $layer
+    } else {
       error "route violations: line not understood in $report: $line"
     }
-    set ruled 0
-    # the names keep their escapes (g_slice\[0\]), so the sources are split on blanks, not as a list
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {![regexp {^net:(.+)$} $source -> name]} continue
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-        set ruled 1
-      }
-    }
-    if {![string match "*Spacing*" $type] || !$ruled} {
-      error "route violations: $type between $sources, not a spacing to a net with a non-default rule"
-    }
-    dict incr kinds $type
-    incr standing
-    set type ""
   }
-  if {$type ne ""} {
-    error "route violations: a marker of $type without sources in $report"
+  if {[llength $marker]} {
+    lappend markers $marker
   }
-  puts "route violations: $standing left, each a spacing to a net with a non-default rule\
-    ([join [lmap {kind count} $kinds {string cat "$count $kind"}] {, }])"
-  return $standing
+  set kinds [dict create]
+  foreach marker $markers {
+    if {![dict exists $marker sources] || ![dict exists $marker layer]} {
+      error "route violations: a marker of [dict get $marker type] without its sources or box in $report"
+    }
+    dict incr kinds "[dict get $marker type] [dict get $marker layer]"
+  }
+  if {[llength $markers]} {
+    set examples [lmap marker [lrange $markers 0 4] {
+      string cat [dict get $marker type] " on " [dict get $marker layer] " between " [dict get $marker sources]
+    }]
+    error "route violations: [llength $markers] markers left\
+      ([join [lmap {kind count} $kinds {string cat "$count $kind"}] {, }]), such as: [join $examples {; }]"
+  }
+  puts "route violations: none in $report"
+  return 0
 }
