@@ -11,9 +11,28 @@ BACKEND_RUN = openroad -no_splash -no_init -threads $(BACKEND_THREADS) -exit
 
 # The trees run in SLVT buffers to keep insertion inside the 595 ps cap.
 SLICE_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_SL
+# Cells that the leaves of both levels may take in place of the tree's buffer, in order of
+# preference (smaller before larger, LVT before SLVT); see cts.tcl. A leaf takes the first whose
+# stage delay grows by no more than CLOCK_LEAF_DELAY ps, with its slew within CLOCK_LEAF_SLEW ps
+# (half of the 60 ps allowed at the clock pins at TT) or its own. A leaf drives up to 16 (slice)
+# or 20 (top) registers of 0.49 fF within 35 or 40 um, 10 to 20 fF, where the tree's large cells
+# are slow for their size: on release 1.2's placed trees, a BUFx6f in LVT changed a slice leaf's
+# stage delay at SS by -2.7 ps (median; -6.8 to -1.2 from the 10th to the 90th percentile) against
+# its BUFx12 in SLVT, and a top leaf's by +0.9 ps (-0.9 to +5.2) against its BUFx16f in SLVT, for
+# 0.146 against 0.233 and 0.321 um2.
+CLOCK_LEAF_SIZES ?= BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL \
+  BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CLOCK_LEAF_DELAY ?= 2
+CLOCK_LEAF_SLEW ?= 30
 SLICE_CLOCK_CLUSTER_SIZE ?= 30
 SLICE_CLOCK_CLUSTER_DIAMETER ?= 60
 TOP_CLOCK_BUFFER ?= BUFx16f_ASAP7_75t_SL
+# Delay stages that balance the spine's taps and its chain against the slices. Release 1.2 used
+# the tree's BUFx16f in SLVT, 18.7 ps a stage at SS driving its like (Liberty tables), and its taps
+# took 34 of them. A BUFx2 in SLVT gives 19.7 ps for a quarter of the area and of the input
+# capacitance. A BUFx4 in LVT gives 28.4 ps, but on the placed top its coarser steps left the
+# taps 22.6 ps apart, against 9.5 ps with the BUFx16f.
+TOP_CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_SL
 # The spine's tree spans the top's width, and repeaters no closer than 150 um keep it shallow
 # enough to meet the slices' latency (the spine's registers 453 ps against 491 ps at the stock
 # distance, on the trunk's extraction).
@@ -56,11 +75,20 @@ TOP_SPINE_TAPS ?= 8
 # trunk's extraction (464.8 against 429.6 ps), and the chain can only delay the spine.
 TOP_TRUNK_SLICE_DELAY ?= 4
 
-# Hold misses left after extraction get buffers and an incremental route in the ECO stage. The
-# slice keeps 8 ps of hold on its own extraction, since flat timing reads hold inside a block 4 to
-# 6 ps worse than the block alone; the third routed slice ended at +3.6 ps at FF.
+# Hold misses left after extraction get buffers and an incremental route in the ECO stage, for
+# every endpoint under the floor (RWB_ECO_HOLD_BELOW, ps of slack on the SDC's uncertainty), with
+# a margin of the ECO's own. Up to release 1.2 the slice kept a floor of 8 ps, for a note that flat
+# timing reads hold inside a block 4 to 6 ps worse than the block alone; that was never measured
+# on this engine, so the floor is 1 ps, the most that sign-off's extraction read under the flow's
+# (0.3 ps on the fourth routed top), and the flat check (make flat-timing) judges the slices'
+# paths inside the engine. The ECO's margin is the top's, for the same reason (below).
 SLICE_ECO_HOLD ?= 1
-SLICE_ECO_HOLD_BELOW ?= 8
+SLICE_ECO_HOLD_BELOW ?= 1
+SLICE_ECO_HOLD_MARGIN ?= 4
+# Sites kept free beside each new cell of the slice's ECO, as at the top: without them, the slice's
+# first ECO on this flow stopped with DRT-1231 at a flop beside a new hold cell, and its router,
+# restarted with 203 nets freed, kept 53 markers (shorts and spacings).
+SLICE_ECO_PADDING ?= 1
 # The top's hold ECO: on the third routed top it added 773 buffers, with 12 ps of margin over
 # the slices' extra repair uncertainty, and its router stopped with DRT-1231 on the D pin of a
 # flop whose net a buffer had changed. The fourth routed top missed hold at FF by 5.4 ps at six
@@ -72,15 +100,39 @@ TOP_ECO_HOLD_MARGIN ?= 4
 # Sites kept free beside each new cell of the top's ECO
 TOP_ECO_PADDING ?= 1
 
-# Margins of repair, in ps, over the SDC's uncertainty
-SLICE_SETUP_MARGIN ?= 20
-SLICE_HOLD_MARGIN ?= 14
+# Margins of repair, in ps, over the SDC's uncertainty. Each is the gap between the estimates at
+# the repair stages (after the tree on placement estimates, and on global routes) and the routed
+# extraction, endpoint by endpoint at the corner that binds, over the endpoints that repair held
+# near its margin (flow/scripts/margin_gap.py on the tables that the stages write; run record
+# *Area and power recovery, first pass*, on release 1.2's databases). The 99th percentile is covered; the ECO on the
+# routed database mends the last percent.
+# Slice, hold at FF: gap p99 5.9 ps after the tree and 6.1 ps on global routes (mean 0.0 and 0.6,
+# max 14.3 and 11.6), so 6 ps, where release 1.2 held 14. That margin had 1,134 endpoints under it
+# before repair, against 265 under 6 ps, and most of the difference were scan and register paths
+# between leaves about 20 ps apart.
+# Slice, setup at SS: the estimates read the near-critical endpoints 12.2 ps (after the tree) and
+# 43.6 ps (global routes) worse than the routes at the 99th percentile, so no margin; release 1.2
+# held 20 ps, which repair never used (setup slack 112 ps or more at every stage).
+SLICE_SETUP_MARGIN ?= 0
+SLICE_HOLD_MARGIN ?= 6
+# Top, hold at FF, endpoints other than the SRAMs' and the slices' pins: gap p99 4.7 ps after the
+# tree and 3.6 ps on global routes (max 22.0 and 15.0), so 5 ps, where release 1.2 held 12.
+# Top, setup at SS: the endpoints that repair held near its margin are few (4 after the tree,
+# 7 on global routes) and the estimates read them 21.6 and 0 ps worse than the routes at the 99th
+# percentile. That supports no margin, but the top's flat setup (+16.9 ps at release 1.2) rests on
+# this one, so it stays at 20 ps.
 TOP_SETUP_MARGIN ?= 20
-TOP_HOLD_MARGIN ?= 12
-# Hold uncertainty that repair gives the slices' clk pins at the top: the SDC's 8 ps and 12 ps for
-# the spine's register tree, which repair times on estimates. The trunk itself is timed on its
-# extraction from trunk_route.tcl on; on estimates it had moved 53 ps by the second routed top.
-TOP_MACRO_HOLD_UNCERTAINTY ?= 20
+TOP_HOLD_MARGIN ?= 5
+# Hold uncertainty that repair gives the slices' clk pins at the top, for their paths, which the
+# routes moved most: gap p99 26.3 ps after the tree and 19.5 ps on global routes (mean 14.5 and
+# 14.0, over the 23 and 17 endpoints within 30 ps of the lowest), since routing loads the trunk
+# after the slices' delay stages (spec, clocking section). The SDC's 8 ps and 26.3 - 5 ps over the
+# margin: 29 ps, where release 1.2 gave 20 ps and 12 ps of margin.
+TOP_MACRO_HOLD_UNCERTAINTY ?= 29
+# The same for the SRAMs' clk pins: gap p99 23.0 ps after the tree and 15.2 ps on global routes
+# (within 30 ps of the lowest, 549 and 551 endpoints; max 30.9 and 19.6), which release 1.2 left
+# to its ECO: the SDC's 8 ps and 23.0 - 5 ps, 26 ps.
+TOP_SRAM_HOLD_UNCERTAINTY ?= 26
 
 
 # Global routing reserve of the top's lower layers, in place of 0.25
@@ -102,12 +154,15 @@ SLICE_GDS_LIBS = $(foreach vt,$(SLICE_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7
 TOP_GDS_LIBS = $(foreach vt,$(TOP_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds) \
   $(BACKEND_SLICE)/final.gds
 
-BACKEND_ENV = $(SLICE_ENV) RWB_CLOCK_BUFFER=$(SLICE_CLOCK_BUFFER) \
+BACKEND_ENV = $(SLICE_ENV) RWB_HOLD_CELLS="$(FLOW_HOLD_CELLS)" \
+  RWB_CLOCK_BUFFER=$(SLICE_CLOCK_BUFFER) \
+  RWB_CLOCK_LEAF_SIZES="$(CLOCK_LEAF_SIZES)" RWB_CLOCK_LEAF_DELAY=$(CLOCK_LEAF_DELAY) RWB_CLOCK_LEAF_SLEW=$(CLOCK_LEAF_SLEW) \
   RWB_CLOCK_CLUSTER_SIZE=$(SLICE_CLOCK_CLUSTER_SIZE) RWB_CLOCK_CLUSTER_DIAMETER=$(SLICE_CLOCK_CLUSTER_DIAMETER) \
   RWB_CLOCK_LEAF_SIZE=$(SLICE_CLOCK_LEAF_SIZE) RWB_CLOCK_LEAF_DIAMETER=$(SLICE_CLOCK_LEAF_DIAMETER) \
   RWB_CLOCK_WIRE_LAYER=$(SLICE_CLOCK_WIRE_LAYER) \
   RWB_SETUP_MARGIN=$(SLICE_SETUP_MARGIN) RWB_HOLD_MARGIN=$(SLICE_HOLD_MARGIN) RWB_SLEW_MARGIN=$(SLICE_SLEW_MARGIN) \
-  RWB_ECO_HOLD=$(SLICE_ECO_HOLD) RWB_ECO_HOLD_BELOW=$(SLICE_ECO_HOLD_BELOW)
+  RWB_ECO_HOLD=$(SLICE_ECO_HOLD) RWB_ECO_HOLD_BELOW=$(SLICE_ECO_HOLD_BELOW) RWB_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
+  RWB_ECO_PADDING=$(SLICE_ECO_PADDING)
 
 # The top times its slices with the routed slice's own views.
 TOP_SLICE_VIEWS = $(BACKEND_SLICE)/views
@@ -119,13 +174,16 @@ TOP_BACKEND_ENV = RWB_VT="$(TOP_VT)" RWB_MACROS="$(TOP_MACROS)" RWB_SDC=flow/sdc
   RWB_TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) RWB_TRUNK_SPAN=$(TOP_TRUNK_SPAN) RWB_BALANCE_TOLERANCE=$(TOP_BALANCE_TOLERANCE) \
   RWB_TRUNK_SLICE_DELAY=$(TOP_TRUNK_SLICE_DELAY) RWB_SPINE_TAPS=$(TOP_SPINE_TAPS) \
   RWB_TRUNK_SPEF=$(BACKEND_TOP)/4_2_trunk.spef \
-  RWB_CLOCK_BUFFER=$(TOP_CLOCK_BUFFER) RWB_CLOCK_OPTIONS="$(TOP_CLOCK_OPTIONS)" \
+  RWB_CLOCK_BUFFER=$(TOP_CLOCK_BUFFER) \
+  RWB_CLOCK_LEAF_SIZES="$(CLOCK_LEAF_SIZES)" RWB_CLOCK_LEAF_DELAY=$(CLOCK_LEAF_DELAY) RWB_CLOCK_LEAF_SLEW=$(CLOCK_LEAF_SLEW) \
+  RWB_CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) \
+  RWB_CLOCK_OPTIONS="$(TOP_CLOCK_OPTIONS)" RWB_HOLD_CELLS="$(FLOW_HOLD_CELLS)" \
   RWB_CLOCK_CLUSTER_SIZE=$(TOP_CLOCK_CLUSTER_SIZE) RWB_CLOCK_CLUSTER_DIAMETER=$(TOP_CLOCK_CLUSTER_DIAMETER) \
   RWB_CLOCK_LEAF_SIZE=$(TOP_CLOCK_LEAF_SIZE) RWB_CLOCK_LEAF_DIAMETER=$(TOP_CLOCK_LEAF_DIAMETER) \
   RWB_CLOCK_LEAF_SPLIT=$(TOP_CLOCK_LEAF_SPLIT) RWB_CLOCK_BRANCH_SPAN=$(TOP_CLOCK_BRANCH_SPAN) \
   RWB_CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
   RWB_SETUP_MARGIN=$(TOP_SETUP_MARGIN) RWB_HOLD_MARGIN=$(TOP_HOLD_MARGIN) RWB_SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
-  RWB_MACRO_HOLD_UNCERTAINTY=$(TOP_MACRO_HOLD_UNCERTAINTY) \
+  RWB_MACRO_HOLD_UNCERTAINTY=$(TOP_MACRO_HOLD_UNCERTAINTY) RWB_SRAM_HOLD_UNCERTAINTY=$(TOP_SRAM_HOLD_UNCERTAINTY) \
   RWB_LAYER_ADJUSTMENT="$(TOP_LAYER_ADJUSTMENT)" RWB_ECO_HOLD=$(TOP_ECO_HOLD) RWB_ECO_HOLD_BELOW=$(TOP_ECO_HOLD_BELOW) \
   RWB_ECO_PADDING=$(TOP_ECO_PADDING) RWB_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 TOP_VIEW_FILES = $(foreach corner,SS FF,$(TOP_SLICE_VIEWS)/rwb_slice_$(corner).lib)
@@ -239,3 +297,14 @@ bump-sources-check: $(TOP_DIR)/2_4_pdn.odb flow/scripts/bump_sources.tcl
 	else \
 	  echo "FAIL bump sources: signoff/rwb_top.bumps.toml differs from the grid (make bump-sources)"; exit 1; \
 	fi
+
+# Gap between each repair stage's estimates and the routed extraction, from the tables that the
+# repair, global route and ECO stages write (slacks/), for the margins above
+.PHONY: margin-gap
+margin-gap:
+	@status=0; for level in $(BACKEND_SLICE) $(BACKEND_TOP); do \
+	  for stage in repair global_route; do \
+	    python3 flow/scripts/margin_gap.py $$level/slacks/$$stage $$level/slacks/routed \
+	      --label "$$(basename $$level) $$stage " || status=1; \
+	  done; \
+	done; exit $$status

@@ -32,9 +32,27 @@ TOP_REPAIR_SETUP ?= 1
 # Levels that check-floorplan holds to their targets.
 FLOORPLAN_LEVELS ?= rwb_slice rwb_top
 
-# DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN, which swaps to SDFH.
-# The platform's own list is set on the command line, or the platform would overwrite ours.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# Cells that synthesis and every repair leave alone, class by class. The list is set on the
+# command line, or the platform would overwrite it.
+# - Fractional drives (xp25 to xp75, as NAND2xp33 or AOI21xp5) and the 1.5 drives of NAND2 and
+#   NOR2 (x1p5): the platform keeps them out to ease congestion, and at a third to two thirds of
+#   a unit drive they are the weakest cells of the kit, which a 1 GHz level does not need. The
+#   pattern also takes the kit's delay cells HB1xp67 to HB4xp67: see FLOW_HOLD_CELLS.
+# - SDF* and ICG*: scan flops come in by the flow's own swap (scan_swap.tcl), and clock gates
+#   from the RTL's own gate cells; synthesis and repair must not add either.
+# - DFFHQx4 and DFFLQx4 have no scan twin, so synthesis maps every flop to DFFHQN, which swaps
+#   to SDFH.
+FLOW_DONT_USE_WEAK = *x1p*_ASAP7* *xp*_ASAP7*
+FLOW_DONT_USE_TEST = SDF* ICG*
+FLOW_DONT_USE_NO_SCAN = DFFHQx4* DFFLQx4*
+FLOW_DONT_USE = $(FLOW_DONT_USE_WEAK) $(FLOW_DONT_USE_TEST) $(FLOW_DONT_USE_NO_SCAN)
+# The kit's delay cells. Hold repair alone may use them, in LVT (the slower flavour in use). At
+# FF into 1 fF an HB4xp67 gives 35.5 ps for 0.102 um2 and a BUFx2 13.3 ps for 0.073 um2, so a
+# path short by 40 ps takes one cell where it took three. Into 10 fF at SS an HB4xp67 slews at
+# 183 ps against 62 ps for a BUFx2 (Liberty tables, 20 ps input), too weak to drive a net, so
+# setup repair and resizing never pick them: they stay in FLOW_DONT_USE, and the back end frees
+# them around its hold repairs only (repair_hold in corners.tcl).
+FLOW_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 SLICE_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/rwb_slice/config.mk)
 TOP_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/rwb_top/config.mk)

@@ -3,7 +3,15 @@
 # The register tree hangs on a chain of delay stages from the trunk's centre. A stage is added or
 # taken off at the chain's input end, so the register tree's own buffers never move.
 
-set balance_master [[ord::get_db] findMaster $::env(RWB_CLOCK_BUFFER)]
+# Delay stages are of RWB_CLOCK_DELAY_BUFFER where set, else of the tree's own buffer.
+if {[info exists ::env(RWB_CLOCK_DELAY_BUFFER)]} {
+  set balance_master [[ord::get_db] findMaster $::env(RWB_CLOCK_DELAY_BUFFER)]
+} else {
+  set balance_master [[ord::get_db] findMaster $::env(RWB_CLOCK_BUFFER)]
+}
+if {$balance_master eq "NULL"} {
+  error "clock balance: no delay stage cell"
+}
 
 # The slices' own latency, midway between the earliest and the latest register, from the
 # slow view's clock tree arcs

@@ -70,6 +70,12 @@ proc read_tree_sdc {} {
       set_clock_uncertainty -hold $::env(RWB_MACRO_HOLD_UNCERTAINTY) [get_pins [get_full_name $cell]/clk]
     }
   }
+  # The same for the SRAMs' clk pins, where the routes moved hold most among the top's own endpoints
+  if {[info exists ::env(RWB_SRAM_HOLD_UNCERTAINTY)]} {
+    foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
+      set_clock_uncertainty -hold $::env(RWB_SRAM_HOLD_UNCERTAINTY) [get_pins [get_full_name $cell]/clk]
+    }
+  }
 }
 
 # Worst slack and total negative slack at each corner, in ps
@@ -82,5 +88,67 @@ proc report_corners {title} {
       lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
     }
     puts [format "%s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $title $corner {*}$figures]
+  }
+}
+
+# Hold repair with the kit's delay cells (RWB_HOLD_CELLS), which every other repair leaves alone:
+# they are freed for this call only. Arguments go to repair_timing -hold.
+proc repair_hold {args} {
+  if {[info exists ::env(RWB_HOLD_CELLS)] && $::env(RWB_HOLD_CELLS) ne ""} {
+    unset_dont_use $::env(RWB_HOLD_CELLS)
+  }
+  set failed [catch {repair_timing -hold {*}$args} message options]
+  if {[info exists ::env(RWB_HOLD_CELLS)] && $::env(RWB_HOLD_CELLS) ne ""} {
+    set_dont_use $::env(RWB_HOLD_CELLS)
+  }
+  if {$failed} {
+    return -options $options $message
+  }
+  # hold cells and buffers that this call added, by master
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      dict incr counts [[$inst getMaster] getName]
+    }
+  }
+  puts "hold cells in the level: [join [lmap {master count} $counts {string cat "$count $master"}] {, }]"
+}
+
+# Slack of every endpoint within RWB_SLACK_WINDOW ps of its limit (60 unless set), at each corner,
+# on the parasitics loaded now, one table a corner and check in the folder given. margin_gap.py
+# compares the tables of a stage's estimates with those of the routed extraction; the repair
+# margins in backend.mk are derived from that gap.
+# The tables hold the SDC's own uncertainty: the extra hold uncertainty that repair gives the
+# hardened blocks' clk pins is taken off for them and put back afterwards.
+proc write_endpoint_slacks {folder} {
+  set window 60
+  if {[info exists ::env(RWB_SLACK_WINDOW)]} {
+    set window $::env(RWB_SLACK_WINDOW)
+  }
+  set extra {}
+  foreach name {RWB_MACRO_HOLD_UNCERTAINTY RWB_SRAM_HOLD_UNCERTAINTY} {
+    if {[info exists ::env($name)]} {
+      lappend extra $name $::env($name)
+      unset ::env($name)
+    }
+  }
+  if {[llength $extra]} {
+    read_tree_sdc
+  }
+  file mkdir $folder
+  foreach {corner side} {slow max fast max slow min fast min} {
+    sta::redirect_string_begin
+    report_checks -scenes $corner -path_delay $side -format end -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max $window
+    set table [sta::redirect_string_end]
+    set stream [open $folder/${corner}_$side.txt w]
+    puts $stream $table
+    close $stream
+  }
+  if {[llength $extra]} {
+    foreach {name value} $extra {
+      set ::env($name) $value
+    }
+    read_tree_sdc
   }
 }

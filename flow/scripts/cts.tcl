@@ -38,11 +38,51 @@ set tree_options {}
 if {[info exists ::env(RWB_CLOCK_OPTIONS)]} {
   set tree_options $::env(RWB_CLOCK_OPTIONS)
 }
+
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(RWB_CLOCK_BUFFER) -buf_list $::env(RWB_CLOCK_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(RWB_CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(RWB_CLOCK_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load \
   {*}$tree_options
+
+# The builder gives each tree's root nets a rule of twice the LEF's spacing on every layer, M1 to
+# M9. Where such a net reaches a pin on M1 or M2 it stands closer to the rails than its own rule
+# allows, though not closer than the LEF's: a router session read back on the fourth routed top
+# counted 749 such spacing markers (M1 259, M2 488, M3 2), which sign-off's routing check and the
+# DRC deck did not find. The same nets take a rule of the tree's own here, with twice the LEF's
+# spacing only on the clock's routing layers (M4 up), where their long runs lie; below, the LEF's
+# spacing holds for them as for every other net. With the builder's 179 rules so confined on the
+# fourth routed top's own routes, one router pass counted no marker.
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set ruled_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend ruled_nets $net
+  }
+}
+set tree_widths {}
+set tree_spacings {}
+set on_clock_layers 0
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  if {[$layer getName] eq "M4"} {
+    set on_clock_layers 1
+  }
+  if {$on_clock_layers} {
+    lappend tree_widths [$layer getName] [expr {[$layer getWidth] / double($dbu)}]
+    lappend tree_spacings [$layer getName] [expr {2 * [$layer getSpacing] / double($dbu)}]
+  }
+  if {[$layer getName] eq $::env(RWB_MAX_LAYER)} break
+}
+if {[llength $ruled_nets]} {
+  create_ndr -name clock_tree -width $tree_widths -spacing $tree_spacings
+  set tree_rule [$block findNonDefaultRule clock_tree]
+  foreach net $ruled_nets {
+    $net setNonDefaultRule $tree_rule
+  }
+}
+puts "clock tree rule: [llength $ruled_nets] root nets at twice the LEF's spacing on $tree_spacings um"
 
 # Leaf nets of a clock net's own tree, past the tree's buffers but not past a clock gate
 proc leaf_nets {net} {
@@ -346,6 +386,103 @@ dict for {name net} $fed_nets {
     [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0) - [$master getHeight] / 2}]
 }
 puts "leaf clusters: [dict size $fed_nets] feeding nets recentred"
+
+# Leaf sizing. The builder makes every buffer of RWB_CLOCK_BUFFER, the largest cell, whatever its
+# load. A leaf (a buffer of the tree that drives registers) takes instead the first cell of
+# RWB_CLOCK_LEAF_SIZES, in order of preference and smaller than its own, whose stage delay (input
+# to output, late, at SS) is no more than RWB_CLOCK_LEAF_DELAY ps over its own cell's, and whose
+# output slew is no higher than its own cell's or RWB_CLOCK_LEAF_SLEW ps, whichever is more. No
+# leaf so comes later by more than that, and a leaf that drives a long wire keeps its drive. Each
+# cell's figures come from one timing update with every leaf of that cell. On the placed slice,
+# putting a BUFx6f in every leaf
+# instead made hold before repair 28 ps worse on global routes (-81.9 against -53.5 ps at FF): a
+# few leaves drive one distant register or a wide cluster.
+proc clock_late_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set arrival {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $corner && [string match "*clock prop*" [$path tag]]} {
+      set arrival [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+# Stage delay and output slew of each leaf, {name {delay slew}}, on the present timing
+proc leaf_stages {leaves} {
+  sta::worst_slack_cmd max
+  set stages [dict create]
+  foreach inst $leaves {
+    set name [$inst getName]
+    set input [clock_late_arrival [sta::find_pin $name/A] slow]
+    set output [clock_late_arrival [sta::find_pin $name/Y] slow]
+    if {$input eq "" || $output eq ""} continue
+    dict set stages $name [list [expr {$output - $input}] [get_property [get_pins $name/Y] slew_max]]
+  }
+  return $stages
+}
+
+if {[info exists ::env(RWB_CLOCK_LEAF_SIZES)]} {
+  set db [ord::get_db]
+  set sizes [lmap name $::env(RWB_CLOCK_LEAF_SIZES) {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      error "leaf sizing: no cell $name"
+    }
+    set master
+  }]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm isClocked] \
+          && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+  set own [dict create]
+  foreach inst $leaves {
+    dict set own [$inst getName] [$inst getMaster]
+  }
+  set own_stages [leaf_stages $leaves]
+  set tables {}
+  foreach master $sizes {
+    foreach inst $leaves {
+      $inst swapMaster $master
+    }
+    lappend tables [leaf_stages $leaves]
+  }
+  set resized 0
+  foreach inst $leaves {
+    set name [$inst getName]
+    set master [dict get $own $name]
+    $inst swapMaster $master
+    if {![dict exists $own_stages $name]} continue
+    lassign [dict get $own_stages $name] delay slew
+    set slew_cap [expr {max($slew, $::env(RWB_CLOCK_LEAF_SLEW))}]
+    foreach size $sizes table $tables {
+      if {[$size getArea] >= [$master getArea] || ![dict exists $table $name]} continue
+      lassign [dict get $table $name] size_delay size_slew
+      if {$size_delay <= $delay + $::env(RWB_CLOCK_LEAF_DELAY) && $size_slew <= $slew_cap} {
+        $inst swapMaster $size
+        incr resized
+        break
+      }
+    }
+  }
+  set counts [dict create]
+  foreach inst $leaves {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  puts "leaf sizing: $resized of [llength $leaves] leaves smaller: [join [lmap {master count} $counts {string cat "$count $master"}] {, }]"
+}
 
 # The top's spine registers come back to the slices' latency by a delay chain between the end of
 # the trunk's centre run and the spine's root.

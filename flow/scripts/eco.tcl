@@ -9,7 +9,7 @@
 source $::env(RWB_SCRIPTS)/corners.tcl
 # The extra hold uncertainty at the slices' clk pins stands for the trunk's wires that the
 # estimates lack; here the wires are extracted, so the SDC's own uncertainty holds.
-unset -nocomplain ::env(RWB_MACRO_HOLD_UNCERTAINTY)
+unset -nocomplain ::env(RWB_MACRO_HOLD_UNCERTAINTY) ::env(RWB_SRAM_HOLD_UNCERTAINTY)
 set out_dir [file dirname $::env(RWB_OUT)]
 exec env RWB_IN=$::env(RWB_IN) RWB_SPEF=$out_dir/eco.spef \
   openroad -no_splash -no_init -exit $::env(RWB_SCRIPTS)/extract.tcl > $out_dir/logs/eco_extract.log 2>@1
@@ -25,6 +25,7 @@ foreach corner {slow fast} {
 }
 read_tree_sdc
 report_corners "routed"
+write_endpoint_slacks $out_dir/slacks/routed
 puts [format "routed: %d slew, %d capacitance violations" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
@@ -141,7 +142,7 @@ if {$hold_repair || [llength $respaced]} {
     if {[info exists ::env(RWB_ECO_HOLD_MARGIN)]} {
       set hold_margin $::env(RWB_ECO_HOLD_MARGIN)
     }
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+    repair_hold -hold_margin $hold_margin -max_buffer_percent 10
   }
   set added {}
   foreach inst [$block getInsts] {
@@ -206,7 +207,9 @@ if {$hold_repair || [llength $respaced]} {
     if {$inst eq "NULL"} {
       error "eco: no instance $inst_name"
     }
-    # the cell's own nets and those of its neighbours, whose wires may cover the pin
+    # the cell's own nets and those of its neighbours, whose wires may cover the pin, with new
+    # global routes: rerouted on their old guides, the slice's first such retry kept 53 markers
+    global_route -start_incremental
     set box [$inst getBBox]
     set reach [expr {2 * [$block getDbUnitsPerMicron]}]
     set freed {}
@@ -223,12 +226,13 @@ if {$hold_repair || [llength $respaced]} {
         lappend freed [$net getName]
       }
     }
+    global_route -end_incremental
     puts "eco hold: DRT-1231 at $inst_name, rerouting [llength $freed] nets of it and its neighbours, attempt [expr {$attempt + 1}]"
   }
-  # The router's markers: on the fourth routed top's hold ECO it kept 749 spacing markers, every one
-  # beside a clock net of the tree's non-default rule (twice the LEF's spacing), to the rails,
-  # to signals and to other clock nets, where the full route had none; sign-off's routing check,
-  # which holds such nets to the LEF's spacing, passed that database. Any other marker stops here.
+  # Any marker that the router leaves stops the stage. The 749 spacing markers that the fourth
+  # routed top's ECO kept were in its full route already, which a router session read back
+  # counted although the full route's own report had none; they lay between the M1 and M2 rails
+  # and root nets of the tree builder's rule, which cts.tcl now confines to the clock's layers.
   source $::env(RWB_SCRIPTS)/route_violations.tcl
   route_violations $out_dir/eco_route_drc.rpt
   set moved {}

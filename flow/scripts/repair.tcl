@@ -22,7 +22,7 @@ repair_timing -setup -setup_margin $::env(RWB_SETUP_MARGIN) -repair_tns 100
 report_corners "after setup repair"
 
 # Hold buffers go in last, and setup stays met while they do.
-repair_timing -hold -hold_margin $::env(RWB_HOLD_MARGIN) -max_buffer_percent 40
+repair_hold -hold_margin $::env(RWB_HOLD_MARGIN) -max_buffer_percent 40
 report_corners "after hold repair"
 
 detailed_placement
@@ -31,5 +31,6 @@ estimate_with_trunk -placement
 read_tree_sdc
 report_corners "legal"
 report_design_area
+write_endpoint_slacks [file dirname $::env(RWB_OUT)]/slacks/repair
 
 write_db $::env(RWB_OUT)

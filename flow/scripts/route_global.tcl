@@ -37,7 +37,7 @@ if {$setup_short || $hold_short || $slew_repair} {
     repair_design
   }
   repair_timing -setup -setup_margin $::env(RWB_SETUP_MARGIN) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(RWB_HOLD_MARGIN)
+  repair_hold -hold_margin $::env(RWB_HOLD_MARGIN)
 
   # Timing repair can leave a long net on a weak driver after design repair. On the second
   # routed slice one BUFx2 drove 214 um of wire and ten loads, at 0.44 ns of slew.
@@ -53,5 +53,6 @@ if {$setup_short || $hold_short || $slew_repair} {
   report_corners "after repair"
 }
 report_design_area
+write_endpoint_slacks [file dirname $::env(RWB_OUT)]/slacks/global_route
 
 write_db $::env(RWB_OUT)
