@@ -289,6 +289,26 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - -
      - 749 spacing markers, the same as the hold ECO's router kept, each beside a net of the tree's rule
      - -
+   * - *Area and power recovery, first pass*
+     - 638a565
+     - rwb_slice
+     - detailed route (three slices on the new flow; ECO stopped on router markers)
+     - +54.4 at SS routed (leaves sized, rule kept)
+     - 0
+     - +0.1 at FF routed; clock 292.7 ps insertion, 105.1 ps skew at SS: over the 260 / 80 ps share
+     - 0
+     - 0 after detailed route
+     - 667 hold cells (HB4xp67), against 2,095 BUFx2 at the same stage of release 1.2
+   * - *Area and power recovery, first pass*
+     - 638a565
+     - rwb_top
+     - one detailed-route pass over release 1.2's full route, the tree's rule confined to M4 to M7
+     - -
+     - -
+     - -
+     - -
+     - 0 markers, where the builder's rule gave 749
+     - -
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL* and *Bench and mutants,
 survivors on the frozen RTL*.

@@ -31,6 +31,15 @@ slice with 29 (*Sign-off of the fourth routed top*; the slice's run in
 *Sign-off of the third routed top*), and *Onida-RWB releases*
 (`doc/release.rst`), section Release 1.2, lists what the release holds.
 
+Work towards release 1.3, the recovery of hold cells and clock power, is under way on `main`
+(*Area and power recovery, first pass*): the kit's delay cells for hold repair, repair margins
+derived from the measured gap between each stage's estimates and the routes, sized clock leaves
+and smaller delay stages in the top's clock, stage tables of endpoint slack, and a router-marker
+check without exemptions. `main`'s flow therefore no longer rebuilds release 1.2's databases, and
+neither level is signed off on it yet: the figures below are release 1.2's, built from tag
+`v1.2`, which stays buildable. The first slices on the new flow and what they showed are in that
+record; the top has been taken through its tree only.
+
 ## Targets and measured results
 
 Figures name the commit and the run (record in `runs/`) that made them. "Open"
@@ -123,10 +132,11 @@ and its hold ECO 75. The hold ECO (`eco.tcl`) destroys the wires of only the
 nets that its buffers touch, starts the router again with the nets around a
 pin that it finds without an access point (DRT-1231), reports how many other
 nets the router changed (36 of 24,532 on the slice, 314 of 45,280 on the top)
-and stops on any router marker but a spacing beside a net with a non-default
-rule, which sign-off's routing check judges by the LEF (`route_violations.tcl`).
-It is on for the slice, below 8 ps of hold, and for the top below 0 ps with a
-margin of 4 ps (*Top, fourth routing*).
+and stops on any router marker (`route_violations.tcl`; up to release 1.2 it let
+spacing markers beside nets of the tree's rule stand).
+It is on for the slice below 1 ps of hold (8 ps at release 1.2) and for the top
+below 0 ps, each with a margin of 4 ps (*Top, fourth routing*; *Area and power
+recovery, first pass*).
 
 Other targets: `make bench-p2` (the bench at P = 2, outside sign-off), `make place-slice`, `make place-top`, `make early`,
 `make bench`, `make mutants`, `make clock-report-slice`, `make bump-sources`, `make clock-picture`
