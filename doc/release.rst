@@ -2,6 +2,158 @@
 Onida-RWB releases
 =========================
 
+Release 1.3
+===========
+
+Release 1.3 of Onida-RWB is tagged ``v1.3``, on the commit that records its runs. The RTL is the
+frozen RTL of commit ``7f4ed8c`` and the testbench is unchanged; both levels are rebuilt by the
+flow of *Area and power recovery, first pass* and *Area and power recovery, second pass*, which
+recovers hold cells and clock power.
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Database
+     - Sign-off
+   * - ``rwb_slice``
+     - *Area and power recovery, second pass*, built at ``3df922f``; rebuilt byte for byte from a
+       clean checkout of ``601d2d1``
+     - SIGNOFF PASS, 29 checks, its 19 recorded figures compared, also with ``--release``
+       (*Sign-off from a clean checkout, release 1.3*); earlier SIGNOFF PASS, 28 checks, with
+       ``--record`` (``c8a66f9``)
+   * - ``rwb_top``
+     - *Area and power recovery, second pass*, built at ``5ed28e8``; rebuilt byte for byte from a
+       clean checkout of ``601d2d1``
+     - SIGNOFF PASS, 30 checks, its 20 recorded figures compared, also with ``--release``
+       (*Sign-off from a clean checkout, release 1.3*); earlier SIGNOFF PASS, 29 checks, with
+       ``--record`` (``2cf7a2d``)
+
+Both levels are signed off and ``signoff/pending`` is empty. ``make signoff`` in a fresh clone
+with an empty build folder rebuilt both levels in 3 h 6 min, gave SIGNOFF PASS at both and passed
+every own check: flat timing in all four modes (setup +14.4 ps at SS, hold +4.0 ps at FF), the
+clock targets (insertion 544.2 ps, engine skew 61.2 ps at SS, clock-pin slew 45.4 ps at TT), the
+gate-level reset, BIST (5,480 core cycles, seeded macros 6 and 17 reported), scan shift, capture
+and at-speed runs, and ``make check-targets`` (IR sum 2.543%, 129,956 placed cells). ``make
+handoff`` then built the hand-off in the same clone.
+
+What changed since 1.2
+----------------------
+
+Against the release run of 1.2 (*Sign-off from a clean checkout*); the figures of 1.3 are those
+of *Area and power recovery, second pass*, which the clean run reproduced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - release 1.2
+     - release 1.3
+   * - placed cells, slice / top / engine (sign-off's ``placed_cells``)
+     - 24,170 / 44,075 / 140,755
+     - 22,227 / 41,048 / 129,956 (-7.7%; the customer's estimate is about 124,000)
+   * - hold cells, slice / top / engine
+     - 2,248 / 4,308 / 13,300, all BUFx2
+     - 325 HB4xp67 / 1,270 HB4xp67 and 10 BUFx2 / 2,580 (19%)
+   * - clock buffers, slice
+     - 46 tree and 360 leaf BUFx12 in SLVT, 7 clock gates
+     - 46 tree BUFx12 in SLVT; leaves 196 BUFx6f and 62 BUFx4f in LVT, 88 BUFx4f, 12 BUFx6f and 2
+       BUFx8 in SLVT; 7 clock gates
+   * - clock buffers, top
+     - 33 trunk, 38 delay stages, 166 tree and 1,027 leaf BUFx16f in SLVT; 59 clock gates
+     - 33 trunk, 4 BUFx16f and 35 BUFx2 delay stages, 166 tree BUFx16f, all SLVT; leaves 630
+       BUFx4f, 184 BUFx6f, 66 BUFx10, 15 BUFx12f and 2 BUFx12 in SLVT, 101 BUFx4f and 29 BUFx6f
+       in LVT; 59 clock gates
+   * - sign-off power at TT on the workload, slice: clock / sequential / combinational / SRAM
+       (SRAM an estimate)
+     - 2.942 / 3.308 / 2.528 / 27.330 mW
+     - 1.731 / 3.312 / 2.232 / 27.330 mW
+   * - the same, top's own cells (SRAM an estimate, the top's three SRAMs)
+     - 7.512 / 6.443 / 7.056 / 18.561 mW (its routed top before the hold ECO)
+     - 4.905 (-34.7%) / 6.451 / 6.412 / 18.563 mW
+   * - setup at SS / hold at FF, slice (sign-off, worst mode)
+     - +155.5 / +9.6 ps
+     - +150.9 / +4.3 ps
+   * - setup at SS / hold at FF, top (sign-off, worst mode)
+     - +20.9 / +4.9 ps
+     - +17.5 / +2.5 ps
+   * - setup at FF / hold at SS (sign-off, func), slice; top
+     - not in the record; top hold at SS +31.0 ps
+     - +261.8 / +17.6 ps; +116.4 / +21.6 ps
+   * - setup at SS / hold at FF, flat engine (four modes)
+     - +16.9 / +4.6 ps
+     - +14.4 / +4.0 ps
+   * - insertion / engine skew at SS; slice skew
+     - 569.4 / 80.7 ps; slice 63.3 ps
+     - 544.2 / 61.2 ps; slice 52.7 ps alone, 52.3 ps in the engine
+   * - clock-pin slew at TT, top / slice
+     - 27.6 / 22.7 ps
+     - 45.4 / 27.1 ps (limit 60)
+   * - static IR drop, slice / top (VDD, VSS); R7 sum at 1.25 times the power
+     - 0.353, 0.306% / 1.813, 1.826%; 2.724%
+     - 0.285, 0.240% / 1.737, 1.749%; 2.543%
+   * - router markers after detailed route / after the ECO
+     - 0 / 749 kept beside the tree's rule at the top
+     - 0 / 0 at both levels
+
+The changes (*Area and power recovery, first pass* and *second pass*):
+
+* Hold repair has the kit's hold cells (``HB1xp67`` to ``HB4xp67``); setup repair and resizing do
+  not. Each excluded cell class is named in ``flow/flow.mk`` with its reason, in place of the
+  platform's stock list.
+* Each hold-repair margin is derived from the measured gap between the estimate at its stage and
+  the routed extraction, per corner and level, beside the setting: hold 5 ps at the top (was
+  12) and 6 ps in the slice (was 14), slice setup 0 (was 20), 29 ps of hold uncertainty at the
+  slices' pins at the top (was 20) and 26 ps at the top's SRAM inputs (new; release 1.2 left
+  those to its ECO). The top's setup margin stays at 20 ps.
+* The slice's tree above its leaves is routed and extracted ahead of every other net (stage
+  ``4_2_tree``), as the top's trunk is; the global router had sent a tree net round a bank on M3.
+* The leaf buffers of both levels are sized for the load and span of their clusters, in LVT
+  where the stage delay allows; the top's tap delays are re-derived on the new leaves.
+* The tree's non-default rule applies on M4 and above only, so leaf wiring beside the M1 and M2
+  rails is judged by the LEF's spacing; the hold ECO stops on any router marker.
+* Records: *Area and power recovery, first pass*, *Area and power recovery, second pass*,
+  *Sign-off from a clean checkout, release 1.3*.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - TAP output budget
+     - its reference edge (TDO launched on the falling edge of TCK) waits for the customer's
+       confirmation (design review S5)
+   * - margins
+     - every timing figure is met, but the top's hold at FF rests on 2.5 ps (release 1.2: 4.9),
+       its setup at SS on 17.5 ps (20.9) and the flat engine's on 14.4 and 4.0 ps (16.9 and 4.6)
+   * - router markers beside the tree's rule
+     - with the rule confined to M4 and up, no level has a router marker after its full route or
+       its ECO, and the ECO stops on any marker. Why release 1.2's full route counted 0 where one
+       router pass over the same wires counted 749 (each on M1 to M3, beside a net of the
+       builder's rule) was not found. The markers were the rule's spacing where root nets reach
+       their pins beside the M1 and M2 rails (*Router markers on the fourth routed top*, *Area and
+       power recovery, first pass*); the confined rule removes them but does not explain the
+       count.
+   * - SLVT in the top's clock
+     - 897 of the top's 1,027 leaves stay in SLVT, where the leaf sizing found LVT more than 2 ps
+       a stage slower; the trunk and the tree's inner buffers stay BUFx16f in SLVT. Insertion has
+       50.8 ps left against 595 ps, which was not tried for LVT leaves.
+
+Contents
+--------
+
+As in release 1.1 below, from the databases above: ``make handoff`` was run in the clean clone at
+``601d2d1`` after ``make signoff`` (*Onida-RWB hand-off views*).
+
+
 Release 1.2
 ===========
 

@@ -221,7 +221,8 @@ What follows
 ------------
 
 * ``make signoff`` from a clean checkout of ``main``, then ``make handoff``, release notes 1.3
-  and the tag ``v1.3``. Not run in this pass. ``make handoff`` on this pass's databases (the
+  and the tag ``v1.3``. Not run in this pass; run at ``601d2d1`` for release 1.3 (*Sign-off
+  from a clean checkout, release 1.3*), which rebuilt this pass's databases byte for byte. ``make handoff`` on this pass's databases (the
   working build, not a clean checkout) passes for both levels, the scan definitions as committed.
 * The top's hold at FF rests on 2.5 ps and the flat engine's on 4.0 ps, less than release 1.2's
   4.9 and 4.6 ps; a top ECO floor above 0 ps would buy margin for a few cells.

@@ -329,6 +329,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 0 router markers after detailed route and after the ECO; DRC and LVS pass
      - 41,048 placed cells, 1,280 hold cells; engine 129,956 cells, 2,580 hold cells
+   * - *Sign-off from a clean checkout, release 1.3*
+     - 601d2d1
+     - both
+     - ``make signoff`` from an empty build: SIGNOFF PASS at both levels (29 and 30 checks) and every own check, in 3 h 6 min
+     - +17.5 top, +150.9 slice, all four modes; flat engine +14.4
+     - 0
+     - +2.5 top, +4.3 slice, at FF; flat +4.0
+     - -
+     - 0 router markers after each full route and after each ECO; DRC and LVS pass
+     - the same databases as *Area and power recovery, second pass*, byte for byte
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL* and *Bench and mutants,
 survivors on the frozen RTL*.

@@ -13,28 +13,31 @@ controls. Nineteen SRAMs sit behind our own wrappers.
 
 The routed clock nets of the top, the trunk on M6 and M7 in red and blue: `runs/rwb_top_clock.png`.
 
-Both levels are **signed off** on `main`'s flow, which recovers hold cells and clock power on
-the frozen RTL (commit `7f4ed8c`): `rwb_slice` gives SIGNOFF PASS with 28 checks (built at
-`3df922f`, figures recorded at `c8a66f9`) and `rwb_top` SIGNOFF PASS with 29 (built at
-`5ed28e8`, its figures recorded by that run), both in *Area and power recovery, second
-pass*. The project's own checks pass on the routed netlists of both levels: flat
-timing in all four modes (setup +14.4 ps at SS, hold +4.0 ps at FF), the clock targets
-(insertion 544.2 ps, engine skew 61.2 ps at SS), `make check-targets`, and the gate-level reset,
-BIST, scan shift, capture and at-speed runs. `signoff/pending` is empty. Against release 1.2 the
-engine has 129,956 placed cells instead of 140,755, 2,580 hold cells instead of 13,300, and the
-top's clock power in the sign-off power run is 4.905 mW instead of 7.512 mW.
+Release 1.3 (tag `v1.3`) is **signed off** at both levels. It is built on the frozen RTL (commit
+`7f4ed8c`) by the flow that recovers hold cells and clock power (*Area and power recovery, first
+pass* and *second pass*). `make signoff` in a fresh clone of commit `601d2d1` with an empty build
+folder rebuilt both levels in 3 h 6 min, byte for byte the databases of the working build, and
+ended with "signed off: both levels and every own check" (*Sign-off from a clean checkout,
+release 1.3*): `rwb_slice` SIGNOFF PASS with 29 checks and `rwb_top` SIGNOFF PASS with 30, each
+with its recorded figures compared, and the project's own checks on the routed netlists of both
+levels: flat timing in all four modes (setup +14.4 ps at SS, hold +4.0 ps at FF), the clock
+targets (insertion 544.2 ps, engine skew 61.2 ps at SS), `make check-targets`, and the gate-level
+reset, BIST, scan shift, capture and at-speed runs. `signoff run --release` of each level in the same clone passes too, and `make handoff` after it. `signoff/pending` is empty.
+Against release 1.2 the engine has 129,956 placed cells instead of 140,755, 2,580 hold cells
+instead of 13,300, and the top's clock power in the sign-off power run is 4.905 mW instead of
+7.512 mW; *Onida-RWB releases* (`doc/release.rst`), section Release 1.3, has the full before and
+after table.
 
-Release 1.3 is not made yet: `make signoff` has not been run from a clean checkout of `main`, nor
-`make handoff` after it. Release 1.2 (tag `v1.2`, commit `555188c`) stays the released design and
-stays buildable from its tag: `make signoff` from a clean checkout at `1783816` rebuilt it in
-3 h 22 min, byte for byte, with SIGNOFF PASS at both levels (*Sign-off from a clean checkout*),
-and *Onida-RWB releases* (`doc/release.rst`), section Release 1.2, lists what it holds. The
-figures of release 1.2 stand beside `main`'s in *Area and power recovery, second pass*.
+Release 1.2 (tag `v1.2`, commit `555188c`) stays buildable from its tag: `make signoff` from a
+clean checkout at `1783816` rebuilt it in 3 h 22 min, byte for byte, with SIGNOFF PASS at both
+levels (*Sign-off from a clean checkout*).
 
 ## Targets and measured results
 
 Figures name the commit and the run (record in `runs/`) that made them. "Open"
-means not yet measured or not yet met.
+means not yet measured or not yet met. The release run of 1.3 at `601d2d1` rebuilt
+the databases of `3df922f` (slice) and `5ed28e8` (top) byte for byte and gave the same
+sign-off and own-check figures (*Sign-off from a clean checkout, release 1.3*).
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
@@ -57,7 +60,7 @@ means not yet measured or not yet met.
 | slice about 27,000 cells, top about 16,000 | slice 22,227 at P = 4 (the largest P), top 41,048, both routed | as above | off the estimates (see below) |
 | four balanced chains a level within 2%, lockup latches, shift through all 20 | slice 1204/1204/1203/1204, 7 lockups; top 2593/2593/2592/2593, 57 lockups, laid from each `scan_in` pin to its `scan_out` pin; 20 of 20 chains shift on the routed netlists, every flop's state checked against the committed scan definitions (`doc/scan/`) | `scan_report.tcl` in the back end; `make gate-scan-shift` | met |
 | no unknown captured in capture mode; at-speed launch and capture | 0 of 29,631 scan flops capture an unknown on the routed netlists; `scan_en` stepped at 1 ns at the port: both levels leave shift on the same edge, and 0 of 29,631 unloaded bits differ from the reference, on the routed netlists | `make gate-capture`; `make gate-atspeed` (*Area and power recovery, second pass*) | met |
-| DRC and LVS, full sign-off in four modes | slice (`3df922f`): SIGNOFF PASS, 28 checks; top (`5ed28e8`): SIGNOFF PASS, 29 checks; `make signoff` from a clean checkout of `main` not yet run (release 1.2 passed it at `1783816`) | `signoff run --record` of each level (*Area and power recovery, second pass*) | met on `main`; clean-checkout run open |
+| DRC and LVS, full sign-off in four modes | clean checkout of `601d2d1`: slice SIGNOFF PASS, 29 checks, top SIGNOFF PASS, 30 checks, each with its 19 or 20 recorded figures equal; every own check passes; `signoff run --release` passes at both levels | `make signoff` (*Sign-off from a clean checkout, release 1.3*); figures recorded by `signoff run --record` at `3df922f` and `5ed28e8` (*Area and power recovery, second pass*) | met; release 1.3 |
 
 The slice is smaller than the customer's estimate even at P = 4, the top of
 the range, because P moves the slice by only about 2% (19,213 cells at P = 2
@@ -116,8 +119,8 @@ R7). Independent steps run side by side: the top's synthesis and placement
 beside the slice's layout (`make -j2 backend-slice place-top`), the slice's
 sign-off beside the top's layout, and the own checks beside the top's
 sign-off; each stage keeps its pinned thread count, so the order changes no
-result. From a clean checkout it took 3 h 22 min (*Sign-off from a clean
-checkout*). Every file that a stage's key hashes is also its prerequisite,
+result. From a clean checkout it took 3 h 6 min at `601d2d1` (*Sign-off from a
+clean checkout, release 1.3*; release 1.2's took 3 h 22 min). Every file that a stage's key hashes is also its prerequisite,
 and a missing one fails the key. On this machine, on `main`, the slice's tree
 routed ahead of the other nets took 8 minutes at 8 threads, its detailed routing
 23 minutes, its ECO 9 minutes and its sign-off run 18 minutes at 3; the top's
