@@ -117,7 +117,8 @@ The changes (*Area and power recovery, first pass* and *second pass*):
 * The tree's non-default rule applies on M4 and above only, so leaf wiring beside the M1 and M2
   rails is judged by the LEF's spacing; the hold ECO stops on any router marker.
 * Records: *Area and power recovery, first pass*, *Area and power recovery, second pass*,
-  *Sign-off from a clean checkout, release 1.3*.
+  *Sign-off from a clean checkout, release 1.3*, *Router markers beside the tree's rule: the
+  cause*.
 
 Open items
 ----------
@@ -136,12 +137,13 @@ Open items
        its setup at SS on 17.5 ps (20.9) and the flat engine's on 14.4 and 4.0 ps (16.9 and 4.6)
    * - router markers beside the tree's rule
      - with the rule confined to M4 and up, no level has a router marker after its full route or
-       its ECO, and the ECO stops on any marker. Why release 1.2's full route counted 0 where one
-       router pass over the same wires counted 749 (each on M1 to M3, beside a net of the
-       builder's rule) was not found. The markers were the rule's spacing where root nets reach
-       their pins beside the M1 and M2 rails (*Router markers on the fourth routed top*, *Area and
-       power recovery, first pass*); the confined rule removes them but does not explain the
-       count.
+       its ECO, and the ECO stops on any marker. Cause of release 1.2's 749 (*Router markers
+       beside the tree's rule: the cause*): the full route writes each ruled net's pin-access
+       stubs on M1 without the rule, and a later router session applies the net's rule to the
+       same shapes, beside the M1 and M2 rails. Left open: the ECO's count of untouched nets
+       "changed by the router" compares encodings, so the top's 179 are rewrites of the rule's
+       nets with their shapes unchanged; comparing shapes changes the ECO stage's key and waits
+       for the next rebuild.
    * - SLVT in the top's clock
      - 897 of the top's 1,027 leaves stay in SLVT, where the leaf sizing found LVT more than 2 ps
        a stage slower; the trunk and the tree's inner buffers stay BUFx16f in SLVT. Insertion has

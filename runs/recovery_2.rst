@@ -134,7 +134,8 @@ SLVT and 101 BUFx4f and 29 BUFx6f in LVT, and the taps 35 BUFx2 delay stages; re
 HB4xp67 (hold at FF before repair -49.5 ps), global-route repair 253 more and 10 BUFx2 (before it
 -7.3 ps), and the hold ECO 6 (before it -5.0 ps). Detailed routing took 55 minutes with 0 markers
 (16,061 after the first pass, 1,563 after the second, 0 after the last), and the ECO 27 minutes:
-its router moved 179 of 42,420 untouched nets and ended with 0 markers, so the marker check, which
+its router rewrote 179 of 42,420 untouched nets (the nets of the tree's rule, shape for shape
+the same: *Router markers beside the tree's rule: the cause*) and ended with 0 markers, so the marker check, which
 now stops on any marker, passed. With the tree's rule confined to M4 and up, none of release
 1.2's 749 markers came back.
 

@@ -339,6 +339,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - -
      - 0 router markers after each full route and after each ECO; DRC and LVS pass
      - the same databases as *Area and power recovery, second pass*, byte for byte
+   * - *Router markers beside the tree's rule: the cause*
+     - 6279578
+     - rwb_top
+     - one router pass over release 1.2's full route, and release 1.3's route and ECO, compared net by net (scratch sessions)
+     - -
+     - -
+     - -
+     - -
+     - the 749 markers lie on the full route's own shapes (11,085 shapes of 183 nets, equal); the full route writes the rule's pin-access stubs on M1 without the rule, a later session applies it
+     - -
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL* and *Bench and mutants,
 survivors on the frozen RTL*.

@@ -28,7 +28,9 @@ The run
      - 03:12
      - 1 h 50 min (tree 226 s, trunk 419 s, repair 147 s, global route 189 s, detailed route
        3,710 s with 0 markers, hold ECO 1,860 s)
-     - PASS; ECO: ``route violations: none``, 179 of 42,420 untouched nets changed by its router
+     - PASS; ECO: ``route violations: none``, 179 of 42,420 untouched nets rewritten by its
+       router (the tree's rule's nets, same shapes: *Router markers beside the tree's rule: the
+       cause*)
    * - ``signoff run signoff/rwb_slice.toml``, beside ``layout_top``
      - 03:12
      - 20 min

@@ -127,8 +127,10 @@ routed ahead of the other nets took 8 minutes at 8 threads, its detailed routing
 detailed routing took 55 minutes at 12 threads and its hold ECO 27. The hold ECO
 (`eco.tcl`) destroys the wires of only the nets that its buffers touch, starts the
 router again with the nets around a pin that it finds without an access point
-(DRT-1231), reports how many other nets the router changed (0 of 22,852 on the
-slice, 179 of 42,420 on the top) and stops on any router marker
+(DRT-1231), reports how many other nets' wires the router rewrote (0 of 22,852 on the
+slice, 179 of 42,420 on the top: the nets of the tree's rule, each with the same shapes, so the
+count compares encodings, not geometry; *Router markers beside the tree's rule: the cause*) and
+stops on any router marker
 (`route_violations.tcl`; up to release 1.2 it let spacing markers beside nets of
 the tree's rule stand).
 It is on for the slice below 1 ps of hold (8 ps at release 1.2) and for the top
