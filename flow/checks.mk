@@ -137,8 +137,11 @@ check-targets:
 	  RWB_ENGINE_CELLS=$(CHECK_ENGINE_CELLS) RWB_ENGINE_CELLS_TOLERANCE_PCT=$(CHECK_ENGINE_CELLS_TOLERANCE_PCT) \
 	  RWB_TOP_REPORT=$(CHECKS_TOP_REPORT) RWB_SLICE_REPORT=$(CHECKS_SLICE_REPORT) \
 	  RWB_IR_POWER_SCALE=$(CHECK_IR_POWER_SCALE) RWB_MAX_IR_PCT=$(CHECK_MAX_IR_PCT) \
+	  RWB_SPARE_CLUSTER="$(SPARE_CLUSTER)" RWB_SPARE_PITCH=$(SPARE_PITCH) \
 	  $(CHECKS_RUN) flow/scripts/check_targets.tcl > $(CHECKS_BUILD)/check_targets.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|  ir|layout and IR)' $(CHECKS_BUILD)/check_targets.log; \
+	test "$$(grep -cE '^(PASS|FAIL) spare' $(CHECKS_BUILD)/check_targets.log)" -ge 6 \
+	  || { echo "FAIL spares: no complete report in $(CHECKS_BUILD)/check_targets.log"; status=1; }; \
 	grep -q '^layout and IR targets: every one met' $(CHECKS_BUILD)/check_targets.log || status=1; \
 	grep -q '^layout and IR targets: ' $(CHECKS_BUILD)/check_targets.log \
 	  || echo "FAIL layout and IR targets: no complete report in $(CHECKS_BUILD)/check_targets.log"; \
@@ -152,3 +155,14 @@ check-targets:
 	  test "$$(grep -cE '^PASS scan/' $$log)" -eq 6 || status=1; \
 	done; \
 	exit $$status
+
+# The spare check (check_spares.tcl, in check-targets) on the placed slice as it is and on copies
+# spoilt one way each (an output loaded, an input open, one type gathered in a corner, one type
+# missing): it must pass on the first and fail on the others.
+.PHONY: test-spare-check
+test-spare-check: $(SLICE_DIR)/3_2_detail_place.odb
+	@mkdir -p $(CHECKS_BUILD)
+	@env RWB_SCRIPTS=flow/scripts RWB_IN=$< RWB_SPARE_CLUSTER="$(SPARE_CLUSTER)" RWB_SPARE_PITCH=$(SPARE_PITCH) \
+	  $(CHECKS_RUN) tests/flow/spares.tcl > $(CHECKS_BUILD)/test_spare_check.log 2>&1; \
+	  status=$$?; grep -E '^PASS spare check|^FAIL spare check' $(CHECKS_BUILD)/test_spare_check.log; \
+	  test "$$(grep -c '^PASS spare check' $(CHECKS_BUILD)/test_spare_check.log)" -eq 5 && test $$status -eq 0

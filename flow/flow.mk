@@ -29,6 +29,38 @@ TOP_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
 SLICE_REPAIR_SETUP ?= 0
 TOP_REPAIR_SETUP ?= 1
 
+# Spare cells for metal-only fixes, placed after global placement (spare_cells.tcl; specification,
+# Spare cells and the metal revision). The pitch is the detour that a fix can afford: a spare
+# reached over d um and driving d um back adds two legs of wire at 0.174 fF/um and 0.031 kohm/um
+# (M3, layer_rc.tcl) behind an x1 drive of 5.1 ps/fF (NAND2x1 rising at SS, Liberty), about
+# 1.78 d + 0.0054 d^2 ps, which stays within 50 ps, a twentieth of the cycle, up to d = 26 um.
+# The margin covers a cluster's half width (1.6 um) and legalisation.
+SPARE_PITCH ?= 25
+SPARE_MARGIN ?= 2
+# One cluster: two-input gates and inverters for control terms, AOI and OAI cells, an AO22 as the
+# mux (the kit has none; the cluster's inverter gives the complement of the select), a buffer and
+# the kit's largest delay cell for a rerouted net's timing, and a core-clock flop for a state bit.
+SPARE_CLUSTER ?= NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+  INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AO22x1_ASAP7_75t_L \
+  BUFx4_ASAP7_75t_L HB4xp67_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L
+# Kept from macros beyond their 2 um row cut, from channels (gaps between macros up to the
+# specification's 10 um) and from the clock's entry, in um
+SPARE_KEEPOUT ?= 1
+SPARE_CHANNEL_MAX ?= 10
+SPARE_ENV = RWB_SPARE_PITCH=$(SPARE_PITCH) RWB_SPARE_MARGIN=$(SPARE_MARGIN) RWB_SPARE_CLUSTER="$(SPARE_CLUSTER)" \
+  RWB_SPARE_KEEPOUT=$(SPARE_KEEPOUT) RWB_SPARE_CHANNEL_MAX=$(SPARE_CHANNEL_MAX)
+# The top: clusters at half spacing beside the register bank, the scoreboard and the packer's
+# control (its registers other than the FIFOs, the beat and the header's store), APB-clock flops
+# with reset beside the register bank, and the revision's tie cells there (rwb_revision.sv).
+TOP_SPARE_DENSE ?= u_ctrl.u_regs.* u_scoreboard.* u_packer.*
+TOP_SPARE_DENSE_EXCLUDE ?= u_packer.g_fifo* u_packer.beat_data* u_packer.low_q* u_packer.u_header.*
+TOP_SPARE_DENSE_MIN ?= 8
+TOP_SPARE_APB ?= apb_pclk DFFASRHQNx1_ASAP7_75t_L 4
+TOP_REVISION ?= u_ctrl.u_regs.u_revision.*
+TOP_SPARE_ENV = RWB_SPARE_DENSE="$(TOP_SPARE_DENSE)" RWB_SPARE_DENSE_EXCLUDE="$(TOP_SPARE_DENSE_EXCLUDE)" \
+  RWB_SPARE_DENSE_MIN=$(TOP_SPARE_DENSE_MIN) RWB_SPARE_APB="$(TOP_SPARE_APB)" RWB_SPARE_BANK="u_ctrl.u_regs.*" \
+  RWB_REVISION="$(TOP_REVISION)" RWB_TRUNK_MASTERS=rwb_slice
+
 # Levels that check-floorplan holds to their targets.
 FLOORPLAN_LEVELS ?= rwb_slice rwb_top
 
@@ -159,7 +191,8 @@ $(eval $(call openroad_stage,$(SLICE_DIR),2_3_tapcell,tapcell.tcl,$(SLICE_DIR)/2
 $(eval $(call openroad_stage,$(SLICE_DIR),2_4_pdn,pdn_slice.tcl,$(SLICE_DIR)/2_3_tapcell.odb,,$(SLICE_ENV)))
 $(eval $(call openroad_stage,$(SLICE_DIR),3_1_global_place,global_place.tcl,$(SLICE_DIR)/2_4_pdn.odb,flow/sdc/rwb_slice.sdc,\
   $(SLICE_ENV) RWB_PLACE_DENSITY=$(SLICE_PLACE_DENSITY) RWB_REPAIR_SETUP=$(SLICE_REPAIR_SETUP)))
-$(eval $(call openroad_stage,$(SLICE_DIR),3_2_detail_place,detail_place.tcl,$(SLICE_DIR)/3_1_global_place.odb,,$(SLICE_ENV)))
+$(eval $(call openroad_stage,$(SLICE_DIR),3_1_spares,spare_cells.tcl,$(SLICE_DIR)/3_1_global_place.odb,,$(SLICE_ENV) $(SPARE_ENV)))
+$(eval $(call openroad_stage,$(SLICE_DIR),3_2_detail_place,detail_place.tcl,$(SLICE_DIR)/3_1_spares.odb,,$(SLICE_ENV)))
 
 $(eval $(call placement_reports,$(SLICE_DIR),rwb_slice,$(SLICE_ENV)))
 
@@ -220,8 +253,9 @@ $(eval $(call openroad_stage,$(TOP_DIR),2_3_tapcell,tapcell.tcl,$(TOP_DIR)/2_2_s
 $(eval $(call openroad_stage,$(TOP_DIR),2_4_pdn,pdn_top.tcl,$(TOP_DIR)/2_3_tapcell.odb,,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_DIR),3_1_global_place,global_place.tcl,$(TOP_DIR)/2_4_pdn.odb,\
   flow/sdc/rwb_top.sdc $(SLICE_DIR)/views/rwb_slice_SS.lib,$(TOP_ENV) RWB_PLACE_DENSITY=$(TOP_PLACE_DENSITY) RWB_REPAIR_SETUP=$(TOP_REPAIR_SETUP) \
-  RWB_BUFFER_PORTS=1 RWB_PORT_BUFFER=$(TOP_PORT_BUFFER)))
-$(eval $(call openroad_stage,$(TOP_DIR),3_2_detail_place,detail_place.tcl,$(TOP_DIR)/3_1_global_place.odb,,$(TOP_ENV)))
+  RWB_BUFFER_PORTS=1 RWB_PORT_BUFFER=$(TOP_PORT_BUFFER) RWB_REVISION="$(TOP_REVISION)"))
+$(eval $(call openroad_stage,$(TOP_DIR),3_1_spares,spare_cells.tcl,$(TOP_DIR)/3_1_global_place.odb,,$(TOP_ENV) $(SPARE_ENV) $(TOP_SPARE_ENV)))
+$(eval $(call openroad_stage,$(TOP_DIR),3_2_detail_place,detail_place.tcl,$(TOP_DIR)/3_1_spares.odb,,$(TOP_ENV)))
 
 $(eval $(call placement_reports,$(TOP_DIR),rwb_top,$(TOP_ENV)))
 
@@ -255,7 +289,7 @@ check-floorplan:
 	  mkdir -p $$dir/logs; \
 	  eval env $$settings RWB_LEVEL=$$level RWB_IN=$$dir/3_2_detail_place.odb RWB_SCRIPTS=flow/scripts \
 	    $(OPENROAD_RUN) flow/scripts/check_floorplan.tcl > $$dir/logs/check_floorplan.log 2>&1 || status=1; \
-	  grep -E '^(OK|MISS|placed_cells|utilization|rwb_|Error)' $$dir/logs/check_floorplan.log || status=1; \
+	  grep -E '^(OK|MISS|placed_cells|spare_cells|utilization|rwb_|Error)' $$dir/logs/check_floorplan.log || status=1; \
 	done; \
 	exit $$status
 

@@ -21,11 +21,13 @@ step flow_checks make -s test-flow-checks
 step bench_slice signoff run signoff/rwb_slice.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/rwb_slice.bench
 step bench_top signoff run signoff/rwb_top.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/rwb_top.bench
 
-# slice flow through placement, then its early sign-off and the floorplan targets
-# the top is held to its SDC on its synthesized netlist, since CI places only the slice, and its
-# power grid to the committed bump feed points
+# slice flow through placement with its spare cells, then its early sign-off, the floorplan
+# targets and the spare check on good and spoilt copies of the placed slice; the top is held to
+# its SDC on its synthesized netlist, since CI places only the slice, and its power grid to the
+# committed bump feed points
 step flow bash -c "make -s place-slice slice-views synth-top FLOW_THREADS=$threads \
-  && make -s early check-floorplan bump-sources-check FLOW_THREADS=$threads EARLY_TOP_INPUT=build/flow/rwb_top/1_synth.v FLOORPLAN_LEVELS=rwb_slice"
+  && make -s early check-floorplan bump-sources-check FLOW_THREADS=$threads EARLY_TOP_INPUT=build/flow/rwb_top/1_synth.v FLOORPLAN_LEVELS=rwb_slice \
+  && make -s test-spare-check"
 wait
 
 passed=0
@@ -41,7 +43,7 @@ for status in "$logs"/*.status; do
     tail -15 "$logs/$name.log" | sed 's/^/  /'
   fi
 done
-grep -h -E "^(SIGNOFF|placed_cells|FIGURE)" "$logs"/*.log || true
+grep -h -E "^(SIGNOFF|placed_cells|spare_cells|FIGURE)" "$logs"/*.log || true
 
 # a step that never reported is a failure too
 expected=5

@@ -73,6 +73,8 @@ proc by_index {master} {
 set placed_cells 0
 set slvt_cells 0
 set cell_area 0
+set spare_cells 0
+set spare_area 0
 set unplaced {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -82,6 +84,11 @@ foreach inst [$block getInsts] {
   }
   if {[$master getType] in {CORE_SPACER}} continue
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  # spare cells and their ties (spare_cells.tcl) are counted apart
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
   if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
     incr placed_cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
@@ -91,15 +98,18 @@ foreach inst [$block getInsts] {
 }
 result placed $unplaced
 puts "placed_cells $placed_cells"
+puts "spare_cells $spare_cells"
 set slvt [expr {$placed_cells ? 100.0 * $slvt_cells / $placed_cells : 0}]
 result vt [expr {$slvt <= 25.0 ? {} : [list [format "SLVT %.1f%% of cells, at most 25" $slvt]]}] [format "SLVT %.1f%% of placed cells" $slvt]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set utilization [expr {100.0 * $cell_area / $core_area}]
+# The function's cells are held to the plan; the spares' share is given beside them.
+set utilization [expr {100.0 * ($cell_area - $spare_area) / $core_area}]
+set spare_share [expr {100.0 * $spare_area / $core_area}]
 if {$level eq "rwb_slice"} {
   result utilization [expr {abs($utilization - 54.0) <= 1.0 ? {} : [list [format "%.2f%%, planned 54 +-1" $utilization]]}] \
-    [format "%.2f%% (cells, taps and macros over the core)" $utilization]
+    [format "%.2f%% (cells, taps and macros over the core), spares %.2f%% beside it" $utilization $spare_share]
 } else {
-  puts [format "utilization %.2f%%" $utilization]
+  puts [format "utilization %.2f%%, spares %.2f%% beside it" $utilization $spare_share]
 }
 
 # macros where the plan puts them

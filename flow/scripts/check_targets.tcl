@@ -29,11 +29,14 @@ proc microns {block value} {
 }
 
 # Counted as the floorplan check does: placed_cells leaves out macros, taps, fill and decap,
-# and the utilization takes cells, taps and macros over the core.
+# and the utilization takes cells, taps and macros over the core. Spare cells and their ties
+# (spare_*, spare_cells.tcl) are counted apart, and the utilization is given without them too.
 proc count_cells {block} {
   set cells 0
+  set spares 0
   set slvt 0
   set area 0.0
+  set spare_area 0.0
   set unplaced 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -42,17 +45,24 @@ proc count_cells {block} {
       incr unplaced
       continue
     }
-    set area [expr {$area + [microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
+    set cell_area [expr {[microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
+    set area [expr {$area + $cell_area}]
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
     incr cells
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $cell_area}]
+    }
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
     }
   }
   set core [$block getCoreArea]
   set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
-  return [dict create cells $cells slvt $slvt unplaced $unplaced core_area $core_area \
-    utilization [expr {100.0 * $area / $core_area}]]
+  return [dict create cells $cells spares $spares slvt $slvt unplaced $unplaced core_area $core_area \
+    utilization [expr {100.0 * $area / $core_area}] \
+    function_utilization [expr {100.0 * ($area - $spare_area) / $core_area}] \
+    spare_utilization [expr {100.0 * $spare_area / $core_area}]]
 }
 
 set slice [open_block $::env(RWB_SLICE_DB)]
@@ -71,16 +81,18 @@ foreach {level block file} [list rwb_slice $slice $::env(RWB_SLICE_DB) rwb_top $
 # slice outline
 # The specification's 54% sets the outline from the placed netlist. The tree and the repair
 # buffers that come later raise the final figure, so the final slice must keep that outline,
-# and its final utilization is reported beside it.
+# and its final utilization is reported beside it. The function's cells are held to the 54%;
+# the spares' share is given beside them.
 set planned [expr {100.0 * $::env(RWB_SLICE_UTILIZATION)}]
 set tolerance $::env(RWB_UTILIZATION_TOLERANCE)
 if {$slice ne "NULL" && $placed_slice ne "NULL"} {
   set placed [count_cells $placed_slice]
-  set placed_utilization [dict get $placed utilization]
+  set placed_utilization [dict get $placed function_utilization]
   set final_utilization [dict get $counts rwb_slice utilization]
   verdict [expr {abs($placed_utilization - $planned) <= $tolerance}] "slice utilization" \
-    [format "%.2f%% when placed, planned %.0f +-%s; %.2f%% final, with the tree and repair buffers" \
-      $placed_utilization $planned $tolerance $final_utilization]
+    [format "function %.2f%% when placed, planned %.0f +-%s, and spares %.2f%% (%.2f%% with them); %.2f%% final with the tree, repair buffers and spares (%.2f%% without the spares)" \
+      $placed_utilization $planned $tolerance [dict get $placed spare_utilization] [dict get $placed utilization] \
+      $final_utilization [dict get $counts rwb_slice function_utilization]]
   set placed_core [dict get $placed core_area]
   set final_core [dict get $counts rwb_slice core_area]
   verdict [expr {abs($final_core - $placed_core) < 0.01}] "slice outline" \
@@ -127,10 +139,24 @@ if {[dict exists $counts rwb_slice] && [dict exists $counts rwb_top]} {
   set slice_cells [dict get $counts rwb_slice cells]
   set top_cells [dict get $counts rwb_top cells]
   set total [expr {$top_cells + 4 * $slice_cells}]
+  set slice_spares [dict get $counts rwb_slice spares]
+  set top_spares [dict get $counts rwb_top spares]
+  set spares [expr {$top_spares + 4 * $slice_spares}]
+  set function [expr {$total - $spares}]
   set difference [expr {100.0 * ($total - $estimate) / $estimate}]
-  verdict [expr {abs($difference) <= $spread}] "engine cells" \
-    [format "%d placed cells (top %d + 4 x slice %d), %+d or %+.1f%% against about %d (within %s%%)" \
-      $total $top_cells $slice_cells [expr {$total - $estimate}] $difference $estimate $spread]
+  set function_difference [expr {100.0 * ($function - $estimate) / $estimate}]
+  verdict [expr {abs($difference) <= $spread && abs($function_difference) <= $spread}] "engine cells" \
+    [format "%d placed cells (top %d + 4 x slice %d), %+d or %+.1f%% against about %d (within %s%%); without the %d spare and tie cells (top %d + 4 x slice %d, %.2f%%), %d, %+.1f%%" \
+      $total $top_cells $slice_cells [expr {$total - $estimate}] $difference $estimate $spread \
+      $spares $top_spares $slice_spares [expr {100.0 * $spares / $total}] $function $function_difference]
+}
+
+# spare cells: counts by type, ties, open outputs and reach (check_spares.tcl)
+source $::env(RWB_SCRIPTS)/check_spares.tcl
+set spare_types [lsort -unique $::env(RWB_SPARE_CLUSTER)]
+foreach {level block} [list rwb_slice $slice rwb_top $top] {
+  if {$block eq "NULL"} continue
+  incr failures [spare_check $block $level $spare_types $::env(RWB_SPARE_PITCH)]
 }
 
 # IR drop of the two levels

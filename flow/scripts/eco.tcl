@@ -102,6 +102,28 @@ if {[llength $respaced]} {
   puts "eco spacing: rules raised to the LEF's spacing (dbu): [join $respaced {, }]"
 }
 
+# Shapes of a wire, as sorted {layer-or-via xMin yMin xMax yMax} lists
+proc wire_shapes {wire} {
+  set rows {}
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set layer [expr {$via eq "NULL" ? "block via" : [$via getName]}]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      lappend rows [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort $rows]
+}
+
 # Hold, when RWB_ECO_HOLD is 1. The router keeps the wires of untouched nets, but its first pass
 # still visits the whole level, so this costs a detailed route's start-up even for a few buffers.
 # A slice keeps a floor of hold slack (RWB_ECO_HOLD_BELOW, ps), since flat timing reads hold inside
@@ -180,12 +202,14 @@ if {$hold_repair || [llength $respaced]} {
   }
   puts "eco hold: [llength $added] cells added, [dict size $touched] nets rerouted"
 
-  # Size of every other routed net's wire, to show afterwards which of them the router moved
+  # Shapes and encoding of every other routed net's wire, to show afterwards which of them the
+  # router moved. The router rewrites the encoding of some nets without moving a shape (release
+  # 1.3's top: the 179 nets of the tree's rule), so a net counts as moved only if its shapes differ.
   set kept [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
     set wire [$net getWire]
-    dict set kept [$net getName] [list [$wire length] [$wire count]]
+    dict set kept [$net getName] [list [$wire length] [$wire count] [wire_shapes $wire]]
   }
   global_route -end_incremental
 
@@ -236,13 +260,17 @@ if {$hold_repair || [llength $respaced]} {
   source $::env(RWB_SCRIPTS)/route_violations.tcl
   route_violations $out_dir/eco_route_drc.rpt
   set moved {}
-  dict for {name size} $kept {
+  set encoded 0
+  dict for {name before} $kept {
+    lassign $before length count shapes
     set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne $size} {
+    if {$wire eq "NULL" || [wire_shapes $wire] ne $shapes} {
       lappend moved $name
+    } elseif {[list [$wire length] [$wire count]] ne [list $length $count]} {
+      incr encoded
     }
   }
-  puts "eco hold: [llength $moved] of [dict size $kept] untouched nets changed by the router[expr {[llength $moved] ? ", such as [lrange $moved 0 9]" : ""}]"
+  puts "eco hold: [llength $moved] of [dict size $kept] untouched nets moved by the router[expr {[llength $moved] ? ", such as [lrange $moved 0 9]" : ""}]; $encoded more rewritten with the same shapes"
 }
 
 write_db $::env(RWB_OUT)

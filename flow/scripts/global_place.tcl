@@ -19,6 +19,27 @@ set_wire_rc -clock -layer M5
 
 set_dont_use $::env(RWB_DONT_USE)
 
+# The revision's tie cells (RWB_REVISION, at the top) keep their nets as synthesis left them, one
+# tie-high and one tie-low cell a bit, so that a metal revision can move a bit from one to the
+# other: dont_touch holds them and their nets through repair_tie_fanout and every later repair.
+if {[info exists ::env(RWB_REVISION)] && $::env(RWB_REVISION) ne ""} {
+  set revision 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::env(RWB_REVISION) [$inst getName]] || ![string match TIE* [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr revision
+  }
+  if {$revision != 16} {
+    error "revision: $revision tie cells match $::env(RWB_REVISION), not 16"
+  }
+  puts "revision: 16 tie cells and their nets held"
+}
+
 # One tie cell per load, so that placement does not drag a single tie across the block.
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H

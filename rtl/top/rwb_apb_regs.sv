@@ -43,7 +43,10 @@ module rwb_apb_regs (
   localparam logic [11:0] ADDR_HDR_BASE_HI = 12'h034;
   localparam logic [11:0] ADDR_HDR_PITCH = 12'h038;
   localparam logic [11:0] ADDR_COUNTERS = 12'h040;
-  localparam logic [31:0] ID_VALUE = 32'h5257_0100;
+  // ID: the product code and major and minor version are constants; the revision byte
+  // (bits 7:0) comes from tie cells that a metal revision can re-connect (rwb_revision).
+  localparam logic [23:0] ID_BASE = 24'h5257_01;
+  localparam logic [7:0] ID_REVISION = 8'h00;
 
   logic             access;
   logic             write;
@@ -58,6 +61,7 @@ module rwb_apb_regs (
   logic [31:0]      read_value;
   logic [31:0]      byte_mask;
   logic [31:0]      merged;
+  logic [7:0]       revision;
   logic             config_write;
   logic             start_write;
   logic             bad_geometry;
@@ -83,6 +87,9 @@ module rwb_apb_regs (
                            (paddr[4:2] != 3'd7);
   assign counter_index = paddr[4:2];
 
+  // revision byte of the ID, from the metal-programmable tie cells
+  rwb_revision #(.VALUE(ID_REVISION)) u_revision (.revision(revision));
+
   // read data
   assign out_base_low = {out_base[31:8], 8'd0};
   assign out_base_high = {24'd0, out_base[39:32]};
@@ -93,7 +100,7 @@ module rwb_apb_regs (
     mapped = 1'b1;
     read_value = '0;
     case (paddr)
-      ADDR_ID:          read_value = ID_VALUE;
+      ADDR_ID:          read_value = {ID_BASE, revision};
       ADDR_CTRL:        read_value = '0;
       ADDR_STATUS:      read_value = {19'd0, sticky, 6'd0, busy, start_pending};
       ADDR_IRQ_EN:      read_value = {19'd0, irq_enable, 8'd0};
