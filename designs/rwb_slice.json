@@ -50,6 +50,7 @@
       "rtl/top/rwb_pipe.sv",
       "rtl/top/rwb_pixel_input.sv",
       "rtl/top/rwb_port_reset.sv",
+      "rtl/top/rwb_revision.sv",
       "rtl/top/rwb_scoreboard.sv",
       "rtl/top/rwb_start_crossing.sv",
       "rtl/top/rwb_status_crossing.sv",
