@@ -29,6 +29,12 @@ ci:
 signoff:
 	scripts/run_signoff.sh
 
+# routed levels, spare cells in red; the top with the slice drawn as a hardened block
+picture:
+	$(PYTHON_EXE) scripts/layout_png.py build/backend/rwb_slice/final.def runs/rwb_slice_routed.png 800
+	$(PYTHON_EXE) scripts/layout_png.py build/backend/rwb_top/final.def runs/rwb_top_routed.png 1200 \
+	  build/backend/rwb_slice/views/rwb_slice.lef
+
 # clock nets of the routed top, with the slice drawn as a hardened block
 clock-picture:
 	$(PYTHON_EXE) scripts/clock_png.py build/backend/rwb_top/final.def runs/rwb_top_clock.png 1200 \

@@ -8,6 +8,12 @@ review showed. The plan was then fixed, and a second review of the fixed plan
 found S1 to S6. Each row gives the failing case, its severity, the fix and the
 test or run that covers it. The specification already describes every fix.
 
+For release 1.4 the plan for spare cells and the metal revision
+(*Onida-RWB specification*, section Spare cells and the metal revision) was
+reviewed the same way, against the requirements and the specification alone,
+by working post-tape-out fixes through it. Rows T1 to T8 are its cases. The
+specification's subsection Metal-only fixes holds the rules that answer them.
+
 The last column gives the state of each test or run. Runs on the RTL are at
 commit ``d304759`` or later, through ``signoff run --only lock,design,bench`` on
 both levels. Runs on layout name the run record in ``runs/`` that holds them.
@@ -172,3 +178,93 @@ both levels. Runs on layout name the run record in ``runs/`` that holds them.
        remaining lines of its band as it arrives.
      - bench run geometry
      - passes on RTL
+
+   * - T1
+     - A fix adds a sticky status bit on the APB side for a new core event,
+       or a configuration bit for the core. The event or value must cross
+       between ``clk`` and ``pclk``, and a new readable bit needs a read
+       select, while synthesis folded every reserved field to a constant.
+     - high
+     - Four APB spare flops with reset beside the register bank. A new
+       configuration bit is loaded on the core side by a spare flop with the
+       start crossing's load enable through the spare AO22, as the staging
+       set is. A readable bit goes into a reserved field of an implemented
+       register, whose select exists as a net. A new register address cannot
+       be added in metal.
+     - specification, Metal-only fixes; ``make check-targets`` (APB spares
+       counted, tied and unloaded)
+     - rules written; the spares are checked on the routed top
+   * - T2
+     - Hold at FF of a short path that a fix makes: one spare gate a few um
+       from its source between two leaves about 45 ps apart, where a
+       metal-only fix can add no hold buffer.
+     - medium
+     - One HB4xp67 in every cluster, more from the next cluster, or a longer
+       detour. A fix is signed off on a new extraction at SS and FF in all
+       modes, with sign-off's frozen base layers.
+     - specification, Metal-only fixes; the sign-off of the first metal fix
+     - rules written; no metal fix has been made
+   * - T3
+     - A spare flop used in a fix is on no scan chain, so in capture it could
+       hold an unknown from power-up and pass it to scan flops, which test
+       forbids. A bit behind a clock gate cannot get a new gate in metal.
+     - high
+     - Spare flops stay off the chains. A used one takes the core reset as a
+       term of its data pin, and the patterns hold ``rst_n`` low in the first
+       shift cycles of a load. A gated bit takes the ungated clock and holds
+       its value through the spare AO22.
+     - *Onida-RWB production test*, section Chains; ``make gate-capture`` and
+       ``make gate-scan-shift`` on the patched netlists
+     - rules written; on the base, the capture simulation passes with the
+       unused spares in place (release 1.4 records)
+   * - T4
+     - A metal revision that sets a bit may find other wires over the unused
+       tie pin, and the bench's ID check passes even if the revision was
+       forgotten.
+     - medium
+     - The two cells of a bit stand side by side, so the change is one via
+       and a short M2 wire. ``make check-targets`` reads the revision byte
+       from the layout's tie connections and holds it to the RTL's
+       ``ID_REVISION``, which a revision counts up by one.
+     - ``make check-targets`` (revision cells); ``make test-revision-check``
+       shows it failing with bit 0 moved, a cell missing, or a pair apart
+     - passes on the placed top, fails on the three spoilt copies
+   * - T5
+     - A fix inside the slice changes all four copies, and a new signal
+       between the slice and the top needs a pin that the slice does not
+       have.
+     - high
+     - None in metal: the slice's ports are fixed by the frozen RTL, and the
+       one RTL change of this release is the revision field. Such a fix
+       needs new base layers.
+     - specification, Metal-only fixes
+     - open, accepted as a limit of the base
+   * - T6
+     - The pitch assumes an x1 driver on the first leg of a detour, and a
+       path with less than 50 ps of setup slack cannot take a 25 um detour.
+     - medium
+     - Synthesis and repair use no cell weaker than x1, so the formula holds.
+       A fix on a path under 50 ps needs a spare closer than the pitch or new
+       base layers; the engine's worst paths have about 14 ps.
+     - specification, Pitch
+     - accepted; no list of paths under 50 ps has been made
+   * - T7
+     - A fix that needs two clusters (a 2-bit counter, say) or a second fix
+       beside a first may find the next cluster 46 um away, about 95 ps of
+       wire.
+     - medium
+     - Clusters at half spacing beside the register bank, the scoreboard and
+       the packer's control, where control fixes land. Elsewhere a fix that
+       needs two clusters needs about 100 ps of setup slack.
+     - specification, Placement and Metal-only fixes; ``make check-targets``
+       (reach of every type)
+     - the reach is checked on the routed levels
+   * - T8
+     - A new term into an SRAM pin needs the pin's hold delay, about five
+       buffers, and clusters keep out of the SRAM halos and channels.
+     - medium
+     - The new term goes in ahead of the pin's existing hold buffers, which
+       stay in its path. The reach check holds the pitch from every function
+       cell, those beside the halos and channels included.
+     - specification, Metal-only fixes; ``make check-targets`` (reach)
+     - the reach is checked on the routed levels

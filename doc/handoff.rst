@@ -86,18 +86,16 @@ the database). The cells must stand in the same order on the same clock branches
 a lockup latch must sit at every change of branch and nowhere else, and each
 chain's length must equal its count of cells. Any difference fails the target.
 
-``make handoff`` was run on the databases of the release, the slice of *Slice,
-fourth routing* (routed at ``ab046e2``) and the top of *Top, fourth routing*
-(routed at ``0cb142d``, its hold ECO and GDS at ``e058bbd``), at commit
-``17a1e46``. Both levels passed the checks above (13 files each). The top's
-scan definition, written again from that database (``make scandef-update-top``),
-differs from the last one in its header's commit alone. ``build/handoff/MANIFEST`` holds
-the checksum of every file.
+``make handoff`` was run on the databases of release 1.3 (*Area and power recovery, second
+pass*: the slice built at ``3df922f``, the top at ``5ed28e8``) in a clean clone of ``601d2d1``,
+after ``make signoff`` there had rebuilt both levels from the RTL (*Sign-off from a clean
+checkout, release 1.3*). Both levels passed the checks above (13 files each). Its files equal
+those of the working build's hand-off but for each level's GDS and SPEF, which differ in their
+date stamps. Releases 1.2 (``1783816``) and 1.1 (``17a1e46``) passed it the same way on their
+databases.
 
-It was run again at commit ``1783816`` in a clean clone, after ``make signoff`` there had
-rebuilt both levels from the RTL (*Sign-off from a clean checkout*). Both levels passed (13 files
-each), and 22 of the 26 files equal those of the run above byte for byte; each level's GDS and
-SPEF differ only in their date stamps (the GDS compared equal by KLayout's ``LayoutDiff``).
+The first build with spare cells (``ea862c8``) has not been handed off; the hand-off of release
+1.4 follows its clean-checkout sign-off.
 
 
 Manifest
@@ -115,83 +113,83 @@ and the run record that describes it.
      - Commit and run
    * - ``rwb_slice/rwb_slice.gds``
      - layout of the slice, filled
-     - ``ab046e2``, *Slice, fourth routing*
+     - ``3df922f``, *Area and power recovery, second pass*
    * - ``rwb_slice/rwb_slice.lef``
      - abstract of the slice: pins, M6 supply straps, M1 to M6 blocked
-     - ``ab046e2``, *Slice, fourth routing*
+     - ``3df922f``, *Area and power recovery, second pass*
    * - ``rwb_slice/rwb_slice_SS.lib``
      - timing model of the slice at SS, all modes
-     - ``ab046e2``, *Slice, fourth routing*
+     - ``3df922f``, *Area and power recovery, second pass*
    * - ``rwb_slice/rwb_slice_TT.lib``
      - timing model of the slice at TT, all modes
-     - ``ab046e2``, *Slice, fourth routing*
+     - ``3df922f``, *Area and power recovery, second pass*
    * - ``rwb_slice/rwb_slice_FF.lib``
      - timing model of the slice at FF, all modes
-     - ``ab046e2``, *Slice, fourth routing*
+     - ``3df922f``, *Area and power recovery, second pass*
    * - ``rwb_slice/rwb_slice.v``
      - routed netlist of the slice with scan flops and lockup latches
-     - ``ab046e2``, *Slice, fourth routing*
+     - ``3df922f``, *Area and power recovery, second pass*
    * - ``rwb_slice/rwb_slice_power.v``
      - routed netlist of the slice with supply pins and physical cells, for
        LVS
-     - ``ab046e2``, *Slice, fourth routing*
+     - ``3df922f``, *Area and power recovery, second pass*
    * - ``rwb_slice/rwb_slice.spef``
      - parasitics of the slice, for SS, TT and FF
-     - ``ab046e2``, *Slice, fourth routing*
+     - ``3df922f``, *Area and power recovery, second pass*
    * - ``rwb_slice/rwb_slice_func.sdc``
      - constraints of the slice in functional mode
-     - ``ab046e2``, *Slice, fourth routing*
+     - ``3df922f``, *Area and power recovery, second pass*
    * - ``rwb_slice/rwb_slice_bist.sdc``
      - constraints of the slice in BIST mode
-     - ``ab046e2``, *Slice, fourth routing*
+     - ``3df922f``, *Area and power recovery, second pass*
    * - ``rwb_slice/rwb_slice_shift.sdc``
      - constraints of the slice in scan shift
-     - ``ab046e2``, *Slice, fourth routing*
+     - ``3df922f``, *Area and power recovery, second pass*
    * - ``rwb_slice/rwb_slice_capture.sdc``
      - constraints of the slice in at-speed capture
-     - ``ab046e2``, *Slice, fourth routing*
+     - ``3df922f``, *Area and power recovery, second pass*
    * - ``rwb_slice/rwb_slice.scandef``
      - scan definition of the slice's four chains
-     - ``ab046e2``, *Slice, fourth routing*
+     - ``3df922f``, *Area and power recovery, second pass*
    * - ``rwb_top/rwb_top.gds``
      - layout of the engine, filled, with the four slices
-     - ``e058bbd``, *Top, fourth routing*
+     - ``5ed28e8``, *Area and power recovery, second pass*
    * - ``rwb_top/rwb_top.lef``
      - abstract of the engine for the chip's floorplan and routing
-     - ``e058bbd``, *Top, fourth routing*
+     - ``5ed28e8``, *Area and power recovery, second pass*
    * - ``rwb_top/rwb_top_SS.lib``
      - timing model of the engine at SS, all modes
-     - ``e058bbd``, *Top, fourth routing*
+     - ``5ed28e8``, *Area and power recovery, second pass*
    * - ``rwb_top/rwb_top_TT.lib``
      - timing model of the engine at TT, all modes
-     - ``e058bbd``, *Top, fourth routing*
+     - ``5ed28e8``, *Area and power recovery, second pass*
    * - ``rwb_top/rwb_top_FF.lib``
      - timing model of the engine at FF, all modes
-     - ``e058bbd``, *Top, fourth routing*
+     - ``5ed28e8``, *Area and power recovery, second pass*
    * - ``rwb_top/rwb_top.v``
      - routed netlist of the top with scan flops and lockup latches, the
        slices as instances of ``rwb_slice``
-     - ``e058bbd``, *Top, fourth routing*
+     - ``5ed28e8``, *Area and power recovery, second pass*
    * - ``rwb_top/rwb_top_power.v``
      - routed netlist of the top with supply pins and physical cells, for
        LVS
-     - ``e058bbd``, *Top, fourth routing*
+     - ``5ed28e8``, *Area and power recovery, second pass*
    * - ``rwb_top/rwb_top.spef``
      - parasitics of the top's nets, for SS, TT and FF
-     - ``e058bbd``, *Top, fourth routing*
+     - ``5ed28e8``, *Area and power recovery, second pass*
    * - ``rwb_top/rwb_top_func.sdc``
      - constraints of the engine in functional mode
-     - ``e058bbd``, *Top, fourth routing*
+     - ``5ed28e8``, *Area and power recovery, second pass*
    * - ``rwb_top/rwb_top_bist.sdc``
      - constraints of the engine in BIST mode
-     - ``e058bbd``, *Top, fourth routing*
+     - ``5ed28e8``, *Area and power recovery, second pass*
    * - ``rwb_top/rwb_top_shift.sdc``
      - constraints of the engine in scan shift
-     - ``e058bbd``, *Top, fourth routing*
+     - ``5ed28e8``, *Area and power recovery, second pass*
    * - ``rwb_top/rwb_top_capture.sdc``
      - constraints of the engine in at-speed capture
-     - ``e058bbd``, *Top, fourth routing*
+     - ``5ed28e8``, *Area and power recovery, second pass*
    * - ``rwb_top/rwb_top.scandef``
      - scan definition of all 20 chains of the engine, the slices' through
        their own definition
-     - ``e058bbd``, *Top, fourth routing*
+     - ``5ed28e8``, *Area and power recovery, second pass*

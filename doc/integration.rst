@@ -6,8 +6,12 @@ Onida-RWB is delivered as two hardened levels. ``rwb_slice`` is placed four
 times inside ``rwb_top``, and the chip sees only ``rwb_top``. The ports and
 registers are specified in *Onida-RWB interface* and the design in
 *Onida-RWB specification*. Figures below name the run record that holds them
-and are given as of that run. The slice is signed off; the top's hold, the
-engine's skew at SS and flat timing are still open (`Open items`_).
+and are given as of that run. They are those of release 1.3, in which both
+levels are signed off and every own check passes (*Area and power recovery,
+second pass*, rebuilt in *Sign-off from a clean checkout, release 1.3*).
+Release 1.4 adds spare cells and a metal-programmable revision field to both
+levels (`Spare cells and metal revision`_); its figures replace these when it
+is signed off.
 
 
 Outline and pins
@@ -100,20 +104,20 @@ becomes 3.0% at 1.25 times.
      - Run
    * - ``rwb_slice``
      - 0.4%
-     - 0.353% and 0.306%
-     - *Sign-off of the fourth routed slice*
+     - 0.285% and 0.240%
+     - *Area and power recovery, second pass*
    * - ``rwb_top``
      - 2.0%
-     - 1.813% and 1.826%
-     - *Sign-off of the fourth routed top*
+     - 1.737% and 1.749%
+     - *Area and power recovery, second pass*
    * - sum of the worst of each level
      - 2.4%
-     - 2.18%, 2.72% at 1.25 times the power
+     - 2.03%, 2.54% at 1.25 times the power
      - ``make check-targets`` on the two runs above
 
 Both levels are within their shares. Sign-off takes every bump as an ideal
 source, so the drop in the bumps, the package and any chip grid above them is
-not in these figures. Of the 3%, 0.28% at 1.25 times the power remains for all
+not in these figures. Of the 3%, 0.46% at 1.25 times the power remains for all
 of that.
 
 
@@ -154,8 +158,8 @@ The engine's tree is one tree from that pin. An H of BUFx16f buffers on wide M6
 and M7 wires reaches the four slices' ``clk`` pins, and a second trunk along
 the spine feeds eight taps, each the root of the tree of its stretch of the
 band (*Onida-RWB specification*, section Clock insertion and skew). The flat
-clock check on the routed netlists and parasitics of *Top, fourth routing* and
-the slice of *Slice, fourth routing* gives these figures. Insertion is the late
+clock check on the routed netlists and parasitics of both levels in *Area and
+power recovery, second pass* gives these figures. Insertion is the late
 arrival at the latest register, and skew the spread of the registers' mean
 arrivals.
 
@@ -168,39 +172,37 @@ arrivals.
      - FF
      - Limit
    * - insertion from the ``clk`` pin
-     - 569.4 ps
-     - 472.0 ps
-     - 420.8 ps
+     - 544.2 ps
+     - 436.8 ps
+     - 383.6 ps
      - 595 ps
    * - skew over the engine
-     - 80.7 ps
-     - 77.1 ps
-     - 76.3 ps
+     - 61.2 ps
+     - 51.8 ps
+     - 51.2 ps
      - 100 ps
    * - skew of the top's registers alone
-     - 61.0 ps
-     - 49.5 ps
-     - 50.0 ps
+     - 52.9 ps
+     - 45.8 ps
+     - 43.4 ps
      -
    * - skew within each slice
-     - 63.3 ps
-     - 59.9 ps
-     - 59.0 ps
+     - 52.3 ps
+     - 39.3 ps
+     - 36.0 ps
      - 80 ps
    * - worst clock-pin slew at TT
      -
-     - 27.6 ps (top), 21.8 ps (slices)
+     - 45.4 ps (top), 27.3 ps (slices)
      -
      - 60 ps
 
-Every figure meets its limit. Detailed routing loads the slices' side of the
-trunk more than the trunk's own extraction shows, so the slices' registers
-(459.8 to 533.6 ps at SS) sit at the late end and the top's at the early end
-(452.8 to 513.8 ps). The port budgets of the interface count
-from the engine's mean register arrival. The chip's tree must clock the
-composer's and the NoC port's registers at that mean arrival, which lies
-within the 452.8 to 533.6 ps span above at SS, plus the chip's own latency to the
-pin, for the outside shares to hold.
+Every figure meets its limit. At SS the slices' registers arrive from 448.6
+to 509.8 ps and the top's from 450.4 to 503.3 ps. The port budgets of the
+interface count from the engine's mean register arrival. The chip's tree must
+clock the composer's and the NoC port's registers at that mean arrival, which
+lies within the 448.6 to 509.8 ps span above at SS, plus the chip's own latency
+to the pin, for the outside shares to hold.
 
 Resets
 ------
@@ -301,24 +303,25 @@ and is an estimate.
      - Power
      - Run
    * - one slice
-     - 36.11 mW, of which 27.33 mW in its four banks (estimate)
-     - *Sign-off of the fourth routed slice*
+     - 34.61 mW, of which 27.33 mW in its four banks (estimate) and 1.73 mW
+       in its clock tree
+     - *Area and power recovery, second pass*
    * - four slices
-     - 144.43 mW, of which 109.3 mW in the banks (estimate)
+     - 138.42 mW, of which 109.32 mW in the banks (estimate)
      - as above
    * - the top's own cells
-     - 21.0 mW
-     - *Sign-off of the fourth routed top*
+     - 17.77 mW, of which 4.90 mW in its clock tree
+     - *Area and power recovery, second pass*
    * - the top's three SRAMs
-     - 18.6 mW (estimate)
-     - *Sign-off of the fourth routed top*
+     - 18.56 mW (estimate)
+     - *Area and power recovery, second pass*
    * - engine
-     - 184.0 mW
-     - *Sign-off of the fourth routed top*
+     - 174.75 mW
+     - *Area and power recovery, second pass*
 
-The SRAMs take 127.9 mW of the 184.0 mW by these estimates. The
+The SRAMs take 127.9 mW of the 174.75 mW by these estimates. The
 specification's own estimates for the 19 macros come to 74 mW. The IR limit
-applies at 1.25 times the engine's power, 230 mW.
+applies at 1.25 times the engine's power, 218 mW.
 
 
 Test
@@ -326,6 +329,69 @@ Test
 
 Test access, scan with its two-cycle ``scan_en`` latency, memory BIST and the
 tie-offs for functional use are given in *Onida-RWB production test*.
+
+
+Spare cells and metal revision
+==============================
+
+Both levels carry spare cells for metal-only fixes in their base layers, in
+clusters of twelve LVT cells and a tie cell on a lattice over the rows
+(*Onida-RWB specification*, section Spare cells and the metal revision). Every
+spare's inputs are tied and its outputs are open. The cluster flops take
+``clk`` and the four APB spares ``apb_pclk``, as sinks of the engine's clock
+tree, so the chip's clock and the figures below include them. None of them is
+on a scan chain. Counted on the routed databases (*Spare cells and the metal
+revision, first build*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spares
+     - Tie cells
+     - Share of the level's placed cells
+   * - ``rwb_slice``, each copy
+     - 23
+     - 276 (46 each of NAND2x1, NOR2x1 and INVx2, 23 each of AOI21x1,
+       OAI21x1, AO22x1, BUFx4, HB4xp67 and DFFHQNx1)
+     - 23
+     - 1.32%
+   * - ``rwb_top``
+     - 90
+     - 1,084 (180 each of NAND2x1, NOR2x1 and INVx2, 90 each of the other six,
+       and 4 DFFASRHQNx1 on ``apb_pclk``)
+     - 92
+     - 2.78%
+
+Metal revision cells
+--------------------
+
+The ID register's revision byte (bits 7 to 0, 0x00 in the base) is set by
+these 16 cells of ``rwb_top``, in one row on the south side of the spine
+beside the register bank, held in place. Each bit's net leaves its tie-low
+cell in the base. A metal revision moves it to the tie-high cell beside it,
+on V1, M2 and M3 only. The chip's own metal must leave the cells' M2 and M3
+tracks to the engine, as it does over the rest of ``rwb_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Lower left (um)
+   * - ``u_ctrl.u_regs.u_revision.g_bit[0].u_high``
+     - TIEHIx1_ASAP7_75t_L
+     - 189.972, 10.800
+   * - ``u_ctrl.u_regs.u_revision.g_bit[0].u_low``
+     - TIELOx1_ASAP7_75t_L
+     - 190.134, 10.800
+   * - ``g_bit[1]`` to ``g_bit[7]``, the same pair each
+     - TIEHIx1 then TIELOx1
+     - every 0.324 um eastward, up to 192.402, 10.800
+
+Four spare APB flops with set and reset (``spare_apb_00`` to ``spare_apb_03``)
+stand beside them, at 188.6 to 192.8 um along and 10.530 um up.
 
 
 Hand-off views
@@ -343,10 +409,11 @@ top's sign-off compares with the slice's layout.
 Open items
 ==========
 
-Both levels give SIGNOFF PASS (*Sign-off of the fourth routed slice*, *Sign-off
-of the fourth routed top*) and the project's own checks pass on their routed
-netlists; ``make signoff`` from a clean checkout rebuilt the same databases and
-passed (*Sign-off from a clean checkout*). These items are open at release.
+At release 1.3 both levels give SIGNOFF PASS and the project's own checks
+pass on their routed netlists; ``make signoff`` from a clean checkout of
+``601d2d1`` rebuilt the same databases and passed (*Sign-off from a clean
+checkout, release 1.3*). Both levels' routes and ECOs end with no router
+marker. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -354,13 +421,12 @@ passed (*Sign-off from a clean checkout*). These items are open at release.
 
    * - Item
      - State
-   * - the top's router markers
-     - the hold ECO's router kept 749 spacing markers beside nets of the
-       tree's non-default rule, which asks twice the LEF's spacing, mostly to
-       the M1 and M2 rails; a router pass over the unchanged full route finds
-       the same 749 (*Router markers on the fourth routed top*), so the ECO
-       does not make them, though the full route counted 0. Sign-off's
-       routing rules (the LEF's) and DRC find none.
-
-The reference edge of the TAP's output budget also waits for the customer's
-confirmation (design review S5).
+   * - release 1.4
+     - spare cells and the revision field are built into both levels. The
+       slice with spares gives SIGNOFF PASS; the first top with spares misses
+       slew at four pins of one APB input net and the clock-pin slew of one
+       spare flop (*Spare cells and the metal revision, first build*), and is
+       being rebuilt
+   * - TAP output budget
+     - the reference edge of the TAP's output budget waits for the
+       customer's confirmation (design review S5)

@@ -564,7 +564,9 @@ are 0 except ID.
    * - 0x000
      - ID
      - RO
-     - 0x5257_0100
+     - 0x5257_0100: [31:8] 0x5257_01, [7:0] revision, 0x00 in the base
+       layers and set by a metal revision (*Onida-RWB specification*,
+       section Spare cells and the metal revision)
    * - 0x004
      - CTRL
      - WO

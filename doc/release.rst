@@ -2,6 +2,36 @@
 Onida-RWB releases
 =========================
 
+Each release is the commit below, which also carries its tag. A clone holds
+no tags unless they are fetched, so the commit is the reference. The sign-off
+of a release was run from a clean checkout of the commit in the last column,
+whose flow and sources the release commit holds unchanged; its records landed
+after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Tag
+     - ``make signoff`` from a clean checkout of
+   * - 1.3
+     - ``9b99a89``
+     - ``v1.3``
+     - ``601d2d1`` (*Sign-off from a clean checkout, release 1.3*)
+   * - 1.2
+     - ``555188c``
+     - ``v1.2``
+     - ``1783816`` (*Sign-off from a clean checkout*)
+   * - 1.1
+     - ``6da71eb``
+     - ``v1.1``
+     - not run
+   * - 1.0
+     - ``16b4e96``
+     - ``v1.0``
+     - not run
+
 Release 1.3
 ===========
 

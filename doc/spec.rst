@@ -34,7 +34,9 @@ test access port are specified in *Onida-RWB interface*.
        enable retiming flop
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper of our own in
-``rtl/common``, so kit cells appear nowhere else in the RTL.
+``rtl/common``, and the revision field's tie cells behind ``rwb_revision`` in
+``rtl/top`` (section Spare cells and the metal revision), so kit cells appear
+nowhere else in the RTL.
 
 
 Data flow
@@ -500,13 +502,15 @@ The latency budget at SS, where the tree is slowest, is set as follows.
      - 283.2 ps on the trunk's extraction, 330.2 ps routed (fourth top)
    * - slice pin to slice register (a slice's insertion)
      - 260 ps, 80 ps of skew
-     - 251.6 ps, 64.3 ps of skew, routed slice
+     - 235.2 ps, 52.7 ps of skew, routed slice of release 1.3 (251.6 ps and
+       64.3 ps on the fourth routed slice)
    * - margin for routing and OCV
      - 35 ps
      - the routed trunk takes 30 ps of it
    * - engine insertion
      - 595 ps, 100 ps of skew
-     - 569.4 ps, 80.7 ps of skew, flat on the fourth routed top
+     - 544.2 ps, 61.2 ps of skew, flat on release 1.3 (*Area and power
+       recovery, second pass*; 569.4 ps and 80.7 ps on the fourth routed top)
 
 The spine's tree is not a separate term, since the chain brings it to the
 slices' arrival. At FF the slice measures 175.8 ps against 251.6 at SS, so
@@ -848,6 +852,219 @@ most about 5,200 cycles if each read waits for its registered data, and the TAP
 accesses take about 77 TCK cycles, which is about 3,100 core cycles, plus the
 status polls. The result on the final netlists is in *Onida-RWB production
 test*, section BIST record.
+
+
+Spare cells and the metal revision
+==================================
+
+Both levels carry spare cells in their base layers, so that a logic fix after
+tape-out can be made in metal and vias alone, and the ID register carries a
+revision field that such a fix can set, so that software can tell a metal
+revision from the base.
+
+Mix
+---
+
+Spares come in clusters of twelve cells and one tie-low cell, all LVT. Each
+cluster holds what a small control fix needs at one place:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Cell
+     - Per cluster
+     - For
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - new or changed two-input control terms; with the inverters, any
+       two-input function
+   * - INVx2
+     - 2
+     - inversions, and the complement of a changed select
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - a term added to an existing condition in one stage
+   * - AO22x1
+     - 1
+     - a changed select: the kit has no 2:1 mux, so an AO22 with one of the
+       cluster's inverters on the select is the mux
+   * - BUFx4
+     - 1
+     - a rerouted net that needs drive
+   * - HB4xp67
+     - 1
+     - the kit's largest delay cell, for the hold of a rerouted net at FF
+       (35.5 ps into 1 fF, flow notes in ``flow/flow.mk``)
+   * - DFFHQNx1
+     - 1
+     - a new state bit on the core clock ``clk``
+   * - TIELOx1
+     - 1
+     - ties every input of the cluster
+
+Beside the top's register bank stand four more flops on ``pclk``
+(``apb_pclk``), DFFASRHQNx1 with reset and set, as the register bank's own
+flops are, since register fixes land there; their reset and set pins are tied
+high by a tie-high cell of their own, and their data pins low.
+
+Pitch
+-----
+
+A fix reaches its spare over a detour: the net that the fix cuts runs d um
+to the spare, and the spare drives d um back. On M3 (0.174 fF/um and
+0.031 kohm/um, the flow's layer values) behind an x1 drive of 5.1 ps/fF
+(NAND2x1 rising at SS, from the kit's Liberty), the two legs add about
+1.78 d + 0.0054 d\ :sup:`2` ps. We let a fix's wire cost a twentieth of the
+1 ns cycle, 50 ps at SS, which holds up to d = 26 um. The pitch is therefore
+25 um: from every placed function cell, the nearest spare of every type is at
+most 25 um away (Manhattan distance between cell centres). A fix on a path
+with less than 50 ps of setup slack at SS, such as the engine's worst paths
+(about 14 ps flat), cannot take a detour of that length and needs a spare
+closer to the path or new base layers.
+
+Placement
+---------
+
+The spares are inserted by ``flow/scripts/spare_cells.tcl`` after global
+placement and before detailed placement, at each level:
+
+* A diamond lattice over the core (points one spacing apart along both axes
+  on alternate rows, every place within one spacing of a point, Manhattan) of
+  spacing 23 um, the pitch less 2 um for the cluster's half width and
+  legalisation. A point whose cluster does not fit on the rows within half a
+  spacing is dropped. At the top, a point with no function cell within half a
+  spacing is left out too, since the spine's west half and corners hold
+  little logic and a flop there hangs alone on a distant clock leaf.
+* At the top, clusters at half the spacing beside the register bank, the
+  scoreboard and the packer's control (its registers other than the FIFOs,
+  the beat and the header's store): one at the centre of every 11.5 um bin
+  that holds at least eight of their registers, unless a cluster is within a
+  quarter spacing already.
+* A cluster wherever a function cell would still be more than the spacing
+  from every cluster, the furthest first.
+* Clusters keep 1 um beyond the rows' 2 um cut around every macro (the SRAM
+  halos, and the slices at the top), out of every channel (a gap between two
+  macros of at most 10 um: between the slices, and between the header SRAM
+  and the staging SRAMs), and clear of the clock's entry: the clk pin, and at
+  the top the trunk's line under the slices' clk pins and its rise from the
+  pin. The slice's 20 um channels between facing banks hold the bank wrappers
+  and read registers, which need spares as any logic does, so they take
+  clusters like the rest of the core.
+
+The cells are dont_touch, and so are the tie cells and their nets, so that no
+repair resizes, buffers or removes them; detailed placement and the later
+legalisations may move them by a few sites. The flops are not dont_touch,
+because the tree builder must connect their clock pins (a dont_touch flop
+stops it, ODB-0370). Every spare output is left open.
+
+A spare flop's clock pin is joined to the clock net when it is inserted, so
+the tree builder takes it as a sink like any register: in a metal-only fix the
+flop already has a balanced clock from a leaf of the tree (``clk`` for the
+cluster flops, ``pclk`` for the four APB flops), and the fix only moves its
+data pin off the tie net and connects its output. A state bit whose register
+would sit behind a clock gate takes the ungated clock and holds its value
+through a spare AO22 as a recirculating mux on its data pin, since a new
+clock gate cannot be added in metal. The core's spare flops have no reset
+pin, as the core's scan flops have none: a new bit takes its reset through a
+spare gate on its data pin. An APB spare takes the APB reset by moving its
+reset pin from the tie-high net to the register bank's reset net.
+
+Spares are not on the scan chains. A spare flop used in a fix stays out of
+them (*Onida-RWB production test*, section Scan).
+
+Metal-only fixes
+----------------
+
+A fix on this base keeps every cell where it is and adds none. It cuts nets
+off their tie or their loads, re-connects spare pins, and reroutes the nets
+that it touches, on M1 routing and above. It is signed off as a change of the
+routed database, with sign-off's frozen base layers, at SS and FF in all four
+modes on a new extraction, and with the capture and scan shift simulations on
+the patched netlists. These rules follow from the design review:
+
+* The nearest spare of each type is within 25 um of any cell, and at the
+  register bank, the scoreboard and the packer's control a second cluster is
+  usually within about 12 um. Elsewhere the next cluster can be up to 46 um
+  away, which costs about 95 ps of wire by the formula above, so a fix that
+  needs more than one cluster's cells there needs that much setup slack.
+* Synthesis and repair use no cell weaker than x1 (fractional drives are not
+  used), so the first leg of a detour is driven at least as strongly as the
+  formula assumes.
+* Hold of a new short path at FF is mended with spare HB4xp67 cells, or by a
+  longer detour. A new term into an SRAM pin goes in ahead of that pin's
+  existing hold buffers, so that they stay in its path.
+* A spare flop used as a state bit takes the core reset as a term of its data
+  pin. In scan, the tester holds ``rst_n`` low during the first shift cycles
+  of the load, which clears the bit, so that it never brings an unknown into
+  capture. A spare that drives a clock gate's enable needs the same.
+* A new configuration bit for the core is loaded by a core spare flop with the
+  start crossing's load enable, through the spare AO22 as a recirculating
+  mux, as the staging set is loaded, and takes its value from an APB spare
+  flop reset by ``apb_presetn`` like the register bank. A new readable bit
+  needs a read select of its address, which exists as a net only for the
+  implemented registers, so it goes into a reserved field of one of them.
+* A fix inside the slice changes all four copies, and the slice has no spare
+  pins, so a new signal between the slice and the top cannot be added in
+  metal.
+* A metal revision counts the revision byte up by one, and its sign-off
+  holds the layout's byte to the patched RTL's ``ID_REVISION``
+  (``make check-targets``) and runs the bench's ID check on the patched RTL.
+
+Share
+-----
+
+The share follows from the pitch and the mix, not from a target. On the first
+routed build (*Spare cells and the metal revision, first build*) the slice
+holds 23 clusters, 276 spares and 23 tie cells, 1.32% of its 22,696 placed
+cells, and the top 90 clusters, 1,084 spares and 92 tie cells, 2.78% of its
+42,303. With the slice's four times, the engine carries 2,372 of 133,087,
+1.78%, within the one to three percent that production blocks commonly carry.
+The counts by type are in the README's targets table. ``make check-targets``
+counts them by type at each level, checks that every spare input is tied
+(data, set and reset pins to a tie cell, clock pins to a driven net) and no
+output is loaded, and holds the distance from every placed function cell to
+the nearest spare of each type to the 25 um pitch. The slice's utilization of
+54% is held on the function's cells, with the spares' share given beside it.
+
+Metal revision
+--------------
+
+The ID register reads ``0x5257_0100`` (*Onida-RWB interface*, section
+Registers). Its bits 31 to 8 are constants of the RTL. Its revision byte,
+bits 7 to 0, comes from ``rwb_revision``: for each bit one TIEHIx1 and one
+TIELOx1, of which the bit's net leaves the one that gives the bit's value, 0
+for every bit in the base. The flow holds the 16 cells and their nets
+dont_touch from global placement on, through ``repair_tie_fanout`` and every
+later repair, and places them side by side in one row beside the register
+bank (bit 0 first, tie-high then tie-low), held in place (FIRM).
+
+A metal revision sets a bit to 1 by moving the bit's net from the tie-low
+cell's L pin to the tie-high cell's H pin beside it: the via from M1 to M2 on
+the L pin goes, one on the H pin comes, and the M2 and, where the router used
+it, M3 wire between them is redrawn. It changes M2, M3 and the vias V1 and V2
+only; no cell, no cell shape on M1 and no layer below moves. Setting a bit
+back to 0 is the reverse. The cells are listed in *Onida-RWB integration
+notes*, section Metal revision cells.
+
+RTL change record
+-----------------
+
+The RTL has been frozen since commit ``7f4ed8c``. One change followed, for
+release 1.4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Change
+     - Reason
+   * - ``rwb_apb_regs`` reads the ID's revision byte from ``rwb_revision``
+       (new, ``rtl/top/rwb_revision.sv``) in place of the constant 0x00
+     - a metal revision must be able to identify itself to software; as a
+       constant the byte was folded into the read mux by synthesis and could
+       not be changed in metal. The ID still reads ``0x5257_0100``, and the
+       bench's ID check passes unchanged.
 
 
 Verification

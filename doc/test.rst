@@ -510,6 +510,18 @@ number of flops leaves its bits inverted at ``scan_out``.
      - 57
      - *Top, second routing*
 
+Spare flops are on no chain: the cluster flops (DFFHQNx1 on ``clk``) and the
+four APB flops (DFFASRHQNx1 on ``apb_pclk``) have no scan input, and their
+data pins are tied (*Onida-RWB specification*, section Spare cells and the
+metal revision). A spare flop used in a metal-only fix stays out of the chains
+too: the chains and their definitions are fixed in the base layers, and the
+patterns of this document do not load or observe it. Such a flop takes the core
+reset as a term of its data pin, and the patterns of the fixed engine hold
+``rst_n`` low in the first shift cycles of each load, so that the flop is
+known before capture. The fix is checked by the capture and scan shift
+simulations (``make gate-capture``, ``make gate-scan-shift``) on the patched
+netlists.
+
 The engine has 29,631 scan flops in 20 chains. A full load of the longest
 chain takes 2,593 shift cycles, 25.9 us at 100 MHz. The scan shift simulation
 passes a pattern through all 20 chains on the routed netlists (*BIST on the

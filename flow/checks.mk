@@ -10,6 +10,9 @@ CHECKS_TOP ?= $(BACKEND_TOP)
 CHECKS_SLICE_REPORT ?= build/signoff/rwb_slice/report.json
 CHECKS_TOP_REPORT ?= build/signoff/rwb_top/report.json
 
+# The revision byte that the layout's tie cells must give, as the RTL's ID_REVISION
+REVISION_VALUE := 0x$(shell sed -n "s/.*ID_REVISION = 8'h\([0-9a-fA-F]*\);.*/\1/p" rtl/top/rwb_apb_regs.sv)
+
 # Limits of the specification
 CHECK_MIN_SLACK_PS ?= 0
 CHECK_MAX_INSERTION_PS ?= 595
@@ -138,9 +141,10 @@ check-targets:
 	  RWB_TOP_REPORT=$(CHECKS_TOP_REPORT) RWB_SLICE_REPORT=$(CHECKS_SLICE_REPORT) \
 	  RWB_IR_POWER_SCALE=$(CHECK_IR_POWER_SCALE) RWB_MAX_IR_PCT=$(CHECK_MAX_IR_PCT) \
 	  RWB_SPARE_CLUSTER="$(SPARE_CLUSTER)" RWB_SPARE_PITCH=$(SPARE_PITCH) \
+	  RWB_REVISION="$(TOP_REVISION)" RWB_REVISION_VALUE=$(REVISION_VALUE) \
 	  $(CHECKS_RUN) flow/scripts/check_targets.tcl > $(CHECKS_BUILD)/check_targets.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|  ir|layout and IR)' $(CHECKS_BUILD)/check_targets.log; \
-	test "$$(grep -cE '^(PASS|FAIL) spare' $(CHECKS_BUILD)/check_targets.log)" -ge 6 \
+	test "$$(grep -cE '^(PASS|FAIL) (spare|revision)' $(CHECKS_BUILD)/check_targets.log)" -ge 7 \
 	  || { echo "FAIL spares: no complete report in $(CHECKS_BUILD)/check_targets.log"; status=1; }; \
 	grep -q '^layout and IR targets: every one met' $(CHECKS_BUILD)/check_targets.log || status=1; \
 	grep -q '^layout and IR targets: ' $(CHECKS_BUILD)/check_targets.log \
@@ -156,13 +160,24 @@ check-targets:
 	done; \
 	exit $$status
 
-# The spare check (check_spares.tcl, in check-targets) on the placed slice as it is and on copies
-# spoilt one way each (an output loaded, an input open, one type gathered in a corner, one type
-# missing): it must pass on the first and fail on the others.
-.PHONY: test-spare-check
-test-spare-check: $(SLICE_DIR)/3_2_detail_place.odb
+# A check of the project's on a placed level as it is and on copies spoilt one way each, which
+# must pass on the first and fail on the others: $(1) target, $(2) placed database, $(3) script,
+# $(4) settings, $(5) words of its result lines, $(6) count of the copies and the original
+define spoilt_copies
+.PHONY: $(1)
+$(1): $(2)
 	@mkdir -p $(CHECKS_BUILD)
-	@env RWB_SCRIPTS=flow/scripts RWB_IN=$< RWB_SPARE_CLUSTER="$(SPARE_CLUSTER)" RWB_SPARE_PITCH=$(SPARE_PITCH) \
-	  $(CHECKS_RUN) tests/flow/spares.tcl > $(CHECKS_BUILD)/test_spare_check.log 2>&1; \
-	  status=$$?; grep -E '^PASS spare check|^FAIL spare check' $(CHECKS_BUILD)/test_spare_check.log; \
-	  test "$$(grep -c '^PASS spare check' $(CHECKS_BUILD)/test_spare_check.log)" -eq 5 && test $$status -eq 0
+	@env RWB_SCRIPTS=flow/scripts RWB_IN=$$< $(4) $(CHECKS_RUN) tests/flow/$(3) > $(CHECKS_BUILD)/$(1).log 2>&1; \
+	  status=$$$$?; grep -E '^(PASS|FAIL) $(5)' $(CHECKS_BUILD)/$(1).log; \
+	  test "$$$$(grep -c '^PASS $(5)' $(CHECKS_BUILD)/$(1).log)" -eq $(6) && test $$$$status -eq 0
+endef
+
+# The spare check (check_spares.tcl, in check-targets) on the placed slice, and with an output
+# loaded, an input open, one type gathered in a corner and one type missing
+$(eval $(call spoilt_copies,test-spare-check,$(SLICE_DIR)/3_2_detail_place.odb,spares.tcl,\
+  RWB_SPARE_CLUSTER="$(SPARE_CLUSTER)" RWB_SPARE_PITCH=$(SPARE_PITCH),spare check,5))
+
+# The revision check on the placed top, and with bit 0's net moved to its tie-high cell, one tie
+# cell removed, and a bit's cells apart
+$(eval $(call spoilt_copies,test-revision-check,$(TOP_DIR)/3_2_detail_place.odb,revision.tcl,\
+  RWB_REVISION="$(TOP_REVISION)" RWB_REVISION_VALUE=$(REVISION_VALUE),revision check,4))

@@ -57,9 +57,13 @@ TOP_SPARE_DENSE_EXCLUDE ?= u_packer.g_fifo* u_packer.beat_data* u_packer.low_q* 
 TOP_SPARE_DENSE_MIN ?= 8
 TOP_SPARE_APB ?= apb_pclk DFFASRHQNx1_ASAP7_75t_L 4
 TOP_REVISION ?= u_ctrl.u_regs.u_revision.*
+# The top leaves out lattice points with no function cell near: above the spine and in its
+# corners, where a lone flop of the first build hung on a leaf 100 um away (158 ps of clock slew
+# at TT). The slice keeps every point; its clusters' flops met 26.5 ps and its layout is signed off.
+TOP_SPARE_NEAR_CELLS ?= 1
 TOP_SPARE_ENV = RWB_SPARE_DENSE="$(TOP_SPARE_DENSE)" RWB_SPARE_DENSE_EXCLUDE="$(TOP_SPARE_DENSE_EXCLUDE)" \
   RWB_SPARE_DENSE_MIN=$(TOP_SPARE_DENSE_MIN) RWB_SPARE_APB="$(TOP_SPARE_APB)" RWB_SPARE_BANK="u_ctrl.u_regs.*" \
-  RWB_REVISION="$(TOP_REVISION)" RWB_TRUNK_MASTERS=rwb_slice
+  RWB_REVISION="$(TOP_REVISION)" RWB_TRUNK_MASTERS=rwb_slice RWB_SPARE_NEAR_CELLS=$(TOP_SPARE_NEAR_CELLS)
 
 # Levels that check-floorplan holds to their targets.
 FLOORPLAN_LEVELS ?= rwb_slice rwb_top

@@ -349,6 +349,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - -
      - the 749 markers lie on the full route's own shapes (11,085 shapes of 183 nets, equal); the full route writes the rule's pin-access stubs on M1 without the rule, a later session applies it
      - -
+   * - *Spare cells and the metal revision, first build*
+     - ea862c8
+     - both
+     - rebuilt from synthesis with spare cells and the revision field: slice SIGNOFF PASS (28 checks); top SIGNOFF FAIL on electrical (slew at 4 pins of one APB net) and clocks (one spare flop's clock pin); flat timing, check-targets and gate-level runs pass, clock-targets fails on the same clock pin
+     - +39.4 top, +143.4 slice, all four modes; flat engine +33.2
+     - 0
+     - +4.0 top, +4.2 slice, at FF; flat +3.9
+     - -
+     - 0 router markers after each full route and after each ECO; DRC and LVS pass
+     - 42,303 and 22,696 placed cells (1,176 and 299 spares and ties); engine 133,087
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL* and *Bench and mutants,
 survivors on the frozen RTL*.

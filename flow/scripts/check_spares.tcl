@@ -181,3 +181,64 @@ proc spare_check {block level types pitch_um} {
   }
   return $failures
 }
+
+# The revision's tie cells at the top: for each bit of the pattern's g_bit[i], a tie-high and a
+# tie-low cell, both dont_touch, side by side in one row, and the bit's net on exactly one of
+# them. The value that the layout gives is held to the expected one (hex).
+proc revision_check {block pattern expected} {
+  set failures 0
+  set value 0
+  set found 0
+  set problems {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set cells {}
+    foreach cell {u_high u_low} {
+      set name [string map [list * "g_bit\\\[$bit\\\].$cell"] $pattern]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend problems "no $name"
+        continue
+      }
+      if {![$inst isDoNotTouch]} {
+        lappend problems "$name not dont_touch"
+      }
+      incr found
+      lappend cells $inst
+    }
+    if {[llength $cells] != 2} continue
+    lassign $cells high low
+    if {[[$high getMaster] getName] ne "TIEHIx1_ASAP7_75t_L" || [[$low getMaster] getName] ne "TIELOx1_ASAP7_75t_L"} {
+      lappend problems "bit $bit: cells of the wrong type"
+      continue
+    }
+    set high_box [$high getBBox]
+    set low_box [$low getBBox]
+    if {[$high_box yMin] != [$low_box yMin] || ([$high_box xMax] != [$low_box xMin] && [$low_box xMax] != [$high_box xMin])} {
+      lappend problems "bit $bit: cells not side by side"
+    }
+    set driving {}
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]]} {
+          lappend driving $inst
+        }
+      }
+    }
+    if {[llength $driving] != 1} {
+      lappend problems "bit $bit: [llength $driving] of its two cells drive a load"
+      continue
+    }
+    if {[lindex $driving 0] eq $high} {
+      set value [expr {$value | (1 << $bit)}]
+    }
+  }
+  set expected_value [expr {$expected}]
+  if {![llength $problems] && $value != $expected_value} {
+    lappend problems [format "reads 0x%02x, expected 0x%02x" $value $expected_value]
+  }
+  incr failures [spare_verdict [expr {![llength $problems]}] "revision cells" \
+    [format "%d of 16 tie cells, the layout's revision byte 0x%02x (expected 0x%02x)%s" $found $value $expected_value \
+      [expr {[llength $problems] ? "; [join [lrange $problems 0 4] {; }]" : ""}]]]
+  return $failures
+}

@@ -158,6 +158,9 @@ foreach {level block} [list rwb_slice $slice rwb_top $top] {
   if {$block eq "NULL"} continue
   incr failures [spare_check $block $level $spare_types $::env(RWB_SPARE_PITCH)]
 }
+if {$top ne "NULL"} {
+  incr failures [revision_check $top $::env(RWB_REVISION) $::env(RWB_REVISION_VALUE)]
+}
 
 # IR drop of the two levels
 # A slice's rails hang from the top's grid, so the two static drops add. Both are figures at

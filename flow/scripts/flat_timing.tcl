@@ -71,7 +71,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells fakeram_256x128/fakeram_
 # wrongly until the SPEF is read again.
 read_parasitics
 
-# Every loaded net is annotated. Input ports that drive nothing have no parasitics.
+# Every loaded net is annotated. Input ports that drive nothing have no parasitics, nor do
+# the open outputs of spare cells.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set bare {}
 foreach line [split $annotation \n] {
@@ -79,6 +80,9 @@ foreach line [split $annotation \n] {
   if {[llength [get_ports -quiet $name]]} {
     set net [get_nets -quiet $name]
     if {![llength $net] || ![llength [get_pins -quiet -of_objects $net]]} continue
+  } elseif {[llength [get_pins -quiet $name]]} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] < 2} continue
   }
   lappend bare $name
 }

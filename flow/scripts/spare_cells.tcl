@@ -23,6 +23,7 @@
 #   RWB_REVISION           name pattern of the revision's tie cells, placed in one row beside
 #                          the register bank
 #   RWB_TRUNK_MASTERS      masters whose clk pins the top's trunk feeds (its line is kept clear)
+#   RWB_SPARE_NEAR_CELLS   1: lattice points with no function cell within half a spacing are left out
 
 read_db $::env(RWB_IN)
 set block [ord::get_db_block]
@@ -238,9 +239,59 @@ proc add_point {x y reach} {
   return 1
 }
 
+# Function cells on bins of 2 um, for the lattice and the fill below
+set cell_bins [dict create]
+set bin_size [um 2]
+# the rows' cut around each macro (floorplan_slice.tcl, floorplan_top.tcl)
+set row_cut [um 2]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match CORE* [$master getType]] \
+      || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match TAPCELL* [$master getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # Global placement leaves a few cells over a macro, which detailed placement moves out: such a
+  # cell is taken at the nearest edge of the macro's row cut.
+  foreach macro $macros {
+    lassign $macro x0 y0 x1 y1
+    set x0 [expr {$x0 - $row_cut}]
+    set y0 [expr {$y0 - $row_cut}]
+    set x1 [expr {$x1 + $row_cut}]
+    set y1 [expr {$y1 + $row_cut}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set edge [lindex [lsort -integer -index 0 [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]] 0]
+      lassign $edge -> x y
+    }
+  }
+  set x [expr {$x / $bin_size}]
+  set y [expr {$y / $bin_size}]
+  dict set cell_bins "$x $y" [list [expr {$x * $bin_size + $bin_size / 2}] [expr {$y * $bin_size + $bin_size / 2}]]
+}
+# A function cell's bin within a reach (Manhattan) of a point
+proc cells_near {x y reach} {
+  global cell_bins bin_size
+  set span [expr {$reach / $bin_size + 1}]
+  set bx [expr {$x / $bin_size}]
+  set by [expr {$y / $bin_size}]
+  for {set dx -$span} {$dx <= $span} {incr dx} {
+    for {set dy -$span} {$dy <= $span} {incr dy} {
+      if {![dict exists $cell_bins "[expr {$bx + $dx}] [expr {$by + $dy}]"]} continue
+      lassign [dict get $cell_bins "[expr {$bx + $dx}] [expr {$by + $dy}]"] cx cy
+      if {abs($cx - $x) + abs($cy - $y) <= $reach} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Diamond lattice: points a spacing apart along x and y on alternate rows, which puts every
 # place within one spacing (Manhattan) of a point, with half the points of a square grid.
 set lattice 0
+set empty 0
+set near_cells_only [expr {[info exists ::env(RWB_SPARE_NEAR_CELLS)] && $::env(RWB_SPARE_NEAR_CELLS)}]
 set columns [expr {int(ceil(double([$core dx]) / $spacing))}]
 set lines [expr {int(ceil(double([$core dy]) / $spacing))}]
 set step_x [expr {double([$core dx]) / $columns}]
@@ -250,11 +301,19 @@ for {set j 0} {$j <= $lines} {incr j} {
     if {($i + $j) % 2} continue
     set x [expr {round([$core xMin] + $i * $step_x)}]
     set y [expr {round([$core yMin] + $j * $step_y)}]
+    # With RWB_SPARE_NEAR_CELLS, a point with no function cell within half a spacing is left
+    # out: it serves no cell that its neighbours and the fill below would not, and its flop
+    # hangs alone on a distant clock leaf (a corner flop of the first top with spares took
+    # 158 ps of clock slew at TT).
+    if {$near_cells_only && ![cells_near $x $y [expr {$spacing / 2}]]} {
+      incr empty
+      continue
+    }
     incr lattice [add_point $x $y [expr {$spacing / 2}]]
   }
 }
-puts [format "spare cells: lattice of %.2f x %.2f um, %d points with room" \
-  [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] $lattice]
+puts [format "spare cells: lattice of %.2f x %.2f um, %d points with room, %d left out with no function cell near" \
+  [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] $lattice $empty]
 
 # Denser beside the named units' registers: a cluster for each bin of half the spacing that holds
 # enough of them, at their centre, unless a cluster is already within a quarter spacing.
@@ -301,35 +360,6 @@ if {[info exists ::env(RWB_SPARE_DENSE)] && $::env(RWB_SPARE_DENSE) ne ""} {
 
 # Function cells still further than the spacing from every point get a cluster of their own,
 # the furthest first, on bins of 2 um.
-set cell_bins [dict create]
-set bin_size [um 2]
-# the rows' cut around each macro (floorplan_slice.tcl, floorplan_top.tcl)
-set row_cut [um 2]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![string match CORE* [$master getType]] \
-      || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match TAPCELL* [$master getName]]} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  # Global placement leaves a few cells over a macro, which detailed placement moves out: such a
-  # cell is taken at the nearest edge of the macro's row cut.
-  foreach macro $macros {
-    lassign $macro x0 y0 x1 y1
-    set x0 [expr {$x0 - $row_cut}]
-    set y0 [expr {$y0 - $row_cut}]
-    set x1 [expr {$x1 + $row_cut}]
-    set y1 [expr {$y1 + $row_cut}]
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set edge [lindex [lsort -integer -index 0 [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]] 0]
-      lassign $edge -> x y
-    }
-  }
-  set x [expr {$x / $bin_size}]
-  set y [expr {$y / $bin_size}]
-  dict set cell_bins "$x $y" [list [expr {$x * $bin_size + $bin_size / 2}] [expr {$y * $bin_size + $bin_size / 2}]]
-}
 proc farthest {} {
   global cell_bins points
   set worst -1
@@ -451,6 +481,18 @@ foreach point $points {
 # ----------------------------------------------------------------------------
 # revision cells and APB-clock spares beside the register bank (top)
 
+# Cells in one row on the free spot nearest to a point, within 20 um; returns x, y and width
+proc row_beside {insts x y what} {
+  set width [tcl::mathop::+ {*}[lmap inst $insts {[$inst getMaster] getWidth}]]
+  set spot [free_spot $x $y $width 1 [um 20]]
+  if {$spot eq ""} {
+    error "spare cells: no room for $what beside the register bank"
+  }
+  lassign $spot x y
+  place_row $insts $x $y [row_holds $y $x [expr {$x + $width}]]
+  return [list $x $y $width]
+}
+
 if {[info exists ::env(RWB_REVISION)] && $::env(RWB_REVISION) ne ""} {
   set bank {}
   foreach inst [$block getInsts] {
@@ -475,13 +517,7 @@ if {[info exists ::env(RWB_REVISION)] && $::env(RWB_REVISION) ne ""} {
       lappend revision $inst
     }
   }
-  set width [tcl::mathop::+ {*}[lmap inst $revision {[$inst getMaster] getWidth}]]
-  set spot [free_spot $bank_x $bank_y $width 1 [um 20]]
-  if {$spot eq ""} {
-    error "spare cells: no room for the revision cells beside the register bank"
-  }
-  lassign $spot x y
-  place_row $revision $x $y [row_holds $y $x [expr {$x + $width}]]
+  lassign [row_beside $revision $bank_x $bank_y "the revision cells"] x y width
   foreach inst $revision {
     $inst setPlacementStatus FIRM
   }
@@ -504,13 +540,7 @@ if {[info exists ::env(RWB_REVISION)] && $::env(RWB_REVISION) ne ""} {
     lappend apb_insts $inst
     dict incr count "$apb_master on $apb_port"
   }
-  set width [tcl::mathop::+ {*}[lmap inst $apb_insts {[$inst getMaster] getWidth}]]
-  set spot [free_spot $bank_x $bank_y $width 1 [um 20]]
-  if {$spot eq ""} {
-    error "spare cells: no room for the APB-clock spares beside the register bank"
-  }
-  lassign $spot x y
-  place_row $apb_insts $x $y [row_holds $y $x [expr {$x + $width}]]
+  row_beside $apb_insts $bank_x $bank_y "the APB-clock spares"
 }
 
 # Spare gates, tie cells and the tie nets become dont_touch once every spare is connected to its

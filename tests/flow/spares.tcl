@@ -1,15 +1,10 @@
 # check_spares.tcl on a placed level (RWB_IN) as it is, and on copies spoilt one way each:
 # it must pass on the first and fail on every other. Run by make test-spare-check.
 source $::env(RWB_SCRIPTS)/check_spares.tcl
+source [file dirname [info script]]/copies.tcl
 set types [lsort -unique $::env(RWB_SPARE_CLUSTER)]
 set pitch $::env(RWB_SPARE_PITCH)
-set status 0
 
-proc fresh {} {
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $::env(RWB_IN)
-  return [[$db getChip] getBlock]
-}
 proc first_spare {block pattern} {
   foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && [string match $pattern [[$inst getMaster] getName]]} {
@@ -19,16 +14,9 @@ proc first_spare {block pattern} {
   error "no spare of $pattern"
 }
 proc expect {want label block} {
-  global types pitch status
+  global types pitch
   puts "-- $label"
-  set failures [spare_check $block $label $types $pitch]
-  set got [expr {$failures ? "fail" : "pass"}]
-  if {$got eq $want} {
-    puts "PASS spare check, $label ($got as expected)"
-  } else {
-    puts "FAIL spare check, $label: $got, expected $want"
-    set status 1
-  }
+  judge "spare check" $want $label [spare_check $block $label $types $pitch]
 }
 
 expect pass "as placed" [fresh]

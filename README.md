@@ -28,9 +28,28 @@ instead of 13,300, and the top's clock power in the sign-off power run is 4.905 
 7.512 mW; *Onida-RWB releases* (`doc/release.rst`), section Release 1.3, has the full before and
 after table.
 
-Release 1.2 (tag `v1.2`, commit `555188c`) stays buildable from its tag: `make signoff` from a
-clean checkout at `1783816` rebuilt it in 3 h 22 min, byte for byte, with SIGNOFF PASS at both
-levels (*Sign-off from a clean checkout*).
+Releases by commit (tags are not in a fresh clone; *Onida-RWB releases* has the table): 1.3 is
+`9b99a89` (tag `v1.3`), built from a clean checkout of `601d2d1`; 1.2 is `555188c` (tag `v1.2`),
+built from a clean checkout of `1783816` in 3 h 22 min (*Sign-off from a clean checkout*). Each
+stays buildable from its commit.
+
+**Release 1.4, in progress: spare cells and a metal-programmable revision field.** Both levels
+now carry spare cells in their base layers, clusters of twelve LVT cells (NAND2, NOR2 and INV
+twice each, AOI21, OAI21, AO22 as the mux, BUFx4, HB4xp67 and a core-clock flop) with a tie
+cell, within 25 um of every function cell, denser beside the register bank, scoreboard and
+packer control, plus four APB-clock flops with reset beside the register bank; and the ID's
+revision byte comes from 16 tie cells there, which a metal revision re-connects
+(*Onida-RWB specification*, section Spare cells and the metal revision; design review rows T1
+to T8). The one RTL change is that field; ID still reads `0x5257_0100`, the bench and the
+equivalence and RTL checks pass. The first build with spares (commit `ea862c8`, *Spare cells and
+the metal revision, first build*): the slice gives **SIGNOFF PASS** (28 checks, recorded in
+`runs/signoff.csv`); the top gives **SIGNOFF FAIL** on two items that the spares brought, slew at
+one APB input net (0.341 ns against 0.32) and the clock-pin slew of one spare flop in an empty
+corner (158.3 ps against 60), both listed in `signoff/pending`. Flat timing (+33.2 ps setup,
++3.9 ps hold), `make check-targets` (spares and revision cells included) and every gate-level
+run pass. The fixes (no lattice cluster where no logic is near, at the top; a larger driver in
+the ECO for a net still over the slew limit in SLVT) are committed but not yet through a routed
+top; the release's clean-checkout `make signoff` follows that. Not tagged.
 
 ## Targets and measured results
 
@@ -61,6 +80,21 @@ sign-off and own-check figures (*Sign-off from a clean checkout, release 1.3*).
 | four balanced chains a level within 2%, lockup latches, shift through all 20 | slice 1204/1204/1203/1204, 7 lockups; top 2593/2593/2592/2593, 57 lockups, laid from each `scan_in` pin to its `scan_out` pin; 20 of 20 chains shift on the routed netlists, every flop's state checked against the committed scan definitions (`doc/scan/`) | `scan_report.tcl` in the back end; `make gate-scan-shift` | met |
 | no unknown captured in capture mode; at-speed launch and capture | 0 of 29,631 scan flops capture an unknown on the routed netlists; `scan_en` stepped at 1 ns at the port: both levels leave shift on the same edge, and 0 of 29,631 unloaded bits differ from the reference, on the routed netlists | `make gate-capture`; `make gate-atspeed` (*Area and power recovery, second pass*) | met |
 | DRC and LVS, full sign-off in four modes | clean checkout of `601d2d1`: slice SIGNOFF PASS, 29 checks, top SIGNOFF PASS, 30 checks, each with its 19 or 20 recorded figures equal; every own check passes; `signoff run --release` passes at both levels | `make signoff` (*Sign-off from a clean checkout, release 1.3*); figures recorded by `signoff run --record` at `3df922f` and `5ed28e8` (*Area and power recovery, second pass*) | met; release 1.3 |
+
+The first build with spare cells (`ea862c8`, *Spare cells and the metal revision, first build*)
+against the same targets, where it differs from release 1.3:
+
+| target (specification) | measured | source | state |
+|---|---|---|---|
+| setup and hold at SS and FF, all modes | slice +143.4 / +4.2 ps, top +39.4 / +4.0 ps (sign-off); flat +33.2 / +3.9 ps | `signoff run --record`; `make flat-timing` | met |
+| clock insertion 595 ps, skew 100 / 80 ps, clock-pin slew 60 ps at TT | 555.8 ps, 67.3 ps, slices 52.1 ps; clock-pin slew 158.3 ps at one spare flop of the top (every other pin within 60) | `make clock-targets`; top `signoff run` clocks | open (`signoff/pending`) |
+| slew, capacitance and fanout | slice passes; top: 4 pins at 0.341 ns at SS (limit 0.32), one APB input net | top `signoff run` electrical | open (`signoff/pending`) |
+| spare cells (1 to 3% of cells, within the pitch of every cell, inputs tied, outputs open) | slice 276 spares and 23 ties (1.32% of 22,696), top 1,084 and 92 (2.78% of 42,303), engine 2,372 (1.78%); furthest function cell 24.4 um from a spare of its type (pitch 25) | `make check-targets` (`check_spares.tcl`) | met |
+| revision byte in metal | 16 tie cells side by side, dont_touch, the layout's byte 0x00 equal to the RTL's | `make check-targets` | met |
+| slice utilization 54% | function 54.04% placed, spares 0.19% beside it (54.23% with them); 55.45% routed | `make check-targets` | met |
+| about 124,000 placed instances | 133,087 (4 x 22,696 + 42,303), 130,715 without spares and ties | `make check-targets` | 7.3% over (5.4% without spares) |
+| IR sum at most 3% | (0.348 + 1.757)% x 1.25 = 2.632% | `make check-targets` | met |
+| power at TT on the workload | engine 175.77 mW (174.75 at 1.3), slice clock 1.821 mW, top's own clock 5.205 mW | `signoff run` power | recorded |
 
 The slice is smaller than the customer's estimate even at P = 4, the top of
 the range, because P moves the slice by only about 2% (19,213 cells at P = 2
@@ -97,12 +131,15 @@ The test command is `make ci`. It runs, with a tally at the end:
 
 - `make test-models`, the directed test of our SRAM models;
 - `signoff run --only lock,design,bench,coverage,mutants` on both levels;
-- the slice through detailed placement with its placement gate, the top's
+- the slice through detailed placement with its spare cells and its placement gate, the top's
   synthesis, `signoff run --early` on the placed slice and on the top's
   synthesized netlist, `make check-floorplan` on the slice (utilization,
   keep-outs, pin sides, macro orientation, scan flops, routing layers,
   `placed_cells`), and `make bump-sources-check`, which holds the committed
-  bump feed points (`signoff/rwb_top.bumps.toml`) to the top's power grid.
+  bump feed points (`signoff/rwb_top.bumps.toml`) to the top's power grid, and
+  `make test-spare-check`, which runs the spare check on the placed slice and on four
+  spoilt copies of it (an output loaded, an input open, one type gathered in a corner, one
+  type missing) and fails unless it passes the first and fails the others.
 
 A clean clone ran `.ci/run` in 11 minutes at commit `fbcbfb9` (5 steps passed,
 0 failed), with the flow at 4 threads and each sign-off run at 4 threads side by
@@ -114,8 +151,9 @@ machine busy with the top's global routing.
 and `make clock-targets` (the whole engine in OpenSTA, one mode and corner a
 session), the gate-level runs of `flow/gate.mk` (reset, BIST, scan shift,
 capture, at-speed capture) and `make check-targets` (utilization, channels,
-SLVT share, chains and lockups, placed instances, the IR sum of design review
-R7). Independent steps run side by side: the top's synthesis and placement
+SLVT share, chains and lockups, placed instances with and without spares, the IR sum of
+design review R7, the spare cells by type, ties, open outputs and reach, and the revision
+cells). Independent steps run side by side: the top's synthesis and placement
 beside the slice's layout (`make -j2 backend-slice place-top`), the slice's
 sign-off beside the top's layout, and the own checks beside the top's
 sign-off; each stage keeps its pinned thread count, so the order changes no
@@ -127,9 +165,10 @@ routed ahead of the other nets took 8 minutes at 8 threads, its detailed routing
 detailed routing took 55 minutes at 12 threads and its hold ECO 27. The hold ECO
 (`eco.tcl`) destroys the wires of only the nets that its buffers touch, starts the
 router again with the nets around a pin that it finds without an access point
-(DRT-1231), reports how many other nets' wires the router rewrote (0 of 22,852 on the
-slice, 179 of 42,420 on the top: the nets of the tree's rule, each with the same shapes, so the
-count compares encodings, not geometry; *Router markers beside the tree's rule: the cause*) and
+(DRT-1231), reports how many other nets the router moved, by their shapes (0 of 22,847 on the
+slice and 0 of 42,580 on the top of the first build with spares, which also shows 1 and 175
+nets rewritten with the same shapes; release 1.3 compared encodings and counted the top's 179
+nets of the tree's rule, *Router markers beside the tree's rule: the cause*) and
 stops on any router marker
 (`route_violations.tcl`; up to release 1.2 it let spacing markers beside nets of
 the tree's rule stand).
@@ -137,7 +176,8 @@ It is on for the slice below 1 ps of hold (8 ps at release 1.2) and for the top
 below 0 ps, each with a margin of 4 ps (*Top, fourth routing*; *Area and power
 recovery, first pass*).
 
-Other targets: `make bench-p2` (the bench at P = 2, outside sign-off), `make place-slice`, `make place-top`, `make early`,
+Other targets: `make test-revision-check` (the revision check on the placed top and three
+spoilt copies), `make picture` (the routed levels, spares in red), `make bench-p2` (the bench at P = 2, outside sign-off), `make place-slice`, `make place-top`, `make early`,
 `make bench`, `make mutants`, `make clock-report-slice`, `make bump-sources`, `make clock-picture`
 (the routed top's clock nets, `runs/rwb_top_clock.png`), `make scandef-update` and `make scandef-check`
 (the committed scan definitions against the routed databases), `make gate-atspeed`
