@@ -137,6 +137,12 @@ on the same global placement that gives 88 clusters (42 lattice, 29 dense, 17 fi
 reach still within 22.7 um of a cluster's centre, and the slice's spare stage is unchanged byte
 for byte. The APB net was already 147 um long in release 1.3; the ECO now gives a driver that
 still misses slew in SLVT the next larger buffer and legalises and reroutes it with the hold
-cells. Neither change has been through a routed top yet.
+cells. Run in a scratch folder on this build's routed top, that ECO gave ``input432`` a
+BUFx4f in SLVT and rerouted its net with the hold cells' (0 of 42,576 other nets moved), and the
+flow's extraction of the result shows no slew miss, where it showed 4 (1,906 s at 12 threads).
+The spare-stage change has not been through a routed top yet.
+
+The landing check's floorplan gate (``check_floorplan.tcl``) counted the slice's spare flops as
+core flops missing from the chains; it now counts them apart as spares (23 in the slice).
 
 Layout pictures (spares in red): ``rwb_slice_routed.png``, ``rwb_top_routed.png``.

@@ -290,6 +290,7 @@ set plain {}
 set scan_flops 0
 set no_twin 0
 set other_clocks 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
@@ -297,6 +298,11 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![string match DFF* $master]} continue
+  # spare flops stay off the chains (spare_cells.tcl)
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
   if {[lsearch -exact [lmap clock $clocks { get_name $clock }] clk] < 0} {
     incr other_clocks
@@ -310,7 +316,7 @@ foreach inst [$block getInsts] {
   }
 }
 result scan $plain "$scan_flops scan flops; plain: [dict size $pipeline] in the scan-enable pipeline,\
-  $no_twin without a scan twin, $other_clocks on other clocks"
+  $no_twin without a scan twin, $other_clocks on other clocks, $spare_flops spares"
 
 # routing layers of the block, its pins and grid, against the specification's limit
 set planned [expr {$level eq "rwb_slice" ? "M6" : "M7"}]

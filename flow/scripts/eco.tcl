@@ -70,6 +70,30 @@ foreach round {1 2 3} {
   puts "eco round $round: [dict size $drivers] drivers of slew misses, $count swapped to SLVT"
   if {!$count} break
 }
+# A driver whose net still misses in SLVT takes the next larger buffer of its flavour, which the
+# legalisation and incremental route below place and wire. On the first top with spare cells a
+# port buffer's 140 um net stayed at 0.34 ns of slew at SS in SLVT (limit 0.32).
+set resized {}
+if {[sta::max_slew_violation_count] > 0} {
+  set buffers {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(S?L)$} $master -> size flavour]} continue
+    set index [lsearch -exact $buffers $size]
+    foreach larger [lrange $buffers [expr {$index + 1}] end] {
+      set twin [$db findMaster ${larger}_ASAP7_75t_$flavour]
+      if {$twin ne "NULL" && [$twin getWidth] > [[$inst getMaster] getWidth]} {
+        $inst swapMaster $twin
+        lappend resized $inst
+        lappend swapped "$name $master to [$twin getName]"
+        break
+      }
+    }
+  }
+  if {[llength $resized]} {
+    puts "eco: [llength $resized] drivers still missing slew in SLVT take a larger buffer"
+  }
+}
 report_corners "eco"
 puts [format "eco: %d slew, %d capacitance violations, %d cells swapped" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength $swapped]]
@@ -141,7 +165,7 @@ if {$hold_worst >= $hold_floor} {
   puts [format "eco hold: worst %.1f ps, at or over the floor of %.1f ps" $hold_worst $hold_floor]
 }
 set hold_repair [expr {$hold_worst < $hold_floor && $hold_eco}]
-if {$hold_repair || [llength $respaced]} {
+if {$hold_repair || [llength $respaced] || [llength $resized]} {
   set_dont_use $::env(RWB_DONT_USE)
   set_routing_layers -signal M2-$::env(RWB_MAX_LAYER) -clock M4-$::env(RWB_MAX_LAYER)
   set_global_routing_layer_adjustment M2-$::env(RWB_MAX_LAYER) 0.25
@@ -166,7 +190,10 @@ if {$hold_repair || [llength $respaced]} {
     }
     repair_hold -hold_margin $hold_margin -max_buffer_percent 10
   }
-  set added {}
+  set added $resized
+  foreach inst $resized {
+    $inst setPlacementStatus PLACED
+  }
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
       lappend added $inst
