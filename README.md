@@ -47,9 +47,10 @@ the metal revision, first build*): the slice gives **SIGNOFF PASS** (28 checks, 
 one APB input net (0.341 ns against 0.32) and the clock-pin slew of one spare flop in an empty
 corner (158.3 ps against 60), both listed in `signoff/pending`. Flat timing (+33.2 ps setup,
 +3.9 ps hold), `make check-targets` (spares and revision cells included) and every gate-level
-run pass. The fixes (no lattice cluster where no logic is near, at the top; a larger driver in
-the ECO for a net still over the slew limit in SLVT) are committed but not yet through a routed
-top; the release's clean-checkout `make signoff` follows that. Not tagged.
+run pass. The fixes are committed: the top leaves out lattice clusters where no logic is near,
+and the ECO gives a driver still over the slew limit in SLVT a larger buffer (in a scratch run on
+this top the flow's extraction then shows no slew miss). The rebuilt top has not been routed
+yet, and the release's clean-checkout `make signoff` follows it. Not tagged.
 
 ## Targets and measured results
 
