@@ -962,7 +962,12 @@ A spare flop's clock pin is joined to the clock net when it is inserted, so
 the tree builder takes it as a sink like any register: in a metal-only fix the
 flop already has a balanced clock from a leaf of the tree (``clk`` for the
 cluster flops, ``pclk`` for the four APB flops), and the fix only moves its
-data pin off the tie net and connects its output. A state bit whose register
+data pin off the tie net and connects its output. The tree builder can hang a
+lone register, a spare flop far from other logic among them, on a branch net
+that feeds the next level's buffers; the clock tree stage
+(``flow/scripts/cts.tcl``) gives each such register a leaf buffer of its own
+at its clock pin, so that its clock pin is driven by a leaf as every other's
+is. A state bit whose register
 would sit behind a clock gate takes the ungated clock and holds its value
 through a spare AO22 as a recirculating mux on its data pin, since a new
 clock gate cannot be added in metal. The core's spare flops have no reset

@@ -283,6 +283,41 @@ foreach inst [$block getInsts] {
 }
 puts "leaf clusters: $moved_leaves leaf buffers moved to their sinks"
 
+# The builder can hang a lone register on a branch net, among the next level's buffers. On the
+# second top with spare cells three were so hung: a spare flop in the south-east corner 85 um from
+# its branch buffer, a slice's configuration register and an SRAM's read register. Leaf sizing
+# below then took the branch buffer for a leaf (one became a BUFx4f driving nine leaves), and the
+# routed top read 157, 97 and 80 ps of clock slew at TT at their pins (limit 60). Such a register
+# gets a leaf buffer of its own at its clock pin, fed from the branch net, so that it is one stage
+# later as its neighbours' registers are. A net counts as a branch when it feeds more clock buffers
+# and gates than registers; the TAP's leaves, with one clock buffer among their registers, do not.
+# Given its leaf in the routed top's ECO instead, the SRAM register's scan input missed hold by
+# 9 ps at FF on the final extraction, since the ECO timed the changed nets without wires.
+set lone_registers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $name] || [string match INV* $name] || [string match ICG* $name]} {
+      incr buffers
+    } elseif {[$iterm isClocked]} {
+      lappend registers [concat [list $iterm] [lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  if {![llength $registers] || [llength $registers] >= $buffers} continue
+  foreach register $registers {
+    puts "clock branches: [[[lindex $register 0] getInst] getName] on [$net getName] takes a leaf of its own"
+    part_buffer [$inst getMaster] clkbuf_lone_$lone_registers clknet_lone_$lone_registers $net \
+      [list $register]
+    incr lone_registers
+  }
+}
+puts "clock branches: $lone_registers registers on branch nets given leaves of their own"
+
 # The builder gives a gated tree one net from its root buffer to all of its last-level buffers.
 # On the third routed top that net of g_slice[0].u_stage's gate reached 16 buffers over 156 um
 # (14 of them within 10 um of each other, two 140 um east): 5.2 kohm of wire that delayed its

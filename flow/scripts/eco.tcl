@@ -148,34 +148,6 @@ proc wire_shapes {wire} {
   return [lsort $rows]
 }
 
-# A register that the tree builder hung on a branch net, among the next level's clock buffers,
-# gets a leaf buffer of its own beside it, fed from that net (the first of RWB_CLOCK_LEAF_SIZES).
-# On the top with spare cells three registers were so placed: a spare flop in the south-east
-# corner 85 um from its branch buffer, a slice's configuration register and an SRAM's read
-# register, at 157, 97 and 80 ps of clock slew at TT (limit 60) at the end of the branch's long
-# wire, under a branch buffer that leaf sizing had taken for a leaf. A net counts as a branch when
-# it feeds more clock buffers and gates than registers; the TAP's leaves, with one clock buffer
-# among their registers, do not. The slice has no such register.
-set branch_registers {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set buffers 0
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]} {
-      incr buffers
-    } elseif {[$iterm isClocked]} {
-      lappend registers $iterm
-    }
-  }
-  if {[llength $registers] && [llength $registers] < $buffers} {
-    lappend branch_registers {*}$registers
-  }
-}
-puts "eco clock: [llength $branch_registers] registers on branch nets[expr {[llength $branch_registers] ? ": [lmap iterm $branch_registers {[$iterm getInst] getName}]" : ""}]"
-
 # Hold, when RWB_ECO_HOLD is 1. The router keeps the wires of untouched nets, but its first pass
 # still visits the whole level, so this costs a detailed route's start-up even for a few buffers.
 # A slice keeps a floor of hold slack (RWB_ECO_HOLD_BELOW, ps), since flat timing reads hold inside
@@ -193,7 +165,7 @@ if {$hold_worst >= $hold_floor} {
   puts [format "eco hold: worst %.1f ps, at or over the floor of %.1f ps" $hold_worst $hold_floor]
 }
 set hold_repair [expr {$hold_worst < $hold_floor && $hold_eco}]
-if {$hold_repair || [llength $respaced] || [llength $resized] || [llength $branch_registers]} {
+if {$hold_repair || [llength $respaced] || [llength $resized]} {
   set_dont_use $::env(RWB_DONT_USE)
   set_routing_layers -signal M2-$::env(RWB_MAX_LAYER) -clock M4-$::env(RWB_MAX_LAYER)
   set_global_routing_layer_adjustment M2-$::env(RWB_MAX_LAYER) 0.25
@@ -209,30 +181,6 @@ if {$hold_repair || [llength $respaced] || [llength $resized] || [llength $branc
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
-  }
-  # The leaf buffers go in before hold is judged again. The nets that they change lose their
-  # extracted parasitics, so until the final extraction those two nets count without wire.
-  if {[llength $branch_registers]} {
-    set leaf_master [$db findMaster [lindex $::env(RWB_CLOCK_LEAF_SIZES) 0]]
-    set index 0
-    foreach iterm $branch_registers {
-      lassign [$iterm getAvgXY] found x y
-      set buffer [odb::dbInst_create $block $leaf_master eco_clock_leaf_$index]
-      $buffer setLocation [expr {$x - [$leaf_master getWidth] / 2}] \
-        [expr {$y - [$leaf_master getHeight] / 2}]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect [$iterm getNet]
-      set leaf [odb::dbNet_create $block eco_clock_leaf_net_$index]
-      $leaf setSigType CLOCK
-      [$buffer findITerm Y] connect $leaf
-      $iterm disconnect
-      $iterm connect $leaf
-      puts "eco clock: [[$iterm getInst] getName] on its own leaf [$buffer getName] ([$leaf_master getName])"
-      incr index
-    }
-    set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    set hold_repair [expr {$hold_worst < $hold_floor && $hold_eco}]
-    puts [format "eco clock: hold worst %.1f ps with the new leaves" $hold_worst]
   }
   if {$hold_repair} {
     puts [format "eco hold: worst %.1f ps under the floor of %.1f ps, repairing" $hold_worst $hold_floor]
@@ -268,7 +216,7 @@ if {$hold_repair || [llength $respaced] || [llength $resized] || [llength $branc
   foreach inst $added {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
         dict set touched [$net getName] $net
       }
     }
