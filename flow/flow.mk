@@ -57,10 +57,13 @@ TOP_SPARE_DENSE_EXCLUDE ?= u_packer.g_fifo* u_packer.beat_data* u_packer.low_q* 
 TOP_SPARE_DENSE_MIN ?= 8
 TOP_SPARE_APB ?= apb_pclk DFFASRHQNx1_ASAP7_75t_L 4
 TOP_REVISION ?= u_ctrl.u_regs.u_revision.*
-# The top leaves out lattice points with no function cell near: above the spine and in its
-# corners, where a lone flop of the first build hung on a leaf 100 um away (158 ps of clock slew
-# at TT). The slice keeps every point; its clusters' flops met 26.5 ps and its layout is signed off.
-TOP_SPARE_NEAR_CELLS ?= 1
+# With TOP_SPARE_NEAR_CELLS = 1 the top leaves out lattice points with no function cell within
+# half a spacing. That was meant for a lone corner flop's clock slew (158 ps at TT on the first
+# build), which the clock tree stage now cures at its cause (a register on a branch net gets a leaf
+# of its own). Left out, those points let the spine's trunk and tap buffers, hold cells at the west
+# pins and repair buffers, all placed after the spare stage, land up to 31.2 um from a spare on the
+# second build (limit 25). Every lattice point is kept, at both levels.
+TOP_SPARE_NEAR_CELLS ?= 0
 TOP_SPARE_ENV = RWB_SPARE_DENSE="$(TOP_SPARE_DENSE)" RWB_SPARE_DENSE_EXCLUDE="$(TOP_SPARE_DENSE_EXCLUDE)" \
   RWB_SPARE_DENSE_MIN=$(TOP_SPARE_DENSE_MIN) RWB_SPARE_APB="$(TOP_SPARE_APB)" RWB_SPARE_BANK="u_ctrl.u_regs.*" \
   RWB_REVISION="$(TOP_REVISION)" RWB_TRUNK_MASTERS=rwb_slice RWB_SPARE_NEAR_CELLS=$(TOP_SPARE_NEAR_CELLS)
