@@ -13,6 +13,7 @@ For release 1.4 the plan for spare cells and the metal revision
 reviewed the same way, against the requirements and the specification alone,
 by working post-tape-out fixes through it. Rows T1 to T8 are its cases. The
 specification's subsection Metal-only fixes holds the rules that answer them.
+Row T9, a spare flop's clock, came from the sign-off of the routed tops.
 
 The last column gives the state of each test or run. Runs on the RTL are at
 commit ``d304759`` or later, through ``signoff run --only lock,design,bench`` on
@@ -268,3 +269,19 @@ both levels. Runs on layout name the run record in ``runs/`` that holds them.
        cell, those beside the halos and channels included.
      - specification, Metal-only fixes; ``make check-targets`` (reach)
      - the reach is checked on the routed levels
+   * - T9
+     - A spare flop is joined to the clock at insertion, so a fix finds it
+       clocked. But the tree builder hangs a lone flop far from other
+       registers on whatever net is nearest, and on the first and second
+       routed tops a corner spare flop sat on a branch net 85 to 100 um from
+       its driver, at 157 to 158 ps of clock slew at TT (limit 60); two
+       function registers were so hung on the second.
+     - high
+     - The clock tree stage gives any register on a branch net (one that feeds
+       more clock buffers than registers) a leaf buffer of its own at its
+       clock pin, before leaf sizing and timing repair.
+     - sign-off's clocks check (slew at every register clock pin at TT,
+       spares included); ``make clock-targets``
+     - the second build's top with the stage's leaves: 3 registers given
+       leaves, clock-pin slew 45.0 ps at TT, clocks check passes (*Spare
+       cells and the metal revision, second build*)

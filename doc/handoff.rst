@@ -94,8 +94,9 @@ those of the working build's hand-off but for each level's GDS and SPEF, which d
 date stamps. Releases 1.2 (``1783816``) and 1.1 (``17a1e46``) passed it the same way on their
 databases.
 
-The first build with spare cells (``ea862c8``) has not been handed off; the hand-off of release
-1.4 follows its clean-checkout sign-off.
+The builds with spare cells (*Spare cells and the metal revision, first build* and *second
+build*) have not been handed off; the hand-off of release 1.4 follows its clean-checkout
+sign-off.
 
 
 Manifest

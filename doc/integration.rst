@@ -6,12 +6,14 @@ Onida-RWB is delivered as two hardened levels. ``rwb_slice`` is placed four
 times inside ``rwb_top``, and the chip sees only ``rwb_top``. The ports and
 registers are specified in *Onida-RWB interface* and the design in
 *Onida-RWB specification*. Figures below name the run record that holds them
-and are given as of that run. They are those of release 1.3, in which both
-levels are signed off and every own check passes (*Area and power recovery,
-second pass*, rebuilt in *Sign-off from a clean checkout, release 1.3*).
-Release 1.4 adds spare cells and a metal-programmable revision field to both
-levels (`Spare cells and metal revision`_); its figures replace these when it
-is signed off.
+and are given as of that run. They are those of the build with spare cells
+and the metal-programmable revision field that release 1.4 is to carry (`Spare
+cells and metal revision`_): the slice of *Spare cells and the metal revision,
+first build* and the top of *Spare cells and the metal revision, second
+build*. Both give SIGNOFF PASS; of the own checks, only the top's spare reach
+fails (see Open items), and the top is being rebuilt for it, so these figures
+will move slightly before the release. Release 1.3, without spares, is
+described in *Area and power recovery, second pass*.
 
 
 Outline and pins
@@ -104,20 +106,20 @@ becomes 3.0% at 1.25 times.
      - Run
    * - ``rwb_slice``
      - 0.4%
-     - 0.285% and 0.240%
-     - *Area and power recovery, second pass*
+     - 0.330% and 0.348%
+     - *Spare cells and the metal revision, first build*
    * - ``rwb_top``
      - 2.0%
-     - 1.737% and 1.749%
-     - *Area and power recovery, second pass*
+     - 1.743% and 1.757%
+     - *Spare cells and the metal revision, second build*
    * - sum of the worst of each level
      - 2.4%
-     - 2.03%, 2.54% at 1.25 times the power
+     - 2.105%, 2.632% at 1.25 times the power
      - ``make check-targets`` on the two runs above
 
 Both levels are within their shares. Sign-off takes every bump as an ideal
 source, so the drop in the bumps, the package and any chip grid above them is
-not in these figures. Of the 3%, 0.46% at 1.25 times the power remains for all
+not in these figures. Of the 3%, 0.37% at 1.25 times the power remains for all
 of that.
 
 
@@ -158,8 +160,9 @@ The engine's tree is one tree from that pin. An H of BUFx16f buffers on wide M6
 and M7 wires reaches the four slices' ``clk`` pins, and a second trunk along
 the spine feeds eight taps, each the root of the tree of its stretch of the
 band (*Onida-RWB specification*, section Clock insertion and skew). The flat
-clock check on the routed netlists and parasitics of both levels in *Area and
-power recovery, second pass* gives these figures. Insertion is the late
+clock check on the routed netlists and parasitics of both levels in *Spare
+cells and the metal revision, second build* (``make clock-targets``, top built
+at ``7719ce6``) gives these figures. Insertion is the late
 arrival at the latest register, and skew the spread of the registers' mean
 arrivals.
 
@@ -172,37 +175,42 @@ arrivals.
      - FF
      - Limit
    * - insertion from the ``clk`` pin
-     - 544.2 ps
-     - 436.8 ps
-     - 383.6 ps
+     - 566.3 ps
+     - 453.2 ps
+     - 395.3 ps
      - 595 ps
    * - skew over the engine
-     - 61.2 ps
-     - 51.8 ps
-     - 51.2 ps
+     - 84.1 ps
+     - 68.1 ps
+     - 62.2 ps
      - 100 ps
    * - skew of the top's registers alone
-     - 52.9 ps
-     - 45.8 ps
-     - 43.4 ps
+     - 84.1 ps
+     - 68.1 ps
+     - 59.4 ps
      -
    * - skew within each slice
-     - 52.3 ps
-     - 39.3 ps
-     - 36.0 ps
+     - 52.1 ps
+     - 44.6 ps
+     - 43.6 ps
      - 80 ps
    * - worst clock-pin slew at TT
      -
-     - 45.4 ps (top), 27.3 ps (slices)
+     - 45.1 ps (top), 26.7 ps (slices)
      -
      - 60 ps
 
-Every figure meets its limit. At SS the slices' registers arrive from 448.6
-to 509.8 ps and the top's from 450.4 to 503.3 ps. The port budgets of the
-interface count from the engine's mean register arrival. The chip's tree must
-clock the composer's and the NoC port's registers at that mean arrival, which
-lies within the 448.6 to 509.8 ps span above at SS, plus the chip's own latency
-to the pin, for the outside shares to hold.
+Every figure meets its limit. At SS the slices' registers arrive from 456.3
+to 516.1 ps and the top's from 442.8 to 526.9 ps (mean arrivals). The spare
+flops are sinks of the tree and count in these figures. The engine's skew
+rose from release 1.3's 61.2 ps through 67.3 and 77.3 ps on the earlier builds
+with spares to 84.1 ps, each time between the top's earliest register
+(``u_packer.u_address.high_carry_q[8]``) and a late packer FIFO entry; the
+cause of the rise has not been traced. The
+port budgets of the interface count from the engine's mean register arrival.
+The chip's tree must clock the composer's and the NoC port's registers at that
+mean arrival, which lies within the 442.8 to 526.9 ps span above at SS, plus
+the chip's own latency to the pin, for the outside shares to hold.
 
 Resets
 ------
@@ -303,25 +311,27 @@ and is an estimate.
      - Power
      - Run
    * - one slice
-     - 34.61 mW, of which 27.33 mW in its four banks (estimate) and 1.73 mW
+     - 34.76 mW, of which 27.33 mW in its four banks (estimate) and 1.82 mW
        in its clock tree
-     - *Area and power recovery, second pass*
+     - *Spare cells and the metal revision, first build*
    * - four slices
-     - 138.42 mW, of which 109.32 mW in the banks (estimate)
+     - 139.04 mW, of which 109.32 mW in the banks (estimate)
      - as above
    * - the top's own cells
-     - 17.77 mW, of which 4.90 mW in its clock tree
-     - *Area and power recovery, second pass*
+     - 18.14 mW, of which 5.21 mW in its clock tree
+     - *Spare cells and the metal revision, second build*
    * - the top's three SRAMs
-     - 18.56 mW (estimate)
-     - *Area and power recovery, second pass*
+     - 18.57 mW (estimate)
+     - as above
    * - engine
-     - 174.75 mW
-     - *Area and power recovery, second pass*
+     - 175.74 mW
+     - as above
 
-The SRAMs take 127.9 mW of the 174.75 mW by these estimates. The
+The SRAMs take 127.9 mW of the 175.74 mW by these estimates. The spare
+flops are clock sinks, which is most of the rise in clock power from release
+1.3 (1.73 and 4.90 mW). The
 specification's own estimates for the 19 macros come to 74 mW. The IR limit
-applies at 1.25 times the engine's power, 218 mW.
+applies at 1.25 times the engine's power, 220 mW.
 
 
 Test
@@ -340,8 +350,9 @@ clusters of twelve LVT cells and a tie cell on a lattice over the rows
 spare's inputs are tied and its outputs are open. The cluster flops take
 ``clk`` and the four APB spares ``apb_pclk``, as sinks of the engine's clock
 tree, so the chip's clock and the figures below include them. None of them is
-on a scan chain. Counted on the routed databases (*Spare cells and the metal
-revision, first build*):
+on a scan chain. Counted on the routed databases by ``make check-targets``
+(*Spare cells and the metal revision, first build* for the slice, *second
+build* for the top):
 
 .. list-table::
    :header-rows: 1
@@ -358,11 +369,11 @@ revision, first build*):
      - 23
      - 1.32%
    * - ``rwb_top``
-     - 90
-     - 1,084 (180 each of NAND2x1, NOR2x1 and INVx2, 90 each of the other six,
+     - 88
+     - 1,060 (176 each of NAND2x1, NOR2x1 and INVx2, 88 each of the other six,
        and 4 DFFASRHQNx1 on ``apb_pclk``)
-     - 92
-     - 2.78%
+     - 90
+     - 2.73%
 
 Metal revision cells
 --------------------
@@ -409,11 +420,11 @@ top's sign-off compares with the slice's layout.
 Open items
 ==========
 
-At release 1.3 both levels give SIGNOFF PASS and the project's own checks
-pass on their routed netlists; ``make signoff`` from a clean checkout of
-``601d2d1`` rebuilt the same databases and passed (*Sign-off from a clean
-checkout, release 1.3*). Both levels' routes and ECOs end with no router
-marker. These items are open:
+Release 1.3 (``9b99a89``) is signed off from a clean checkout (*Sign-off
+from a clean checkout, release 1.3*). For release 1.4, the slice with spares
+and the top of ``7719ce6`` each give SIGNOFF PASS, and flat timing, the clock
+targets and every gate-level run pass on them; both levels' routes and ECOs
+end with no router marker. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -422,11 +433,13 @@ marker. These items are open:
    * - Item
      - State
    * - release 1.4
-     - spare cells and the revision field are built into both levels. The
-       slice with spares gives SIGNOFF PASS; the first top with spares misses
-       slew at four pins of one APB input net and the clock-pin slew of one
-       spare flop (*Spare cells and the metal revision, first build*), and is
-       being rebuilt
+     - ``make check-targets`` fails on the top's spare reach: 19 cells placed
+       after the spare stage (spine clock trunk and tap buffers, four hold
+       cells at the west pins, two repair buffers) stand 25.2 to 31.2 um from
+       the nearest spare of a type, against 25 um. The top is being rebuilt
+       with every lattice point kept (*Spare cells and the metal revision,
+       second build*); the release's clean-checkout ``make signoff`` and
+       ``make handoff`` follow it
    * - TAP output budget
      - the reference edge of the TAP's output budget waits for the
        customer's confirmation (design review S5)

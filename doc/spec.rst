@@ -509,8 +509,9 @@ The latency budget at SS, where the tree is slowest, is set as follows.
      - the routed trunk takes 30 ps of it
    * - engine insertion
      - 595 ps, 100 ps of skew
-     - 544.2 ps, 61.2 ps of skew, flat on release 1.3 (*Area and power
-       recovery, second pass*; 569.4 ps and 80.7 ps on the fourth routed top)
+     - 566.3 ps, 84.1 ps of skew, flat on the second build with spare cells
+       (*Spare cells and the metal revision, second build*); 544.2 ps and
+       61.2 ps on release 1.3 (*Area and power recovery, second pass*)
 
 The spine's tree is not a separate term, since the chain brings it to the
 slices' arrival. At FF the slice measures 175.8 ps against 251.6 at SS, so
@@ -933,9 +934,12 @@ placement and before detailed placement, at each level:
   on alternate rows, every place within one spacing of a point, Manhattan) of
   spacing 23 um, the pitch less 2 um for the cluster's half width and
   legalisation. A point whose cluster does not fit on the rows within half a
-  spacing is dropped. At the top, a point with no function cell within half a
-  spacing is left out too, since the spine's west half and corners hold
-  little logic and a flop there hangs alone on a distant clock leaf.
+  spacing is dropped. Every other point keeps its cluster, also where no
+  function cell stands near it at global placement: the spine's clock trunk
+  and taps, hold cells and repair buffers are placed there later, and leaving
+  such points out (tried on the second build) left 19 of those cells up to
+  31.2 um from a spare. A lone spare flop far from other registers gets a
+  clock leaf of its own (see below).
 * At the top, clusters at half the spacing beside the register bank, the
   scoreboard and the packer's control (its registers other than the FIFOs,
   the beat and the header's store): one at the centre of every 11.5 um bin

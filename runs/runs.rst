@@ -359,6 +359,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - -
      - 0 router markers after each full route and after each ECO; DRC and LVS pass
      - 42,303 and 22,696 placed cells (1,176 and 299 spares and ties); engine 133,087
+   * - *Spare cells and the metal revision, second build*
+     - 7719ce6
+     - rwb_top
+     - top rebuilt twice: clusters only near logic, then a leaf of its own for any register on a branch net of the clock tree; SIGNOFF PASS (29 checks, recorded); flat timing, clock-targets and gate-level runs pass; check-targets fails on spare reach (19 cells up to 31.2 um, limit 25)
+     - +24.2 top, all four modes; flat engine +17.7
+     - 0
+     - +4.7 top at FF; flat +4.1
+     - -
+     - 0 router markers after the full route and after the ECO; DRC and LVS pass
+     - 42,157 placed cells (1,150 spares and ties); engine 132,941
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL* and *Bench and mutants,
 survivors on the frozen RTL*.

@@ -34,23 +34,25 @@ built from a clean checkout of `1783816` in 3 h 22 min (*Sign-off from a clean c
 stays buildable from its commit.
 
 **Release 1.4, in progress: spare cells and a metal-programmable revision field.** Both levels
-now carry spare cells in their base layers, clusters of twelve LVT cells (NAND2, NOR2 and INV
-twice each, AOI21, OAI21, AO22 as the mux, BUFx4, HB4xp67 and a core-clock flop) with a tie
-cell, within 25 um of every function cell, denser beside the register bank, scoreboard and
-packer control, plus four APB-clock flops with reset beside the register bank; and the ID's
-revision byte comes from 16 tie cells there, which a metal revision re-connects
-(*Onida-RWB specification*, section Spare cells and the metal revision; design review rows T1
-to T8). The one RTL change is that field; ID still reads `0x5257_0100`, the bench and the
-equivalence and RTL checks pass. The first build with spares (commit `ea862c8`, *Spare cells and
-the metal revision, first build*): the slice gives **SIGNOFF PASS** (28 checks, recorded in
-`runs/signoff.csv`); the top gives **SIGNOFF FAIL** on two items that the spares brought, slew at
-one APB input net (0.341 ns against 0.32) and the clock-pin slew of one spare flop in an empty
-corner (158.3 ps against 60), both listed in `signoff/pending`. Flat timing (+33.2 ps setup,
-+3.9 ps hold), `make check-targets` (spares and revision cells included) and every gate-level
-run pass. The fixes are committed: the top leaves out lattice clusters where no logic is near,
-and the ECO gives a driver still over the slew limit in SLVT a larger buffer (in a scratch run on
-this top the flow's extraction then shows no slew miss). The rebuilt top has not been routed
-yet, and the release's clean-checkout `make signoff` follows it. Not tagged.
+carry spare cells in their base layers, clusters of twelve LVT cells (NAND2, NOR2 and INV twice
+each, AOI21, OAI21, AO22 as the mux, BUFx4, HB4xp67 and a core-clock flop) with a tie cell,
+within 25 um of every function cell, denser beside the register bank, scoreboard and packer
+control, plus four APB-clock flops with reset beside the register bank; and the ID's revision
+byte comes from 16 tie cells there, which a metal revision re-connects (*Onida-RWB
+specification*, section Spare cells and the metal revision; design review rows T1 to T9). The
+one RTL change is that field; ID still reads `0x5257_0100`, the bench and the equivalence and RTL
+checks pass. The slice with spares (first build, `ea862c8`) gives **SIGNOFF PASS** (28 checks,
+recorded). The top of `7719ce6` (*Spare cells and the metal revision, second build*) gives
+**SIGNOFF PASS** (29 checks, recorded in `runs/signoff.csv`): its clock tree stage now gives any
+register that the tree builder hung on a branch net a leaf of its own, which cured the clock-pin
+slew of lone spare flops (157 ps at TT before, 45.0 ps now, limit 60). Flat timing (+17.7 ps
+setup at SS, +4.1 ps hold at FF), the clock targets (insertion 566.3 ps, engine skew 84.1 ps) and
+every gate-level run pass on those two levels. **`make check-targets` fails** on the top's spare
+reach: that top left out lattice points with no logic near, and 19 cells placed later (spine
+clock trunk and tap buffers, hold and repair buffers) stand up to 31.2 um from a spare (limit
+25), listed in `signoff/pending`. The flow keeps every lattice point again (`3b4c69f`); that top
+is being rebuilt, and the release's clean-checkout `make signoff` and `make handoff`, release
+notes and tag `v1.4` follow it. Not tagged.
 
 ## Targets and measured results
 
@@ -82,20 +84,21 @@ sign-off and own-check figures (*Sign-off from a clean checkout, release 1.3*).
 | no unknown captured in capture mode; at-speed launch and capture | 0 of 29,631 scan flops capture an unknown on the routed netlists; `scan_en` stepped at 1 ns at the port: both levels leave shift on the same edge, and 0 of 29,631 unloaded bits differ from the reference, on the routed netlists | `make gate-capture`; `make gate-atspeed` (*Area and power recovery, second pass*) | met |
 | DRC and LVS, full sign-off in four modes | clean checkout of `601d2d1`: slice SIGNOFF PASS, 29 checks, top SIGNOFF PASS, 30 checks, each with its 19 or 20 recorded figures equal; every own check passes; `signoff run --release` passes at both levels | `make signoff` (*Sign-off from a clean checkout, release 1.3*); figures recorded by `signoff run --record` at `3df922f` and `5ed28e8` (*Area and power recovery, second pass*) | met; release 1.3 |
 
-The first build with spare cells (`ea862c8`, *Spare cells and the metal revision, first build*)
-against the same targets, where it differs from release 1.3:
+The builds with spare cells against the same targets, where they differ from release 1.3: the
+slice of the first build (`ea862c8`, *Spare cells and the metal revision, first build*) and the
+top of `7719ce6` (*Spare cells and the metal revision, second build*):
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| setup and hold at SS and FF, all modes | slice +143.4 / +4.2 ps, top +39.4 / +4.0 ps (sign-off); flat +33.2 / +3.9 ps | `signoff run --record`; `make flat-timing` | met |
-| clock insertion 595 ps, skew 100 / 80 ps, clock-pin slew 60 ps at TT | 555.8 ps, 67.3 ps, slices 52.1 ps; clock-pin slew 158.3 ps at one spare flop of the top (every other pin within 60) | `make clock-targets`; top `signoff run` clocks | open (`signoff/pending`) |
-| slew, capacitance and fanout | slice passes; top: 4 pins at 0.341 ns at SS (limit 0.32), one APB input net | top `signoff run` electrical | open (`signoff/pending`) |
-| spare cells (1 to 3% of cells, within the pitch of every cell, inputs tied, outputs open) | slice 276 spares and 23 ties (1.32% of 22,696), top 1,084 and 92 (2.78% of 42,303), engine 2,372 (1.78%); furthest function cell 24.4 um from a spare of its type (pitch 25) | `make check-targets` (`check_spares.tcl`) | met |
-| revision byte in metal | 16 tie cells side by side, dont_touch, the layout's byte 0x00 equal to the RTL's | `make check-targets` | met |
-| slice utilization 54% | function 54.04% placed, spares 0.19% beside it (54.23% with them); 55.45% routed | `make check-targets` | met |
-| about 124,000 placed instances | 133,087 (4 x 22,696 + 42,303), 130,715 without spares and ties | `make check-targets` | 7.3% over (5.4% without spares) |
+| setup and hold at SS and FF, all modes | slice +143.4 / +4.2 ps, top +24.2 / +4.7 ps (sign-off); flat +17.7 / +4.1 ps | `signoff run --record`; `make flat-timing` | met |
+| clock insertion 595 ps, skew 100 / 80 ps, clock-pin slew 60 ps at TT | 566.3 ps, 84.1 ps, slices 52.1 ps; clock-pin slew 45.1 ps top, 26.7 ps slices | `make clock-targets`; top `signoff run` clocks | met |
+| slew, capacitance and fanout | both levels pass | `signoff run` electrical | met |
+| spare cells (1 to 3% of cells, within the pitch of every cell, inputs tied, outputs open) | slice 276 spares and 23 ties (1.32% of 22,696), top 1,060 and 90 (2.73% of 42,157), engine 2,346 (1.76%); inputs tied and outputs open at both levels; reach: slice 23.8 um worst, top 31.2 um at 19 cells placed after the spare stage | `make check-targets` (`check_spares.tcl`) | slice met; top open (`signoff/pending`) |
+| revision byte in metal | 16 tie cells side by side at 189.972 to 192.402, 10.800 um, dont_touch, the layout's byte 0x00 equal to the RTL's | `make check-targets` | met |
+| slice utilization 54% | function 54.04% placed, spares 0.19% beside it (54.23% with them); 55.45% routed (55.26% without spares) | `make check-targets` | met |
+| about 124,000 placed instances | 132,941 (4 x 22,696 + 42,157), 130,595 without spares and ties | `make check-targets` | 7.2% over (5.3% without spares) |
 | IR sum at most 3% | (0.348 + 1.757)% x 1.25 = 2.632% | `make check-targets` | met |
-| power at TT on the workload | engine 175.77 mW (174.75 at 1.3), slice clock 1.821 mW, top's own clock 5.205 mW | `signoff run` power | recorded |
+| power at TT on the workload | engine 175.74 mW (174.75 at 1.3), slice clock 1.821 mW, top's own clock 5.208 mW | `signoff run` power | recorded |
 
 The slice is smaller than the customer's estimate even at P = 4, the top of
 the range, because P moves the slice by only about 2% (19,213 cells at P = 2
