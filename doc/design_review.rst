@@ -284,4 +284,6 @@ both levels. Runs on layout name the run record in ``runs/`` that holds them.
        spares included); ``make clock-targets``
      - the second build's top with the stage's leaves: 3 registers given
        leaves, clock-pin slew 45.0 ps at TT, clocks check passes (*Spare
-       cells and the metal revision, second build*)
+       cells and the metal revision, second build*); release 1.4's top: 1
+       register given a leaf, clock-pin slew 52.1 ps at TT at a spare flop,
+       clocks check passes (*Sign-off from a clean checkout, release 1.4*)

@@ -86,17 +86,11 @@ the database). The cells must stand in the same order on the same clock branches
 a lockup latch must sit at every change of branch and nowhere else, and each
 chain's length must equal its count of cells. Any difference fails the target.
 
-``make handoff`` was run on the databases of release 1.3 (*Area and power recovery, second
-pass*: the slice built at ``3df922f``, the top at ``5ed28e8``) in a clean clone of ``601d2d1``,
-after ``make signoff`` there had rebuilt both levels from the RTL (*Sign-off from a clean
-checkout, release 1.3*). Both levels passed the checks above (13 files each). Its files equal
-those of the working build's hand-off but for each level's GDS and SPEF, which differ in their
-date stamps. Releases 1.2 (``1783816``) and 1.1 (``17a1e46``) passed it the same way on their
-databases.
-
-The builds with spare cells (*Spare cells and the metal revision, first build* and *second
-build*) have not been handed off; the hand-off of release 1.4 follows its clean-checkout
-sign-off.
+``make handoff`` was run on the databases of release 1.4 in the clean clone in which ``make
+signoff`` had rebuilt both levels from the RTL at ``c49edc5`` (*Sign-off from a clean checkout,
+release 1.4*), after the clone was brought to ``243c192``, whose flow is the same and whose
+top scan definition names that build. Both levels passed the checks above (13 files each), in 19 minutes. Releases 1.3 (``601d2d1``), 1.2
+(``1783816``) and 1.1 (``17a1e46``) passed it the same way on their databases.
 
 
 Manifest
@@ -114,83 +108,83 @@ and the run record that describes it.
      - Commit and run
    * - ``rwb_slice/rwb_slice.gds``
      - layout of the slice, filled
-     - ``3df922f``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_slice/rwb_slice.lef``
      - abstract of the slice: pins, M6 supply straps, M1 to M6 blocked
-     - ``3df922f``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_slice/rwb_slice_SS.lib``
      - timing model of the slice at SS, all modes
-     - ``3df922f``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_slice/rwb_slice_TT.lib``
      - timing model of the slice at TT, all modes
-     - ``3df922f``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_slice/rwb_slice_FF.lib``
      - timing model of the slice at FF, all modes
-     - ``3df922f``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_slice/rwb_slice.v``
      - routed netlist of the slice with scan flops and lockup latches
-     - ``3df922f``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_slice/rwb_slice_power.v``
      - routed netlist of the slice with supply pins and physical cells, for
        LVS
-     - ``3df922f``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_slice/rwb_slice.spef``
      - parasitics of the slice, for SS, TT and FF
-     - ``3df922f``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_slice/rwb_slice_func.sdc``
      - constraints of the slice in functional mode
-     - ``3df922f``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_slice/rwb_slice_bist.sdc``
      - constraints of the slice in BIST mode
-     - ``3df922f``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_slice/rwb_slice_shift.sdc``
      - constraints of the slice in scan shift
-     - ``3df922f``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_slice/rwb_slice_capture.sdc``
      - constraints of the slice in at-speed capture
-     - ``3df922f``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_slice/rwb_slice.scandef``
      - scan definition of the slice's four chains
-     - ``3df922f``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_top/rwb_top.gds``
      - layout of the engine, filled, with the four slices
-     - ``5ed28e8``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_top/rwb_top.lef``
      - abstract of the engine for the chip's floorplan and routing
-     - ``5ed28e8``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_top/rwb_top_SS.lib``
      - timing model of the engine at SS, all modes
-     - ``5ed28e8``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_top/rwb_top_TT.lib``
      - timing model of the engine at TT, all modes
-     - ``5ed28e8``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_top/rwb_top_FF.lib``
      - timing model of the engine at FF, all modes
-     - ``5ed28e8``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_top/rwb_top.v``
      - routed netlist of the top with scan flops and lockup latches, the
        slices as instances of ``rwb_slice``
-     - ``5ed28e8``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_top/rwb_top_power.v``
      - routed netlist of the top with supply pins and physical cells, for
        LVS
-     - ``5ed28e8``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_top/rwb_top.spef``
      - parasitics of the top's nets, for SS, TT and FF
-     - ``5ed28e8``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_top/rwb_top_func.sdc``
      - constraints of the engine in functional mode
-     - ``5ed28e8``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_top/rwb_top_bist.sdc``
      - constraints of the engine in BIST mode
-     - ``5ed28e8``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_top/rwb_top_shift.sdc``
      - constraints of the engine in scan shift
-     - ``5ed28e8``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_top/rwb_top_capture.sdc``
      - constraints of the engine in at-speed capture
-     - ``5ed28e8``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_top/rwb_top.scandef``
      - scan definition of all 20 chains of the engine, the slices' through
        their own definition
-     - ``5ed28e8``, *Area and power recovery, second pass*
+     - ``c49edc5``, *Sign-off from a clean checkout, release 1.4*

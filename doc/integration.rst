@@ -107,11 +107,11 @@ becomes 3.0% at 1.25 times.
    * - ``rwb_slice``
      - 0.4%
      - 0.330% and 0.348%
-     - *Spare cells and the metal revision, first build*
+     - *Sign-off from a clean checkout, release 1.4*
    * - ``rwb_top``
      - 2.0%
-     - 1.743% and 1.757%
-     - *Spare cells and the metal revision, second build*
+     - 1.745% and 1.757%
+     - *Sign-off from a clean checkout, release 1.4*
    * - sum of the worst of each level
      - 2.4%
      - 2.105%, 2.632% at 1.25 times the power
@@ -160,11 +160,10 @@ The engine's tree is one tree from that pin. An H of BUFx16f buffers on wide M6
 and M7 wires reaches the four slices' ``clk`` pins, and a second trunk along
 the spine feeds eight taps, each the root of the tree of its stretch of the
 band (*Onida-RWB specification*, section Clock insertion and skew). The flat
-clock check on the routed netlists and parasitics of both levels in *Spare
-cells and the metal revision, second build* (``make clock-targets``, top built
-at ``7719ce6``) gives these figures. Insertion is the late
-arrival at the latest register, and skew the spread of the registers' mean
-arrivals.
+clock check on the routed netlists and parasitics of both levels of release
+1.4 (``make clock-targets`` in *Sign-off from a clean checkout, release 1.4*,
+built at ``c49edc5``) gives these figures. Insertion is the late arrival at
+the latest register, and skew the spread of the registers' mean arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -175,19 +174,19 @@ arrivals.
      - FF
      - Limit
    * - insertion from the ``clk`` pin
-     - 566.3 ps
-     - 453.2 ps
-     - 395.3 ps
+     - 558.5 ps
+     - 449.2 ps
+     - 394.8 ps
      - 595 ps
    * - skew over the engine
-     - 84.1 ps
-     - 68.1 ps
-     - 62.2 ps
+     - 70.0 ps
+     - 61.1 ps
+     - 59.4 ps
      - 100 ps
    * - skew of the top's registers alone
-     - 84.1 ps
-     - 68.1 ps
-     - 59.4 ps
+     - 70.0 ps
+     - 56.1 ps
+     - 50.1 ps
      -
    * - skew within each slice
      - 52.1 ps
@@ -196,20 +195,22 @@ arrivals.
      - 80 ps
    * - worst clock-pin slew at TT
      -
-     - 45.1 ps (top), 26.7 ps (slices)
+     - 52.1 ps (top), 26.7 ps (slices)
      -
      - 60 ps
 
-Every figure meets its limit. At SS the slices' registers arrive from 456.3
-to 516.1 ps and the top's from 442.8 to 526.9 ps (mean arrivals). The spare
-flops are sinks of the tree and count in these figures. The engine's skew
-rose from release 1.3's 61.2 ps through 67.3 and 77.3 ps on the earlier builds
-with spares to 84.1 ps, each time between the top's earliest register
-(``u_packer.u_address.high_carry_q[8]``) and a late packer FIFO entry; the
-cause of the rise has not been traced. The
+Every figure meets its limit. At SS the slices' registers arrive from 455.2
+to 515.6 ps and the top's from 449.6 to 519.6 ps (mean arrivals). The spare
+flops are sinks of the tree and count in these figures: the earliest register
+at SS and TT is a spare flop (``spare_030_00_DFFHQNx1``), and the worst
+clock-pin slew is another (``spare_082_00_DFFHQNx1``, 52.1 ps at TT). The
+engine's skew was 61.2 ps at release 1.3 and 67.3 to 84.1 ps on the builds
+with spares before this one; its latest register is a packer FIFO entry
+(``u_packer.g_fifo[2].u_fifo.g_entry[2].value_q[126]``) in each. The cause of
+the differences between those builds has not been traced. The
 port budgets of the interface count from the engine's mean register arrival.
 The chip's tree must clock the composer's and the NoC port's registers at that
-mean arrival, which lies within the 442.8 to 526.9 ps span above at SS, plus
+mean arrival, which lies within the 449.6 to 519.6 ps span above at SS, plus
 the chip's own latency to the pin, for the outside shares to hold.
 
 Resets
@@ -313,21 +314,21 @@ and is an estimate.
    * - one slice
      - 34.76 mW, of which 27.33 mW in its four banks (estimate) and 1.82 mW
        in its clock tree
-     - *Spare cells and the metal revision, first build*
+     - *Sign-off from a clean checkout, release 1.4*
    * - four slices
      - 139.04 mW, of which 109.32 mW in the banks (estimate)
      - as above
    * - the top's own cells
-     - 18.14 mW, of which 5.21 mW in its clock tree
-     - *Spare cells and the metal revision, second build*
+     - 18.24 mW, of which 5.28 mW in its clock tree
+     - *Sign-off from a clean checkout, release 1.4*
    * - the top's three SRAMs
      - 18.57 mW (estimate)
      - as above
    * - engine
-     - 175.74 mW
+     - 175.84 mW
      - as above
 
-The SRAMs take 127.9 mW of the 175.74 mW by these estimates. The spare
+The SRAMs take 127.9 mW of the 175.84 mW by these estimates. The spare
 flops are clock sinks, which is most of the rise in clock power from release
 1.3 (1.73 and 4.90 mW). The
 specification's own estimates for the 19 macros come to 74 mW. The IR limit
@@ -351,8 +352,7 @@ spare's inputs are tied and its outputs are open. The cluster flops take
 ``clk`` and the four APB spares ``apb_pclk``, as sinks of the engine's clock
 tree, so the chip's clock and the figures below include them. None of them is
 on a scan chain. Counted on the routed databases by ``make check-targets``
-(*Spare cells and the metal revision, first build* for the slice, *second
-build* for the top):
+(*Sign-off from a clean checkout, release 1.4*):
 
 .. list-table::
    :header-rows: 1
@@ -369,11 +369,11 @@ build* for the top):
      - 23
      - 1.32%
    * - ``rwb_top``
-     - 88
-     - 1,060 (176 each of NAND2x1, NOR2x1 and INVx2, 88 each of the other six,
-       and 4 DFFASRHQNx1 on ``apb_pclk``)
      - 90
-     - 2.73%
+     - 1,084 (180 each of NAND2x1, NOR2x1 and INVx2, 90 each of the other six,
+       and 4 DFFASRHQNx1 on ``apb_pclk``)
+     - 92
+     - 2.78%
 
 Metal revision cells
 --------------------
@@ -420,11 +420,9 @@ top's sign-off compares with the slice's layout.
 Open items
 ==========
 
-Release 1.3 (``9b99a89``) is signed off from a clean checkout (*Sign-off
-from a clean checkout, release 1.3*). For release 1.4, the slice with spares
-and the top of ``7719ce6`` each give SIGNOFF PASS, and flat timing, the clock
-targets and every gate-level run pass on them; both levels' routes and ECOs
-end with no router marker. These items are open:
+Release 1.4 is signed off from a clean checkout (*Sign-off from a clean
+checkout, release 1.4*): both levels give SIGNOFF PASS and every own check
+passes. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -432,14 +430,6 @@ end with no router marker. These items are open:
 
    * - Item
      - State
-   * - release 1.4
-     - ``make check-targets`` fails on the top's spare reach: 19 cells placed
-       after the spare stage (spine clock trunk and tap buffers, four hold
-       cells at the west pins, two repair buffers) stand 25.2 to 31.2 um from
-       the nearest spare of a type, against 25 um. The top is being rebuilt
-       with every lattice point kept (*Spare cells and the metal revision,
-       second build*); the release's clean-checkout ``make signoff`` and
-       ``make handoff`` follow it
    * - TAP output budget
      - the reference edge of the TAP's output budget waits for the
        customer's confirmation (design review S5)

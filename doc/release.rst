@@ -15,6 +15,10 @@ after it.
      - Commit
      - Tag
      - ``make signoff`` from a clean checkout of
+   * - 1.4
+     - the commit that records the release run (tag ``v1.4``)
+     - ``v1.4``
+     - ``c49edc5`` (*Sign-off from a clean checkout, release 1.4*)
    * - 1.3
      - ``9b99a89``
      - ``v1.3``
@@ -31,6 +35,178 @@ after it.
      - ``16b4e96``
      - ``v1.0``
      - not run
+
+Release 1.4
+===========
+
+Release 1.4 of Onida-RWB is tagged ``v1.4``, on the commit that records its runs. It is release
+1.3 with spare cells and a metal-programmable revision field in the base layers of both levels
+(*Onida-RWB specification*, section Spare cells and the metal revision). The function does not
+change: the one RTL change is the ID register's revision byte behind ``rwb_revision`` (the ID
+still reads ``0x5257_0100``), and the testbench is unchanged.
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Database
+     - Sign-off
+   * - ``rwb_slice``
+     - built from a clean checkout of ``c49edc5``; the same sign-off figures as *Spare cells and
+       the metal revision, first build* (``ea862c8``)
+     - SIGNOFF PASS, 28 checks, its 19 recorded figures compared, also with ``--release``
+       (*Sign-off from a clean checkout, release 1.4*)
+   * - ``rwb_top``
+     - built from a clean checkout of ``c49edc5`` (every lattice point of the spare stage kept,
+       a leaf of its own for a register on a branch net of the clock tree)
+     - SIGNOFF PASS, 29 checks, its 20 recorded figures compared (*Sign-off from a clean
+       checkout, release 1.4*)
+
+Both levels are signed off and ``signoff/pending`` is empty. ``make signoff`` in a fresh clone
+with an empty build folder rebuilt both levels in 6 h 7 min, gave SIGNOFF PASS at both and passed
+every own check: flat timing in all four modes (setup +29.4 ps at SS, hold +4.0 ps
+at FF), the clock targets (insertion 558.5 ps, engine skew 70.0 ps at SS, clock-pin slew
+52.1 ps at TT), the gate-level reset, BIST (5,480 core cycles, seeded macros 6 and 17
+reported), scan shift, capture and at-speed runs, and ``make check-targets`` (spares by type,
+ties, open outputs, reach 24.4 um at the top and 23.8 um in the slice against 25 um,
+revision cells, IR sum 2.632%, 133,082 placed cells). The top's scan chains equal the
+second build's record for record; the scan definition's first line now names ``c49edc5``. ``make handoff`` then built the hand-off in the same clone.
+
+Spare cells
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spares
+     - Ties
+     - Share of placed cells
+   * - ``rwb_slice``
+     - 23
+     - 276: 46 each NAND2x1, NOR2x1, INVx2; 23 each AOI21x1, OAI21x1, AO22x1, BUFx4, HB4xp67,
+       DFFHQNx1
+     - 23
+     - 1.32% of 22,696
+   * - ``rwb_top``
+     - 90
+     - 1,084: 180 each NAND2x1, NOR2x1, INVx2; 90 each AOI21x1, OAI21x1, AO22x1, BUFx4, HB4xp67, DFFHQNx1; 4 DFFASRHQNx1 on apb_pclk
+     - 92
+     - 2.78% of 42,298
+   * - engine (slice four times)
+     -
+     - 2,188
+     - 184
+     - 1.78% of 133,082
+
+The revision byte is 16 tie cells (TIEHIx1 and TIELOx1 a bit) side by side at 189.972 to
+192.402, 10.800 um in the top, reading 0x00 as the RTL does.
+
+What changed since 1.3
+----------------------
+
+Against the release run of 1.3 (*Sign-off from a clean checkout, release 1.3*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - release 1.3
+     - release 1.4
+   * - placed cells, slice / top / engine (sign-off's ``placed_cells``)
+     - 22,227 / 41,048 / 129,956
+     - 22,696 / 42,298 / 133,082 (130,710 without spares and ties; the
+       customer's estimate is about 124,000)
+   * - other cells, slice / top (placed cells less spares, ties, hold and clock cells)
+     - 21,489 / 38,444
+     - 21,530 / 38,441
+   * - spares and their ties, slice / top
+     - 0 / 0
+     - 299 / 1,176
+   * - hold cells, slice / top
+     - 325 / 1,280
+     - 444 / 1,321
+   * - clock buffers and gates, slice
+     - 46 tree, 360 leaves; 7 clock gates
+     - 46 tree, 370 leaves; 7 clock gates
+   * - clock buffers and gates, top
+     - 33 trunk, 39 delay, 166 tree, 1,027 leaves; 59 clock gates
+     - 33 trunk, 38 delay, 184 tree, 1,046 leaves; 59 clock gates
+   * - slice utilization placed, function / with spares; routed
+     - 54.04% / 54.04%; 55.16%
+     - 54.04% / 54.23%; 55.45%
+   * - setup at SS / hold at FF, slice (sign-off, worst mode)
+     - +150.9 / +4.3 ps
+     - +143.4 / +4.2 ps
+   * - setup at SS / hold at FF, top (sign-off, worst mode)
+     - +17.5 / +2.5 ps
+     - +33.7 / +4.1 ps
+   * - setup at SS / hold at FF, flat engine (four modes)
+     - +14.4 / +4.0 ps
+     - +29.4 / +4.0 ps
+   * - insertion / engine skew at SS; slice skew
+     - 544.2 / 61.2 ps; 52.3 ps
+     - 558.5 / 70.0 ps; 52.1 ps
+   * - clock-pin slew at TT, top / slice
+     - 45.4 / 27.1 ps (limit 60)
+     - 52.1 / 26.7 ps
+   * - sign-off power at TT on the workload: slice; engine; top's own clock
+     - 34.61 mW; 174.75 mW; 4.905 mW
+     - 34.76 mW; 175.84 mW; 5.285 mW
+   * - static IR drop, slice / top (worst rail); sum at 1.25 times the power
+     - 0.285% / 1.749%; 2.543%
+     - 0.348% / 1.757%; 2.632%
+   * - router markers after detailed route / after the ECO
+     - 0 / 0 at both levels
+     - 0 / 0 at both levels
+
+The changes (*Spare cells and the metal revision, first build* and *second build*):
+
+* ``flow/scripts/spare_cells.tcl`` inserts the spare clusters after global placement and before
+  detailed placement on a 23 um diamond lattice over each level's core, denser beside the
+  register bank, scoreboard and packer control, with a cluster wherever a function cell would
+  still be beyond the spacing; clusters keep out of the SRAM halos, channels and the clock's
+  entry; inputs tied, outputs open, gates dont_touch, flops left to the tree builder.
+* ``rwb_revision`` and its 16 tie cells, held dont_touch and placed beside the register bank.
+* The clock tree stage gives a register that the builder hung on a branch net a leaf of its own
+  (design review T9).
+* The ECO also sizes slew drivers, and counts the untouched nets that its router moved by their
+  shapes.
+* ``make check-targets`` counts spares by type and level, checks ties and open outputs, holds
+  the reach to the pitch and checks the revision cells; ``make test-spare-check`` and ``make
+  test-revision-check`` show those checks failing on spoilt copies.
+* Records: *Spare cells and the metal revision, first build*, *second build*, *Sign-off from a
+  clean checkout, release 1.4*.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - TAP output budget
+     - its reference edge (TDO launched on the falling edge of TCK) waits for the customer's
+       confirmation (design review S5)
+   * - margins
+     - every timing figure is met, but hold at FF rests on 4.1 ps at the top (release 1.3: 2.5), 4.2 ps in the slice (4.3) and 4.0 ps flat (4.0); setup at SS on 33.7 ps at the top (17.5) and 29.4 ps flat (14.4)
+   * - engine skew
+     - 70.0 ps at SS against 100 (release 1.3: 61.2). The spare flops are sinks of the tree and count: the earliest register at SS is a spare flop. The earlier builds with spares gave 67.3 to 84.1 ps; what moves it from build to build has not been traced
+
+Contents
+--------
+
+As in release 1.1 below, from the databases above, with the top's new scan definition: ``make
+handoff`` was run in the clean clone of ``c49edc5`` after ``make signoff`` (*Onida-RWB hand-off
+views*).
+
 
 Release 1.3
 ===========

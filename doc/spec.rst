@@ -509,9 +509,9 @@ The latency budget at SS, where the tree is slowest, is set as follows.
      - the routed trunk takes 30 ps of it
    * - engine insertion
      - 595 ps, 100 ps of skew
-     - 566.3 ps, 84.1 ps of skew, flat on the second build with spare cells
-       (*Spare cells and the metal revision, second build*); 544.2 ps and
-       61.2 ps on release 1.3 (*Area and power recovery, second pass*)
+     - 558.5 ps, 70.0 ps of skew, flat on release 1.4 (*Sign-off from a
+       clean checkout, release 1.4*); 544.2 ps and 61.2 ps on release 1.3
+       (*Area and power recovery, second pass*)
 
 The spine's tree is not a separate term, since the chain brings it to the
 slices' arrival. At FF the slice measures 175.8 ps against 251.6 at SS, so
@@ -1023,12 +1023,11 @@ the patched netlists. These rules follow from the design review:
 Share
 -----
 
-The share follows from the pitch and the mix, not from a target. On the first
-routed build (*Spare cells and the metal revision, first build*) the slice
-holds 23 clusters, 276 spares and 23 tie cells, 1.32% of its 22,696 placed
-cells, and the top 90 clusters, 1,084 spares and 92 tie cells, 2.78% of its
-42,303. With the slice's four times, the engine carries 2,372 of 133,087,
-1.78%, within the one to three percent that production blocks commonly carry.
+The share follows from the pitch and the mix, not from a target. In release
+1.4 (*Sign-off from a clean checkout, release 1.4*) the slice holds 23
+clusters, 276 spares and 23 tie cells, 1.32% of its 22,696 placed cells, and
+the top 90 clusters, 1,084 spares and 92 tie cells, 2.78% of its 42,298. With
+the slice's four times, the engine carries 2,372 of 133,082, 1.78%, within the one to three percent that production blocks commonly carry.
 The counts by type are in the README's targets table. ``make check-targets``
 counts them by type at each level, checks that every spare input is tied
 (data, set and reset pins to a tie cell, clock pins to a driven net) and no

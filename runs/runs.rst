@@ -369,6 +369,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - -
      - 0 router markers after the full route and after the ECO; DRC and LVS pass
      - 42,157 placed cells (1,150 spares and ties); engine 132,941
+   * - *Sign-off from a clean checkout, release 1.4*
+     - c49edc5
+     - both
+     - ``make signoff`` from an empty build: SIGNOFF PASS at both levels (28 and 29 checks) and every own check, in 6 h 7 min; spare reach 24.4 um at the top, 23.8 um in the slice
+     - +33.7 top, +143.4 slice, all four modes; flat engine +29.4
+     - 0
+     - +4.1 top, +4.2 slice, at FF; flat +4.0; insertion 558.5 ps, engine skew 70.0 ps at SS
+     - -
+     - 0 router markers after each full route and after each ECO; DRC and LVS pass
+     - 42,298 and 22,696 placed cells (1,176 and 299 spares and ties); engine 133,082
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL* and *Bench and mutants,
 survivors on the frozen RTL*.

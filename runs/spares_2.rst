@@ -111,7 +111,7 @@ repair, in stretches of the spine where the near-cell rule had left out lattice 
 no cell stood there at global placement. The first build kept every point and its furthest cell
 was 24.4 um from a spare. The flow now keeps every lattice point again (``TOP_SPARE_NEAR_CELLS =
 0``, ``3b4c69f``); the corner flops that the rule was for get leaves of their own from the clock
-tree stage. That top has not been built yet.
+tree stage. That top was built in *Sign-off from a clean checkout, release 1.4*.
 
 Counts
 ======

@@ -13,92 +13,67 @@ controls. Nineteen SRAMs sit behind our own wrappers.
 
 The routed clock nets of the top, the trunk on M6 and M7 in red and blue: `runs/rwb_top_clock.png`.
 
-Release 1.3 (tag `v1.3`) is **signed off** at both levels. It is built on the frozen RTL (commit
-`7f4ed8c`) by the flow that recovers hold cells and clock power (*Area and power recovery, first
-pass* and *second pass*). `make signoff` in a fresh clone of commit `601d2d1` with an empty build
-folder rebuilt both levels in 3 h 6 min, byte for byte the databases of the working build, and
-ended with "signed off: both levels and every own check" (*Sign-off from a clean checkout,
-release 1.3*): `rwb_slice` SIGNOFF PASS with 29 checks and `rwb_top` SIGNOFF PASS with 30, each
-with its recorded figures compared, and the project's own checks on the routed netlists of both
-levels: flat timing in all four modes (setup +14.4 ps at SS, hold +4.0 ps at FF), the clock
-targets (insertion 544.2 ps, engine skew 61.2 ps at SS), `make check-targets`, and the gate-level
-reset, BIST, scan shift, capture and at-speed runs. `signoff run --release` of each level in the same clone passes too, and `make handoff` after it. `signoff/pending` is empty.
-Against release 1.2 the engine has 129,956 placed cells instead of 140,755, 2,580 hold cells
-instead of 13,300, and the top's clock power in the sign-off power run is 4.905 mW instead of
-7.512 mW; *Onida-RWB releases* (`doc/release.rst`), section Release 1.3, has the full before and
-after table.
-
-Releases by commit (tags are not in a fresh clone; *Onida-RWB releases* has the table): 1.3 is
-`9b99a89` (tag `v1.3`), built from a clean checkout of `601d2d1`; 1.2 is `555188c` (tag `v1.2`),
-built from a clean checkout of `1783816` in 3 h 22 min (*Sign-off from a clean checkout*). Each
-stays buildable from its commit.
-
-**Release 1.4, in progress: spare cells and a metal-programmable revision field.** Both levels
-carry spare cells in their base layers, clusters of twelve LVT cells (NAND2, NOR2 and INV twice
-each, AOI21, OAI21, AO22 as the mux, BUFx4, HB4xp67 and a core-clock flop) with a tie cell,
-within 25 um of every function cell, denser beside the register bank, scoreboard and packer
-control, plus four APB-clock flops with reset beside the register bank; and the ID's revision
+Release 1.4 (tag `v1.4`, commit named in *Onida-RWB releases*) is **signed off** at both levels.
+It adds spare cells and a metal-programmable revision field to the base layers of both levels of
+release 1.3, with the function unchanged. Both levels carry clusters of twelve LVT spares (NAND2,
+NOR2 and INV twice each, AOI21, OAI21, AO22 as the mux, BUFx4, HB4xp67 and a core-clock flop) with
+a tie cell, within 25 um of every function cell, denser beside the register bank, scoreboard and
+packer control, plus four APB-clock flops with reset beside the register bank; the ID's revision
 byte comes from 16 tie cells there, which a metal revision re-connects (*Onida-RWB
 specification*, section Spare cells and the metal revision; design review rows T1 to T9). The
-one RTL change is that field; ID still reads `0x5257_0100`, the bench and the equivalence and RTL
-checks pass. The slice with spares (first build, `ea862c8`) gives **SIGNOFF PASS** (28 checks,
-recorded). The top of `7719ce6` (*Spare cells and the metal revision, second build*) gives
-**SIGNOFF PASS** (29 checks, recorded in `runs/signoff.csv`): its clock tree stage now gives any
-register that the tree builder hung on a branch net a leaf of its own, which cured the clock-pin
-slew of lone spare flops (157 ps at TT before, 45.0 ps now, limit 60). Flat timing (+17.7 ps
-setup at SS, +4.1 ps hold at FF), the clock targets (insertion 566.3 ps, engine skew 84.1 ps) and
-every gate-level run pass on those two levels. **`make check-targets` fails** on the top's spare
-reach: that top left out lattice points with no logic near, and 19 cells placed later (spine
-clock trunk and tap buffers, hold and repair buffers) stand up to 31.2 um from a spare (limit
-25), listed in `signoff/pending`. The flow keeps every lattice point again (`3b4c69f`); that top
-is being rebuilt, and the release's clean-checkout `make signoff` and `make handoff`, release
-notes and tag `v1.4` follow it. Not tagged.
+one RTL change is that field; ID still reads `0x5257_0100`, and the bench, the equivalence and
+the RTL checks pass.
+
+`make signoff` in a fresh clone of commit `c49edc5` with an empty build folder rebuilt both
+levels and ended with "signed off: both levels and every own check" in 6 h 7 min (*Sign-off from a
+clean checkout, release 1.4*):
+`rwb_slice` SIGNOFF PASS with 28 checks and `rwb_top` SIGNOFF PASS with 29 checks, each with its
+recorded figures compared, and the project's own checks on the routed netlists of both levels:
+flat timing in all four modes (setup +29.4 ps at SS, hold +4.0 ps at FF), the clock
+targets (insertion 558.5 ps, engine skew 70.0 ps at SS), `make check-targets` (spares, ties,
+open outputs, reach and revision cells included) and the gate-level reset, BIST, scan shift,
+capture and at-speed runs. `make handoff` passed after it in the same clone. `signoff/pending` is
+empty. *Onida-RWB releases* (`doc/release.rst`), section Release 1.4, has the before and after
+table against release 1.3.
+
+Releases by commit (tags are not in a fresh clone; *Onida-RWB releases* has the table): 1.4 is
+the commit that records its release run, built from a clean checkout of `c49edc5`; 1.3 is
+`9b99a89` (tag `v1.3`), built from a clean checkout of `601d2d1`; 1.2 is `555188c` (tag `v1.2`),
+built from a clean checkout of `1783816`. Each stays buildable from its commit.
 
 ## Targets and measured results
 
-Figures name the commit and the run (record in `runs/`) that made them. "Open"
-means not yet measured or not yet met. The release run of 1.3 at `601d2d1` rebuilt
-the databases of `3df922f` (slice) and `5ed28e8` (top) byte for byte and gave the same
-sign-off and own-check figures (*Sign-off from a clean checkout, release 1.3*).
+Figures name the commit and the run (record in `runs/`) that made them. "Open" means not yet
+measured or not yet met. Unless another source is named, the figures are those of release 1.4's
+`make signoff` in a clean clone of `c49edc5` (*Sign-off from a clean checkout, release 1.4*). Its
+slice is the slice of *Spare cells and the metal revision, first build* (`ea862c8`): every
+sign-off figure equal to that record.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| core clock 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | slice (`3df922f`): setup +150.9 ps, worst of all modes and corners; top alone (`5ed28e8`): setup +17.5 ps, worst of all modes and corners; flat engine at SS: +14.4 ps in func, bist and capture, +297.7 ps in shift | slice and top `signoff run --record`; flat: `make flat-timing` on the routed netlists and SPEF (*Area and power recovery, second pass*) | met |
-| hold, 8 ps uncertainty, at SS and FF | slice +4.3 ps at FF, +17.6 ps at SS (sign-off); top +2.5 ps at FF, +21.6 ps at SS (sign-off); flat engine +4.0 ps at FF and +17.6 ps at SS in all four modes | as above | met |
-| throughput at least 3,990 pixels per 1,000 cycles | 4,000 (`FIGURE pixels_per_kcycle`, 90 degrees, incompressible, 2,048 px) | `signoff run` bench, `3df922f` | met on RTL |
-| BIST through the TAP under 40,000 core cycles on the final netlists | 5,480 core cycles on the routed netlists of both levels, stuck bits seeded in macros 6 and 17 reported as 6 and 17 | `make gate-bist` (*Area and power recovery, second pass*) | met |
-| no control output unknown after reset (four-state, Icarus) | 9 of 9 control outputs known after the resets | `make gate-reset`, same netlists | met |
-| testbench on RTL and netlists, mutants, coverage 90% | slice: 15 bench items, 24 of 24 gate-level runs, mutants 30 of 30 and 19 of 20, lines 99.3% and branches 99.2%; top: 17 bench items, 24 of 24 gate-level runs, mutants 28 of 30 and 20 of 20 (the two survivors as listed in *Bench and mutants, survivors on the frozen RTL*), lines 99.1% and branches 96.8% | slice and top `signoff run` (*Area and power recovery, second pass*) | met |
+| core clock 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | slice: setup +143.4 ps, worst of all modes and corners; top alone: setup +33.7 ps, worst of all modes and corners; flat engine at SS: +29.4 ps in func, bist and capture, +194.4 ps in shift | slice and top `signoff run`; flat: `make flat-timing` on the routed netlists and SPEF | met |
+| hold, 8 ps uncertainty, at SS and FF | slice +4.2 ps at FF, +20.9 ps at SS; top +4.1 ps at FF, +22.2 ps at SS; flat engine +4.0 ps at FF and +20.9 ps at SS in all four modes | as above | met |
+| throughput at least 3,990 pixels per 1,000 cycles | 4,000 (`FIGURE pixels_per_kcycle`, 90 degrees, incompressible, 2,048 px) | `signoff run` bench | met on RTL |
+| BIST through the TAP under 40,000 core cycles on the final netlists | 5,480 core cycles on the routed netlists of both levels, stuck bits seeded in macros 6 and 17 reported as 6 and 17 | `make gate-bist` | met |
+| no control output unknown after reset (four-state, Icarus) | 9 of 9 control outputs known after the resets | `make gate-reset` | met |
+| testbench on RTL and netlists, mutants, coverage 90% | slice: 15 bench items, 24 of 24 gate-level runs, mutants 30 of 30 and 19 of 20, lines 99.3% and branches 99.2%; top: 17 bench items, 24 of 24 gate-level runs, mutants 28 of 30 and 20 of 20 (the two survivors as listed in *Bench and mutants, survivors on the frozen RTL*), lines 99.1% and branches 96.8% | slice and top `signoff run` | met |
 | modes func, bist, shift, capture | one SDC a level, switched by mode; the timing of each level passes in all four at SS, TT and FF | slice and top `signoff run` | met |
-| port budgets: pixel 0.4 ns, AXI 0.55 ns, APB 4.5 ns, TAP 20 ns, scan 45% | in the SDC through `at_mean_arrival`; port skew 17.1 ps at SS in the slice, 24.7 ps on `clk` at the top (limit 50 ps); `pix_sof` to `pix_ready` +66.7 ps | slice and top `signoff run` | met |
-| clock insertion at most 595 ps, skew 100 ps engine, 80 ps slice | slice alone (`3df922f`): 235.2 ps at SS against its 260 ps share, skew 52.7 ps; flat engine: insertion 544.2 ps at SS (383.6 FF, 436.8 TT), engine skew 61.2 ps at SS, 51.2 at FF, 51.8 at TT, each slice 52.3 ps at SS | `make clock-report-slice`; `make clock-targets` (*Area and power recovery, second pass*) | met |
-| SLVT at most 25% of cells a level | slice 11.4%, top 12.2% (routed) | `make check-targets` | met |
-| slice utilization 54% | 54.04% placed on a 128.574 x 128.790 um core; 55.2% routed | `make check-targets`, `signoff` `utilisation_pct` | met; outline 130.734 x 130.950 um at RTL freeze (goal `die_area_um2` passes) |
+| port budgets: pixel 0.4 ns, AXI 0.55 ns, APB 4.5 ns, TAP 20 ns, scan 45% | in the SDC through `at_mean_arrival`; port skew 21.0 ps at SS in the slice, 17.0 ps on `clk` at the top (limit 50 ps) | slice and top `signoff run` | met |
+| clock insertion at most 595 ps, skew 100 ps engine, 80 ps slice; clock-pin slew 60 ps at TT | flat engine: insertion 558.5 ps at SS (449.2 TT, 394.8 FF), engine skew 70.0 ps at SS (61.1 TT, 59.4 FF), each slice 52.1 ps at SS; clock-pin slew 52.1 ps top, 26.7 ps slices | `make clock-targets`; `signoff run` clocks | met |
+| SLVT at most 25% of cells a level | slice 11.3%, top 11.5% (routed) | `make check-targets` | met |
+| slice utilization 54% | function 54.04% placed on a 128.574 x 128.790 um core, spares 0.19% beside it (54.23% with them); 55.45% routed | `make check-targets`, `signoff` `utilisation_pct` | met; outline 130.734 x 130.950 um kept (goal `die_area_um2` passes) |
 | channels between slices at most 10 um | 8.08 um | `make check-targets` | met |
-| slices route to M6, top to M7, M8 and M9 for power | slice to M6, 0 router markers after detailed routing and after the ECO; top to M7, 0 router markers in 55 minutes and 0 after its hold ECO, which now stops on any marker; DRC and LVS pass at both levels | slice and top `signoff run`; the back-end logs (*Area and power recovery, second pass*) | met |
-| slew, capacitance and fanout | slice: electrical passes, clock-pin slew 27.1 ps at TT; top: electrical passes (worst slew 0.266 ns at TT against 0.32), clock-pin slew 45.4 ps at TT | slice and top `signoff run`; `make clock-targets` | met |
-| static IR drop at most 3% (0.4% slice plus 2.0% top at workload power) | slice 0.285% on VDD and 0.240% on VSS; top 1.737% on VDD and 1.749% on VSS; sum 2.03%, 2.54% at 1.25 times the power | slice and top `signoff run` | met (`make check-targets`) |
-| about 124,000 placed instances, 19 SRAMs | 129,956 (4 x 22,227 + 41,048) routed, 19 SRAMs | `make check-targets` (sign-off's `placed_cells` of each level) | 4.8% over the estimate |
-| slice about 27,000 cells, top about 16,000 | slice 22,227 at P = 4 (the largest P), top 41,048, both routed | as above | off the estimates (see below) |
+| slices route to M6, top to M7, M8 and M9 for power | slice to M6, 0 router markers after detailed routing and after the ECO; top to M7, 0 router markers after detailed routing and after its hold ECO, which stops on any marker; DRC and LVS pass at both levels | slice and top `signoff run`; the back-end logs | met |
+| slew, capacitance and fanout | both levels: electrical passes | slice and top `signoff run` | met |
+| static IR drop at most 3% (0.4% slice plus 2.0% top at workload power) | slice 0.330% on VDD and 0.348% on VSS; top 1.745% on VDD and 1.757% on VSS; sum 2.105%, 2.632% at 1.25 times the power | slice and top `signoff run`; `make check-targets` | met |
+| about 124,000 placed instances, 19 SRAMs | 133,082 (4 x 22,696 + 42,298) routed, 130,710 without spares and ties; 19 SRAMs | `make check-targets` (sign-off's `placed_cells` of each level) | 7.3% over the estimate (5.4% without spares) |
+| slice about 27,000 cells, top about 16,000 | slice 22,696 at P = 4 (the largest P), top 42,298, both routed | as above | off the estimates (see below) |
 | four balanced chains a level within 2%, lockup latches, shift through all 20 | slice 1204/1204/1203/1204, 7 lockups; top 2593/2593/2592/2593, 57 lockups, laid from each `scan_in` pin to its `scan_out` pin; 20 of 20 chains shift on the routed netlists, every flop's state checked against the committed scan definitions (`doc/scan/`) | `scan_report.tcl` in the back end; `make gate-scan-shift` | met |
-| no unknown captured in capture mode; at-speed launch and capture | 0 of 29,631 scan flops capture an unknown on the routed netlists; `scan_en` stepped at 1 ns at the port: both levels leave shift on the same edge, and 0 of 29,631 unloaded bits differ from the reference, on the routed netlists | `make gate-capture`; `make gate-atspeed` (*Area and power recovery, second pass*) | met |
-| DRC and LVS, full sign-off in four modes | clean checkout of `601d2d1`: slice SIGNOFF PASS, 29 checks, top SIGNOFF PASS, 30 checks, each with its 19 or 20 recorded figures equal; every own check passes; `signoff run --release` passes at both levels | `make signoff` (*Sign-off from a clean checkout, release 1.3*); figures recorded by `signoff run --record` at `3df922f` and `5ed28e8` (*Area and power recovery, second pass*) | met; release 1.3 |
-
-The builds with spare cells against the same targets, where they differ from release 1.3: the
-slice of the first build (`ea862c8`, *Spare cells and the metal revision, first build*) and the
-top of `7719ce6` (*Spare cells and the metal revision, second build*):
-
-| target (specification) | measured | source | state |
-|---|---|---|---|
-| setup and hold at SS and FF, all modes | slice +143.4 / +4.2 ps, top +24.2 / +4.7 ps (sign-off); flat +17.7 / +4.1 ps | `signoff run --record`; `make flat-timing` | met |
-| clock insertion 595 ps, skew 100 / 80 ps, clock-pin slew 60 ps at TT | 566.3 ps, 84.1 ps, slices 52.1 ps; clock-pin slew 45.1 ps top, 26.7 ps slices | `make clock-targets`; top `signoff run` clocks | met |
-| slew, capacitance and fanout | both levels pass | `signoff run` electrical | met |
-| spare cells (1 to 3% of cells, within the pitch of every cell, inputs tied, outputs open) | slice 276 spares and 23 ties (1.32% of 22,696), top 1,060 and 90 (2.73% of 42,157), engine 2,346 (1.76%); inputs tied and outputs open at both levels; reach: slice 23.8 um worst, top 31.2 um at 19 cells placed after the spare stage | `make check-targets` (`check_spares.tcl`) | slice met; top open (`signoff/pending`) |
+| no unknown captured in capture mode; at-speed launch and capture | 0 of 29,631 scan flops capture an unknown on the routed netlists; `scan_en` stepped at 1 ns at the port: 0 of 29,631 unloaded bits differ from the reference | `make gate-capture`; `make gate-atspeed` | met |
+| spare cells: 1 to 3% of cells, within the pitch (25 um) of every function cell, inputs tied, outputs open | slice 276 spares and 23 ties (1.32% of 22,696), top 1,084 and 92 (2.78% of 42,298), engine 2,372 (1.78%); inputs tied and outputs open at both levels; furthest function cell from a spare of a type: slice 23.8 um, top 24.4 um | `make check-targets` (`check_spares.tcl`) | met |
 | revision byte in metal | 16 tie cells side by side at 189.972 to 192.402, 10.800 um, dont_touch, the layout's byte 0x00 equal to the RTL's | `make check-targets` | met |
-| slice utilization 54% | function 54.04% placed, spares 0.19% beside it (54.23% with them); 55.45% routed (55.26% without spares) | `make check-targets` | met |
-| about 124,000 placed instances | 132,941 (4 x 22,696 + 42,157), 130,595 without spares and ties | `make check-targets` | 7.2% over (5.3% without spares) |
-| IR sum at most 3% | (0.348 + 1.757)% x 1.25 = 2.632% | `make check-targets` | met |
-| power at TT on the workload | engine 175.74 mW (174.75 at 1.3), slice clock 1.821 mW, top's own clock 5.208 mW | `signoff run` power | recorded |
+| power at TT on the workload | engine 175.84 mW (174.75 at 1.3), slice 34.76 mW (clock 1.821), top's own clock 5.285 mW | `signoff run` power | recorded |
+| DRC and LVS, full sign-off in four modes | slice SIGNOFF PASS, 28 checks, top SIGNOFF PASS, 29 checks, each with its recorded figures compared; every own check passes | `make signoff` | met; release 1.4 |
 
 The slice is smaller than the customer's estimate even at P = 4, the top of
 the range, because P moves the slice by only about 2% (19,213 cells at P = 2
@@ -106,9 +81,9 @@ against 19,566 at P = 4 in a generic synthesis). The top is larger than its
 estimate, mainly because of the packer's four 8-deep coded-stream FIFOs (4,416
 flops) and the AXI W FIFO (1,024 flops). The second top carried 3,252 hold
 buffers and 589 port buffers, the third top 4,394 and 589, the fourth top
-(release 1.2) 4,308 and 589; on `main` the top carries 1,280 hold cells and
-each slice 325. Its synthesized
-netlist (34,599 cells) is within the size check's ceiling of 48,000.
+(release 1.2) 4,308 and 589; release 1.4's top carries 1,321 hold cells and
+each slice 444. Its synthesized
+netlist (34,579 cells) is within the size check's ceiling of 48,000.
 
 ## Where things are
 
@@ -161,12 +136,13 @@ cells). Independent steps run side by side: the top's synthesis and placement
 beside the slice's layout (`make -j2 backend-slice place-top`), the slice's
 sign-off beside the top's layout, and the own checks beside the top's
 sign-off; each stage keeps its pinned thread count, so the order changes no
-result. From a clean checkout it took 3 h 6 min at `601d2d1` (*Sign-off from a
-clean checkout, release 1.3*; release 1.2's took 3 h 22 min). Every file that a stage's key hashes is also its prerequisite,
-and a missing one fails the key. On this machine, on `main`, the slice's tree
-routed ahead of the other nets took 8 minutes at 8 threads, its detailed routing
-23 minutes, its ECO 9 minutes and its sign-off run 18 minutes at 3; the top's
-detailed routing took 55 minutes at 12 threads and its hold ECO 27. The hold ECO
+result. From a clean checkout it took 6 h 7 min at `c49edc5` (*Sign-off from a
+clean checkout, release 1.4*; release 1.3's took 3 h 6 min, release 1.2's 3 h 22 min). Every file
+that a stage's key hashes is also its prerequisite, and a missing one fails the key. In release
+1.4's run the slice's tree routed ahead of the other nets took 17 minutes at 8 threads, its
+detailed routing 44 minutes, its ECO 16 minutes and its sign-off run 37 minutes at 3; the top's
+detailed routing took 107 minutes at 12 threads and its hold ECO 68 (release 1.3's run: 21, 62 and 31
+minutes for the slice's routing and the top's routing and ECO). The hold ECO
 (`eco.tcl`) destroys the wires of only the nets that its buffers touch, starts the
 router again with the nets around a pin that it finds without an access point
 (DRT-1231), reports how many other nets the router moved, by their shapes (0 of 22,847 on the
