@@ -16,7 +16,7 @@ after it.
      - Tag
      - ``make signoff`` from a clean checkout of
    * - 1.4
-     - the commit that records the release run (tag ``v1.4``)
+     - ``d1f05ed``
      - ``v1.4``
      - ``c49edc5`` (*Sign-off from a clean checkout, release 1.4*)
    * - 1.3

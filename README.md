@@ -13,7 +13,7 @@ controls. Nineteen SRAMs sit behind our own wrappers.
 
 The routed clock nets of the top, the trunk on M6 and M7 in red and blue: `runs/rwb_top_clock.png`.
 
-Release 1.4 (tag `v1.4`, commit named in *Onida-RWB releases*) is **signed off** at both levels.
+Release 1.4 (tag `v1.4`, commit `d1f05ed`) is **signed off** at both levels.
 It adds spare cells and a metal-programmable revision field to the base layers of both levels of
 release 1.3, with the function unchanged. Both levels carry clusters of twelve LVT spares (NAND2,
 NOR2 and INV twice each, AOI21, OAI21, AO22 as the mux, BUFx4, HB4xp67 and a core-clock flop) with
@@ -37,7 +37,7 @@ empty. *Onida-RWB releases* (`doc/release.rst`), section Release 1.4, has the be
 table against release 1.3.
 
 Releases by commit (tags are not in a fresh clone; *Onida-RWB releases* has the table): 1.4 is
-the commit that records its release run, built from a clean checkout of `c49edc5`; 1.3 is
+`d1f05ed` (tag `v1.4`), built from a clean checkout of `c49edc5`; 1.3 is
 `9b99a89` (tag `v1.3`), built from a clean checkout of `601d2d1`; 1.2 is `555188c` (tag `v1.2`),
 built from a clean checkout of `1783816`. Each stays buildable from its commit.
 
