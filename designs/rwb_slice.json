@@ -40,6 +40,7 @@
       "rtl/top/rwb_axi_master.sv",
       "rtl/top/rwb_beat_ring.sv",
       "rtl/top/rwb_bist_crossing.sv",
+      "rtl/top/rwb_core_reset.sv",
       "rtl/top/rwb_ctrl.sv",
       "rtl/top/rwb_distributor.sv",
       "rtl/top/rwb_handshake_dst.sv",
@@ -75,8 +76,8 @@
       "+test=geometry",
       "+test=stalls",
       "+test=axi_errors",
-      "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_core,reset_ports,reset_start",
+      "+test=reset_apb,apb_offsets,apb_strobes",
       "+test=reset_tap",
       "+test=bist",
       "+test=bist_fault +fault_macro=6,17 +ram_stuck=rwb_tb.dut.u_slice1.u_bank2.u_macro,rwb_tb.dut.u_ring.g_macro[1].u_sram.u_macro"

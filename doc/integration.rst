@@ -217,7 +217,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released inside the engine through a
-two-flop synchronizer of its own clock. Each may be asserted and released at
+two-flop synchronizer of its own clock, and the core reset is then held for 64
+more ``clk`` cycles. Each may be asserted and released at
 any time, alone or together. Hold it low for at least two cycles of its own
 clock with that clock running, so that the logic behind it sees the reset.
 What a reset of one domain alone does is given in *Onida-RWB specification*,
@@ -235,7 +236,8 @@ section Resets.
        half-written burst and owed responses, and the next frame is corrupted
        (design review R4). ``pix_ready``, ``axi_awvalid``, ``axi_wvalid`` and
        ``axi_bready`` are low from the moment ``rst_n`` falls until the cycle
-       after the unit behind them leaves reset. In test mode the core reset
+       after the unit behind them leaves reset (*Onida-RWB interface*, Clocks
+       and resets). In test mode the core reset
        is ``rst_n`` itself, without the synchronizer.
    * - ``apb_presetn``
      - Clears the registers and ``irq``. An access in the first cycle after

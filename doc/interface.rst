@@ -57,24 +57,27 @@ Clocks and resets
      - asynchronous
      - TAP reset, active low, asynchronous assertion
 
-Each reset takes effect at once and is released inside the engine two edges of
-its own clock after the port rises. While the logic behind a port is in reset,
-the port accepts nothing.
+Each reset takes effect at once. ``apb_presetn`` and ``tap_trst_n`` are
+released inside the engine two edges of their own clock after the port rises.
+The core reset ends 66 ``clk`` edges after ``rst_n`` rises, whatever the
+length of ``rst_n``. While the logic behind a port is in reset, the port
+accepts nothing.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset asserted
-     - Port behaviour until two clock edges after release
+     - Port behaviour
    * - ``rst_n``
      - ``pix_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are
-       low
+       low from the fall of ``rst_n``. ``axi_bready`` rises at the 71st
+       ``clk`` edge after ``rst_n`` rises.
    * - ``apb_presetn``
      - ``apb_pready``, ``apb_pslverr`` and ``irq`` are low, and
-       ``apb_prdata`` is 0
+       ``apb_prdata`` is 0, until two ``apb_pclk`` edges after release
    * - ``tap_trst_n``
      - ``tap_tdo_en`` is low, and the TAP stays in Test-Logic-Reset whatever
-       ``tap_tms`` does
+       ``tap_tms`` does, until two ``tap_tck`` edges after release
 
 What each reset does to the engine's state, and what the other domains see, is
 given in *Onida-RWB specification*, section Resets. An access in the first
@@ -169,9 +172,14 @@ also sets STATUS.GEOMETRY.
      - the rest of the line is filled with the line's last pixel (bits
        127:96 of its last word)
      - SHORT_LINES
-   * - word ``WIDTH / 4`` of a line comes without ``pix_eol`` (long line)
+   * - the line's last expected word (word ``WIDTH / 4 - 1``, counting from
+       0) comes without ``pix_eol`` (long line)
      - the following words are taken and dropped up to and including the word
-       with ``pix_eol``
+       with ``pix_eol``. On the last line, the input ends at its last expected
+       word. Its excess words are taken and dropped as in DRAIN, or count as
+       DROPPED_WORDS after the next START if the frame is done first. A
+       ``pix_sof`` among them waits, and their ``pix_eol`` is not an extra
+       line.
      - LONG_LINES, once per line
    * - ``WIDTH`` is 4 past a multiple of 8
      - after the line's last word, the last column's second word is written
@@ -184,8 +192,10 @@ also sets STATUS.GEOMETRY.
    * - a word with ``pix_sof`` while the frame still has lines to come
        (early ``pix_sof``)
      - the word is refused and waits for the next frame. The open line and
-       the rest of the open band are filled with the last accepted pixel, and
-       the frame ends
+       the rest of the open band are filled with the last pixel written
+       (words dropped past the width do not count), and the frame ends. In
+       the last line, the padding words are also written to band lines
+       ``L + 1`` to 7, which stay copies of the padded line.
      - EARLY_SOF
    * - lines after line ``HEIGHT - 1`` while the frame drains
      - taken and dropped
@@ -473,10 +483,11 @@ tile's last data burst, and since every burst has ID 0 its response also comes
 back after theirs. Bursts of different tiles and slices interleave freely.
 
 At most 16 bursts are outstanding, counted from the AW handshake to the B
-handshake. ``axi_bready`` is high whenever the engine is out of reset. A
-response with ``axi_bresp`` other than 0 (OKAY) is counted in AXI_ERRORS and
-sets STATUS.AXI_ERROR. Nothing is retried, and the frame completes and reports
-FRAME_DONE after its last response.
+handshake. When 16 are outstanding, the next AW comes after the B handshake
+that frees a place, never in its cycle. ``axi_bready`` is high whenever the
+engine is out of reset. A response with ``axi_bresp`` other than 0 (OKAY) is
+counted in AXI_ERRORS and sets STATUS.AXI_ERROR. Nothing is retried, and the
+frame completes and reports FRAME_DONE after its last response.
 
 
 APB and interrupt
@@ -652,8 +663,9 @@ as of the last status transfer from the core. FRAME_DONE sets once per frame,
 after its last write response. GEOMETRY sets whenever one of SHORT_LINES,
 LONG_LINES, EARLY_SOF, EXTRA_LINES or DROPPED_WORDS counts. CORE_RESET sets
 once after each core reset, with the core's first status transfer, so it also
-reads 1 shortly after power-on. ``irq`` is high while any bit of
-STATUS[12:8] is set together with its IRQ_EN bit.
+reads 1 shortly after power-on. ``irq`` is registered. It is high while any
+bit of STATUS[12:8] is set together with its IRQ_EN bit, and follows
+STATUS[12:8] and IRQ_EN one ``apb_pclk`` cycle after they change.
 
 ``apb_pstrb`` selects the bytes written in the RW registers, in the W1C bits
 of STATUS (which sit in byte 1) and in CTRL, where START needs
@@ -762,7 +774,9 @@ bit first.
      - BIST_STATUS
      - 21
      - [0] done, [1] any fail, [20:2] fail by macro index. Bits 20:1 read 0
-       until done is 1.
+       until done is 1. A finished run's done and fail bits hold until the
+       next start or a core reset. Clearing ``bist_mode``, Test-Logic-Reset and
+       ``tap_trst_n`` keep them.
    * - 1111
      - BYPASS
      - 1
@@ -847,7 +861,8 @@ follows.
        shadows it took at its own START.
    * - START pending when ``rst_n`` is asserted
      - dropped, START_PENDING falls, CORE_RESET sets after the reset
-   * - START written while ``rst_n`` is asserted
+   * - START written while ``rst_n`` is asserted, or after it and before
+       CORE_RESET has set
      - taken after the reset or dropped, never taken twice. Software should
        write START after CORE_RESET has set.
    * - START pending when ``apb_presetn`` is asserted
@@ -861,7 +876,8 @@ follows.
      - the increment survives. The counter becomes the count carried by that
        transfer.
    * - IRQ_EN write and a sticky bit setting in the same cycle
-     - order free. ``irq`` follows both from the next cycle.
+     - order free. ``irq`` follows both one ``apb_pclk`` cycle after they
+       change.
    * - error response and the frame's last response
      - the error is counted with FRAME_DONE or before it, never after
    * - two error responses in adjacent cycles
@@ -892,8 +908,8 @@ follows.
    * - a slice sends a coded word and gets a credit in the same cycle
      - both count, the slice's credits are unchanged
    * - a B response while 16 bursts are outstanding
-     - the cycle of the next AW is free, but never more than 16 are
-       outstanding
+     - the next AW comes after the B handshake that frees a place, never in
+       its cycle
    * - BIST_CTRL start while BIST runs
      - all engines restart from the beginning, clearing done and fail
    * - TEST_CTRL clears bist_mode while BIST runs

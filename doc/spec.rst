@@ -71,8 +71,9 @@ column, and it is cleared within 4 cycles of the slice's drain notice for that
 half. If the half is still busy, the input stalls. A lookup reads only the bit
 of its own column and half, and a busy half of another column never holds
 ``pix_ready`` low. While no half that it looks up is busy, the distributor
-writes one band line a cycle, and the input takes the frame's last line (band
-line ``L``, see `Geometry`_) at one word every ``8 - L`` cycles.
+writes one band line a cycle after one stall cycle early in the frame's first
+line. The input takes the frame's last line (band line ``L``, see
+`Geometry`_) at one word every ``8 - L`` cycles.
 
 The lookup and grant take one cycle, so the distributor keeps a two-entry skid
 buffer and never loses a word it has accepted. The top asserts that a grant
@@ -250,7 +251,7 @@ carries them out with what it has at hand.
 
 No unit of the engine can read back a line once it has been written. The banks
 spread each line over four slices, and the distributor holds only the current
-word. So all padding is made from the last accepted pixel or from the word in
+word. So all padding is made from the last pixel written or from the word in
 hand.
 
 * A short line is completed with its last pixel, one write a cycle, while the
@@ -263,8 +264,9 @@ hand.
   input stalled meanwhile. A 2,340-line frame, for example, ends on line 3 of
   band 292, so each word of line 2,339 is written five times.
 * An early ``pix_sof`` cannot be foreseen. The distributor completes the open
-  line and every remaining line of the open band with the last accepted pixel,
-  and the frame then ends (design review S6).
+  line and every remaining line of the open band with the last pixel written
+  (words dropped past the width do not count), and the frame then ends
+  (design review S6).
 
 Words past the width of a line and lines past the height are taken and dropped,
 so a bad line can never reach another column or band.
@@ -631,7 +633,13 @@ Resets
 
 Each clock has its own reset: ``rst_n`` for clk, ``apb_presetn`` for pclk and
 ``tap_trst_n`` for tck. Each is asserted asynchronously and released through a
-two-flop synchronizer in its own domain. Core logic uses synchronous reset from
+two-flop synchronizer in its own domain. The core reset is then held for 64
+more clk cycles, so it ends 66 clk edges after ``rst_n`` rises, however short
+``rst_n`` was. A START written just before ``rst_n`` falls reaches the core
+side of the start crossing up to one ``apb_pclk`` period and a synchronizer
+later, and the hold makes it find that side still in reset, so it is dropped.
+The hold also gives every unit down the reset delay line a reset longer than
+the line. Core logic uses synchronous reset from
 the synchronized ``rst_n``, because no ASAP7 scan flop has an asynchronous
 reset. The pclk and tck flops use asynchronous reset from their own
 synchronizer and are not scanned. In test mode the core reset comes straight
@@ -641,7 +649,10 @@ While a domain is in reset, its ports accept nothing. ``pix_ready``,
 ``axi_bready`` and ``apb_pready`` are low and the AXI valids are low.
 ``pix_ready`` and ``axi_bready`` are gated by a reset flop at each port edge,
 which ``rst_n`` clears asynchronously, so they fall at once. The flop is set
-again in the cycle after the unit behind the port leaves reset. ``rst_n`` is
+again in the cycle after the unit behind the port leaves reset, and only once
+that unit's registered reset has been seen low since ``rst_n`` fell, because a
+short ``rst_n`` can end before the reset has travelled down the delay line to
+the unit. ``rst_n`` is
 also the AXI interface's ARESETn, and the NoC port must be reset with it so that
 no burst is left half written (design review R4).
 
@@ -665,7 +676,8 @@ A reset of one domain alone does the following.
        The first status transfer after the reset sets CORE_RESET and clears
        BUSY. Events not yet transferred when the reset came may be lost.
        TEST_CTRL keeps its value, and a BIST run is abandoned, so
-       BIST_STATUS shows done 0 until the next start.
+       BIST_STATUS shows done 0 until the next start. A BIST start in flight
+       when the reset comes is either delivered after it or dropped.
    * - ``apb_presetn``
      - Every register returns to its reset value, which clears the
        configuration, IRQ_EN, the sticky status bits and the counters.
@@ -1058,8 +1070,9 @@ notes*, section Metal revision cells.
 RTL change record
 -----------------
 
-The RTL has been frozen since commit ``7f4ed8c``. One change followed, for
-release 1.4:
+The RTL has been frozen since commit ``7f4ed8c``. The changes since then are
+listed below. The first came with release 1.4, and the others mend defects
+found in release 1.4 against *Onida-RWB interface*.
 
 .. list-table::
    :header-rows: 1
@@ -1073,6 +1086,27 @@ release 1.4:
        constant the byte was folded into the read mux by synthesis and could
        not be changed in metal. The ID still reads ``0x5257_0100``, and the
        bench's ID check passes unchanged.
+   * - ``rwb_apb_regs`` decodes ``apb_paddr[11:2]`` alone, for reads, the
+       configuration and counter writes and every other write
+     - ``apb_paddr[1:0]`` must be ignored (interface, APB). An access to an
+       unaligned offset such as 0x001 or 0x011 was refused with
+       ``apb_pslverr``.
+   * - ``rwb_apb_regs`` takes START only with ``apb_pstrb[0]`` and the W1C
+       bits of STATUS only with ``apb_pstrb[1]``
+     - ``apb_pstrb`` selects the bytes written in CTRL and STATUS as in the
+       RW registers (interface, Registers).
+   * - ``rwb_core_reset`` (new, ``rtl/top/rwb_core_reset.sv``) holds the
+       core reset for 64 clk cycles after its two-flop release, in place of
+       ``rwb_reset_sync`` in ``rwb_ctrl``
+     - a START pending when a short core reset came could reach the core side
+       of the start crossing after that side had left reset, and was then
+       taken instead of dropped (interface, Requests that meet). See
+       `Resets`_.
+   * - ``rwb_port_reset`` opens its port only after the unit's registered
+       reset has been seen low since ``rst_n`` fell
+     - after a core reset of two or three cycles the AXI port opened before
+       the reset had reached the AXI master, and the NoC port took stale
+       beats of the abandoned frame (interface, Clocks and resets).
 
 
 Verification

@@ -73,7 +73,9 @@ bits leaves the new value in place.
      - 21
      - bit 0 done, bit 1 any fail, bit ``m + 2`` fail of macro ``m``
      - nothing
-     - all 0 until a run ends
+     - all 0 until a run ends. A finished run's done and fail bits hold
+       until the next start or a core reset. Clearing ``bist_mode``,
+       Test-Logic-Reset and ``tap_trst_n`` keep them.
    * - 1111
      - BYPASS
      - BYPASS
@@ -349,9 +351,13 @@ Run-Test/Idle with TMS low, or stop TCK there, for the whole scan session.
 In test mode the core reset comes straight from ``rst_n``, the crossings from
 ``apb_pclk`` and ``tap_tck`` are forced to fixed values, every clock gate is
 enabled by the retimed ``scan_en``, and every SRAM read register takes the
-macro's write data. After the last pattern, TEST_CTRL is loaded with 0000 (or
-``tap_trst_n`` asserted), and the core must be reset through ``rst_n`` before
-functional use, because the chains leave every core flop at a pattern value.
+macro's write data. The APB counters, sticky bits, BUSY, ``irq`` and
+BIST_STATUS then load values made from pattern data, because the status and
+BIST crossings are not forced on their APB and TAP sides. After the last
+pattern, TEST_CTRL is loaded with 0000 (or ``tap_trst_n`` asserted), and the
+core must be reset through ``rst_n``, because the chains leave every core flop
+at a pattern value. Besides the core reset, ``apb_presetn`` and ``tap_trst_n``
+must be asserted before functional use.
 
 Shift and capture
 -----------------

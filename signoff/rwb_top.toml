@@ -74,9 +74,16 @@ reason = "rst_n asserts the core reset chain at once and is released through its
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_axi_port_reset.rst_n", "u_pixel_port_reset.rst_n"]
+to = ["u_ctrl.u_core_reset.count", "u_ctrl.u_core_reset.released"]
 modes = ["func", "bist"]
-reason = "rst_n clears the pixel and AXI port flops at once, so that no port takes a transfer while the logic behind it is in reset; each is released on clk after the core chain"
+reason = "rst_n clears the core reset's hold count and its release flop at once; both leave reset with a low D, because the count starts only after the two-flop chain has released"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_axi_port_reset.rst_n", "u_axi_port_reset.unit_seen", "u_pixel_port_reset.rst_n", "u_pixel_port_reset.unit_seen"]
+modes = ["func", "bist"]
+reason = "rst_n clears the pixel and AXI port flops at once, so that no port takes a transfer while the logic behind it is in reset; a port flop leaves reset with a low D and opens only after its unit_seen flop has recorded the unit's registered reset low, and unit_seen, which can leave reset while that reset is already low, loads 1 again on the next edge, as the core reset stays low for 64 more cycles"
 
 [[crossing]]
 scheme = "other"
@@ -111,4 +118,4 @@ reason = "BIST fail bits, static once done is set, loaded into the TAP's capture
 scheme = "other"
 from = ["u_ctrl.u_status.*", "u_ctrl.u_bist.fail_core"]
 modes = ["shift", "capture"]
-reason = "in test mode the crossings from pclk and tck are forced to fixed values, so the status and fail registers are not loaded across domains in shift or capture, and the start crossing's staging set holds its scanned value (specification, Test, Modes)"
+reason = "in test mode the APB-side and TAP-side registers behind the status and BIST crossings take values made from pattern data, which no scan flop captures, and their own resets (apb_presetn, tap_trst_n) clear them before functional use; the start crossing's staging set holds its scanned value (specification, Test, Modes)"

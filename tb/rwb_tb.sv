@@ -2053,6 +2053,516 @@ module rwb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Register offsets and byte strobes
+
+  function automatic void config_values(rwb_frame_cfg_t cfg, output bit [31:0] values[9]);
+    values = '{32'(cfg.width), 32'(cfg.height), {27'd0, cfg.delta_en, 2'd0, cfg.rotation}, cfg.out_base[31:0],
+               32'(cfg.out_base[39:32]), 32'(cfg.out_pitch), cfg.hdr_base[31:0], 32'(cfg.hdr_base[39:32]),
+               32'(cfg.hdr_pitch)};
+  endfunction
+
+  // Every register answers at each of its four byte addresses
+  task automatic test_apb_offsets();
+    bit [11:0] addresses[9] = '{REG_WIDTH, REG_HEIGHT, REG_FORMAT, REG_OUT_BASE_LO, REG_OUT_BASE_HI, REG_OUT_PITCH,
+                                REG_HDR_BASE_LO, REG_HDR_BASE_HI, REG_HDR_PITCH};
+    bit [31:0] masks[9] = '{32'h0000_0FFF, 32'h0000_3FFF, 32'h0000_0013, 32'hFFFF_FF00, 32'h0000_00FF,
+                            32'h00FF_FF00, 32'hFFFF_FFFC, 32'h0000_00FF, 32'h000F_FFFC};
+    bit [11:0] counters[7] = '{REG_FRAME_COUNT, REG_AXI_ERRORS, REG_SHORT_LINES, REG_LONG_LINES, REG_EARLY_SOF,
+                               REG_EXTRA_LINES, REG_DROPPED_WORDS};
+    bit [11:0] holes[6] = '{12'h01D, 12'h02E, 12'h03F, 12'h05D, 12'h102, 12'hFFF};
+    bit [31:0] values[9];
+    bit [31:0] counts[7];
+    bit [31:0] rdata;
+    bit slverr;
+    rwb_frame_cfg_t cfg;
+    frame_plan_t plan;
+    rwb_frame_record record;
+
+    // Counters and GEOMETRY from a frame with dropped words and an extra line
+    cfg = make_cfg(64, 12, 2'd2, 1'b1);
+    plan = plain_plan(CONTENT_SMOOTH);
+    plan.dropped_words = 3;
+    plan.extra_lines = 1;
+    run_frame(cfg, plan, record);
+    if (!expected_sticky[GEOMETRY])
+      fail("apb_offsets: the first frame counted no geometry event");
+
+    // Reads
+    config_values(cfg, values);
+    counts = '{expected_frame_count, expected_axi_errors, expected_counts.short_lines, expected_counts.long_lines,
+               expected_counts.early_sof, expected_counts.extra_lines, expected_counts.dropped_words};
+    for (int offset = 1; offset < 4; offset++) begin
+      apb_check(REG_ID + 12'(offset), ID_VALUE, '1, "ID");
+      apb_check(REG_CTRL + 12'(offset), 32'h0, '1, "CTRL");
+      apb_check(REG_STATUS + 12'(offset), sticky_word(expected_sticky), '1, "STATUS");
+      apb_check(REG_IRQ_EN + 12'(offset), sticky_word(irq_enable), '1, "IRQ_EN");
+      foreach (addresses[i])
+        apb_check(addresses[i] + 12'(offset), values[i], '1, "frame configuration");
+      foreach (counters[i])
+        apb_check(counters[i] + 12'(offset), counts[i], '1, "counter");
+    end
+
+    // Writes to the configuration
+    cfg = make_cfg(24, 16, 2'd1, 1'b0);
+    config_values(cfg, values);
+    foreach (addresses[i])
+      apb_write(addresses[i] + 12'(1 + $urandom_range(2)), values[i] | junk(masks[i]));
+    foreach (addresses[i])
+      for (int offset = 0; offset < 4; offset++)
+        apb_check(addresses[i] + 12'(offset), values[i], '1, "configuration written at an offset");
+
+    // IRQ_EN and the W1C bits
+    apb_write(REG_IRQ_EN + 12'd2, sticky_word(5'b00101) | junk(32'h1F00));
+    irq_enable = 5'b00101;
+    apb_check(REG_IRQ_EN, sticky_word(irq_enable), '1, "IRQ_EN written at 0x00E");
+    check_irq("GEOMETRY enabled at 0x00E");
+    apb_write(REG_STATUS + 12'd3, sticky_word(5'b00100) | junk(32'h1F00));
+    expected_sticky[GEOMETRY] = 1'b0;
+    apb_check(REG_STATUS + 12'd1, sticky_word(expected_sticky), '1, "STATUS after a W1C at 0x00B");
+    check_irq("GEOMETRY cleared at 0x00B");
+    apb_write(REG_IRQ_EN + 12'd1, sticky_word(5'b00001) | junk(32'h1F00));
+    irq_enable = 5'b00001;
+    check_irq("IRQ_EN written at 0x00D");
+
+    // Counters clear at any offset
+    foreach (counters[i])
+      apb_write(counters[i] + 12'(1 + i % 3), $urandom);
+    expected_frame_count = 0;
+    expected_axi_errors = 0;
+    expected_counts = '{default: 0};
+    check_counters("counters cleared at an offset");
+
+    // START at 0x006 runs a frame with the configuration written at offsets
+    record = queue_frame(cfg, plain_plan(CONTENT_RANDOM));
+    apb_write(REG_CTRL + 12'd2, 32'h1 | junk(32'h1));
+    record.start_written = 1'b1;
+    finish_frame(record, 1'b0, 20000);
+
+    // Holes stay unmapped at every offset
+    foreach (holes[i]) begin
+      apb_read(holes[i], rdata, 1'b1);
+      if (rdata != 32'h0)
+        fail($sformatf("unmapped address %h reads %h", holes[i], rdata));
+      apb_access(1'b1, holes[i], $urandom, 4'hF, rdata, slverr);
+      if (!slverr)
+        fail($sformatf("write to unmapped address %h gave no pslverr", holes[i]));
+    end
+    apb_check(REG_STATUS, 32'h0, '1, "STATUS at the end of apb_offsets");
+    check_counters("end of apb_offsets");
+  endtask
+
+  // A START needs apb_pstrb[0], and the W1C bits of STATUS need apb_pstrb[1]
+  task automatic test_apb_strobes();
+    bit [3:0] without_start[8] = '{4'hE, 4'h0, 4'h2, 4'h4, 4'h8, 4'h6, 4'hA, 4'hC};
+    bit [3:0] without_clear[8] = '{4'hD, 4'h0, 4'h1, 4'h4, 4'h8, 4'h5, 4'h9, 4'hC};
+    rwb_frame_cfg_t cfg;
+    frame_plan_t plan;
+    rwb_frame_record record;
+    bit [31:0] status;
+    longint unsigned words_before;
+    int unsigned bursts_before;
+    longint unsigned limit;
+
+    // FRAME_DONE, AXI_ERROR and GEOMETRY from a frame with an error response and dropped words
+    cfg = make_cfg(32, 8, 2'd0, 1'b0);
+    program_frame(cfg);
+    plan = plain_plan(CONTENT_RANDOM);
+    plan.dropped_words = 2;
+    record = queue_frame(cfg, plan);
+    u_axi.error_at[u_axi.burst_count + 3] = 2'b10;
+    start_frame(record);
+    limit = cycle + 20000;
+    while (!irq && cycle < limit)
+      @(posedge apb_pclk);
+    if (!irq || !frame_complete(record.index))
+      fail($sformatf("apb_strobes: frame %0d not done (irq %0b, %0d bursts owed)", record.index, irq,
+                     record.bursts_left));
+    expected_frame_count++;
+    expected_axi_errors++;
+    expected_counts.dropped_words += record.model.counts.dropped_words;
+    expected_sticky[FRAME_DONE] = 1'b1;
+    expected_sticky[AXI_ERROR] = 1'b1;
+    expected_sticky[GEOMETRY] = 1'b1;
+    wait_status(BUSY, 1'b0, 8, "apb_strobes frame done", status);
+    apb_check(REG_STATUS, sticky_word(expected_sticky), '1, "STATUS after the frame with an error");
+    check_counters("apb_strobes");
+
+    // START with WIDTH 0: without byte 0 it is no START and sets no BAD_CONFIG
+    apb_write(REG_WIDTH, 32'd0);
+    apb_write(REG_CTRL, 32'h0000_0001, 1'b0, 4'hE);
+    apb_check(REG_STATUS, sticky_word(expected_sticky), '1, "STATUS after START with apb_pstrb 0xE and WIDTH 0");
+    foreach (without_start[i])
+      apb_write(REG_CTRL, 32'h1 | junk(32'h1), 1'b0, without_start[i]);
+    apb_check(REG_STATUS, sticky_word(expected_sticky), '1, "STATUS after START without apb_pstrb[0] and WIDTH 0");
+    apb_write(REG_CTRL, 32'h1 | junk(32'h1), 1'b1, 4'h1);
+    expected_sticky[BAD_CONFIG] = 1'b1;
+    apb_check(REG_STATUS, sticky_word(expected_sticky), '1, "STATUS after START with WIDTH 0");
+
+    // CORE_RESET, the fifth sticky bit
+    pulse_core_reset(16.0);
+    expected_sticky[CORE_RESET] = 1'b1;
+    wait_status(CORE_RESET, 1'b1, 40, "apb_strobes core reset", status);
+    apb_check(REG_STATUS, sticky_word(expected_sticky), '1, "STATUS with every sticky bit set");
+    set_irq_enable(5'b10000);
+    check_irq("CORE_RESET enabled");
+
+    // W1C without byte 1 clears nothing
+    apb_write(REG_STATUS, 32'h0000_1F00, 1'b0, 4'hD);
+    apb_check(REG_STATUS, sticky_word(expected_sticky), '1, "STATUS after 0x0000_1F00 written with apb_pstrb 0xD");
+    check_irq("STATUS written with apb_pstrb 0xD");
+    foreach (without_clear[i])
+      apb_write(REG_STATUS, sticky_word(5'b11111) | junk(32'h1F00), 1'b0, without_clear[i]);
+    apb_check(REG_STATUS, sticky_word(expected_sticky), '1, "STATUS after W1C without apb_pstrb[1]");
+    check_irq("W1C without apb_pstrb[1]");
+
+    // Byte 1 alone clears them all
+    apb_write(REG_STATUS, sticky_word(5'b11111) | junk(32'h1F00), 1'b0, 4'h2);
+    expected_sticky = '0;
+    apb_check(REG_STATUS, 32'h0, '1, "STATUS after W1C with apb_pstrb[1] alone");
+    check_irq("W1C with apb_pstrb[1] alone");
+    set_irq_enable(5'b00001);
+
+    // START without byte 0, with a valid configuration and the frame offered at the port
+    cfg = make_cfg(64, 16, 2'd3, 1'b1);
+    program_frame(cfg);
+    record = queue_frame(cfg, plain_plan(CONTENT_SMOOTH));
+    words_before = accepted_words;
+    bursts_before = u_axi.aw_count;
+    apb_write(REG_CTRL, 32'h0000_0001, 1'b0, 4'hE);
+    apb_check(REG_STATUS, 32'h0, '1, "STATUS after START written with apb_pstrb 0xE");
+    foreach (without_start[i])
+      apb_write(REG_CTRL, 32'h1 | junk(32'h1), 1'b0, without_start[i]);
+    wait_cycles(400);
+    apb_check(REG_STATUS, 32'h0, '1, "STATUS after START written without apb_pstrb[0]");
+    if (accepted_words != words_before || u_axi.aw_count != bursts_before)
+      fail("a START written without apb_pstrb[0] started a frame");
+
+    // Byte 0 alone is enough
+    apb_write(REG_CTRL, 32'h1 | junk(32'h1), 1'b0, 4'h1);
+    record.start_written = 1'b1;
+    finish_frame(record, 1'b0, 20000);
+    check_counters("end of apb_strobes");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Short core resets
+
+  // From each fall of rst_n, while a run watches a port, that port stays shut until the run
+  // opens it as it writes its next START. pix_ready, axi_awvalid and axi_wvalid stay low
+  // throughout. axi_bready stays low until it first rises, once the AXI master is out of reset,
+  // and from then on stays high while rst_n is high.
+  bit pixel_watch = 1'b0;
+  bit axi_watch = 1'b0;
+  bit ports_shut = 1'b0;
+  bit bready_risen = 1'b0;
+  bit pixel_fault = 1'b0;
+  bit valid_fault = 1'b0;
+  bit bready_fault = 1'b0;
+  longint unsigned release_cycle = 0;
+  longint unsigned bready_cycle = 0;
+
+  always @(negedge rst_n) begin
+    if (pixel_watch || axi_watch) begin
+      ports_shut = 1'b1;
+      bready_risen = 1'b0;
+      pixel_fault = 1'b0;
+      valid_fault = 1'b0;
+      bready_fault = 1'b0;
+    end
+  end
+
+  always @(posedge rst_n)
+    release_cycle = cycle;
+
+  function automatic string reset_phase();
+    if (!rst_n)
+      return "while rst_n is low";
+    return $sformatf("in cycle %0d after rst_n rose", cycle - release_cycle);
+  endfunction
+
+  always @(posedge clk) begin
+    if (pixel_watch && ports_shut && pix_ready && !pixel_fault) begin
+      pixel_fault = 1'b1;
+      fail($sformatf("pix_ready high %s, with no START since the core reset", reset_phase()));
+    end
+    if (axi_watch) begin
+      if (ports_shut && (axi_awvalid || axi_wvalid) && !valid_fault) begin
+        valid_fault = 1'b1;
+        fail($sformatf("axi_awvalid %0b axi_wvalid %0b axi_bready %0b %s, with no START since the core reset%s",
+                       axi_awvalid, axi_wvalid, axi_bready, reset_phase(),
+                       axi_wvalid && axi_wready ? ", and the slave took the W beat" : ""));
+      end
+      if (rst_n && axi_bready && !bready_risen) begin
+        bready_risen = 1'b1;
+        bready_cycle = cycle - release_cycle;
+      end else if (rst_n && !axi_bready && bready_risen && !bready_fault) begin
+        bready_fault = 1'b1;
+        fail($sformatf("axi_bready fell %s, after it had risen in cycle %0d", reset_phase(), bready_cycle));
+      end
+    end
+  end
+
+  // axi_bready rise edge
+  localparam int BREADY_RISE_EDGE = 71;
+
+  int unsigned release_edges = 0;
+  bit rise_fault = 1'b0;
+
+  always @(negedge rst_n) begin
+    release_edges = 0;
+    rise_fault = 1'b0;
+  end
+
+  always @(posedge clk)
+    if (rst_n && release_edges <= BREADY_RISE_EDGE)
+      release_edges++;
+
+  // Sampled at the falling edge of clk, after the updates of the rising edge just counted
+  always @(negedge clk) begin
+    if ((pixel_watch || axi_watch) && rst_n && release_edges inside {[1:BREADY_RISE_EDGE]} && !rise_fault
+        && axi_bready != (release_edges == BREADY_RISE_EDGE)) begin
+      rise_fault = 1'b1;
+      fail($sformatf("axi_bready %0b after clk edge %0d from the rise of rst_n, it must rise at edge %0d",
+                     axi_bready, release_edges, BREADY_RISE_EDGE));
+    end
+  end
+
+  // The ports may open from the next START on
+  task automatic open_ports(input string where);
+    if (axi_watch && !bready_risen)
+      fail($sformatf("%s: axi_bready still low %0d cycles after rst_n rose", where, cycle - release_cycle));
+    ports_shut = 1'b0;
+  endtask
+
+  // rst_n low from now over a number of rising edges of clk, and high 0.3 ns after the last
+  task automatic short_core_reset(input int unsigned edges);
+    rst_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+    core_reset_end = $realtime;
+  endtask
+
+  // A core reset of a few cycles in mid-frame. The AXI slave is reset with rst_n and is ready
+  // from the release, so a master that is still running would hand it beats of the old frame.
+  task automatic reset_in_traffic(input int unsigned edges);
+    rwb_frame_cfg_t cfg;
+    rwb_frame_record aborted;
+    rwb_frame_record waiting;
+    bit [31:0] status;
+    longint unsigned words_before;
+    longint unsigned limit;
+    string where;
+
+    where = $sformatf("reset_ports, rst_n low over %0d edges", edges);
+    u_axi.aw_ready_percent = 100;
+    u_axi.w_ready_percent = 30;
+    u_axi.b_delay_max = 0;
+    cfg = make_cfg(256, 16, 2'(edges), 1'b0);
+    program_frame(cfg);
+    aborted = queue_frame(cfg, plain_plan(CONTENT_RANDOM));
+    start_frame(aborted);
+
+    // Eight bursts outstanding and a W beat offered, 0.3 ns after an edge
+    limit = cycle + 20000;
+    do begin
+      @(posedge clk);
+      #0.3;
+    end while (!(u_axi.outstanding >= 8 && axi_wvalid) && cycle < limit);
+    if (!(u_axi.outstanding >= 8 && axi_wvalid)) begin
+      fail($sformatf("%s: never saw eight bursts outstanding with a W beat offered", where));
+      return;
+    end
+    $display("%s: rst_n asserted with %0d bursts outstanding and %0d beats of open bursts", where,
+             u_axi.outstanding, u_axi.beats_pending());
+    abort_frames();
+    cfg = make_cfg(64, 16, 2'(edges + 1), 1'b1);
+    waiting = queue_frame(cfg, plain_plan(CONTENT_SMOOTH));
+    words_before = accepted_words;
+    u_axi.w_ready_percent = 100;
+    short_core_reset(edges);
+
+    // Idle after the reset, with the next frame's first word waiting at the port
+    wait_status(CORE_RESET, 1'b1, 40, where, status);
+    if (status[START_PENDING] || status[BUSY] || status[FRAME_DONE])
+      fail($sformatf("%s: STATUS %h after the core reset", where, status));
+    while (cycle - release_cycle < 400)
+      @(posedge clk);
+    $display("%s: axi_bready rose in cycle %0d after rst_n rose", where, bready_cycle);
+    if (accepted_words != words_before)
+      fail($sformatf("%s: pixel word accepted after the core reset without a new START", where));
+    apb_write(REG_STATUS, sticky_word(5'b10000));
+
+    program_frame(cfg);
+    open_ports(where);
+    start_frame(waiting);
+    finish_frame(waiting);
+  endtask
+
+  task automatic test_reset_ports();
+    pixel_watch = 1'b1;
+    axi_watch = 1'b1;
+    reset_in_traffic(2);
+    reset_in_traffic(3);
+    pixel_watch = 1'b0;
+    axi_watch = 1'b0;
+  endtask
+
+  // START written while the core is idle, and rst_n asserted over a few edges a few cycles after
+  // the access. The START carries the configuration of the frame before it, and must be dropped.
+  // The next START runs with the configuration written before it, at another rotation and bases.
+  task automatic start_across_core_reset(input int unsigned edges, input int unsigned delay,
+                                         inout rwb_frame_cfg_t cfg);
+    rwb_frame_record record;
+    bit [31:0] status;
+    string where;
+
+    where = $sformatf("reset_start, rst_n low over %0d edges %0d cycles after START", edges, delay);
+    apb_write(REG_CTRL, 32'h1 | junk(32'h1));
+    @(posedge clk);
+    repeat (delay) @(posedge clk);
+    #0.3;
+    short_core_reset(edges);
+
+    // Dropped: START_PENDING falls, CORE_RESET sets, and the engine stays IDLE
+    wait_status(CORE_RESET, 1'b1, 40, where, status);
+    wait_status(START_PENDING, 1'b0, 40, where, status);
+    while (cycle - release_cycle < 600)
+      @(posedge clk);
+    apb_read(REG_STATUS, status);
+    apb_write(REG_STATUS, sticky_word(5'b10000));
+    if (status[BUSY] || pixel_fault) begin
+      fail($sformatf("%s: the START was taken (STATUS %h, pix_ready %s)", where, status,
+                     pixel_fault ? "rose" : "low"));
+      pulse_core_reset(16.0);
+      wait_status(CORE_RESET, 1'b1, 40, {where, ", second reset"}, status);
+      apb_write(REG_STATUS, sticky_word(5'b10000));
+    end
+
+    cfg = make_cfg(24, 8 + $urandom_range(8), cfg.rotation + 2'(1 + $urandom_range(2)), 1'($urandom));
+    program_frame(cfg);
+    record = queue_frame(cfg, plain_plan(cfg.delta_en ? CONTENT_SMOOTH : CONTENT_RANDOM));
+    open_ports(where);
+    start_frame(record);
+    finish_frame(record);
+  endtask
+
+  // A BIST start from the TAP in its crossing as a short core reset comes may be delivered or
+  // dropped. Delivered, it runs once to a clean result. Dropped, done stays 0.
+  task automatic bist_start_across_core_reset(input int unsigned edges, input real delay_ns,
+                                              input realtime done_delay, output bit delivered);
+    bit [31:0] data;
+    bit [31:0] status;
+    bit [20:0] bist_status;
+    realtime last_update;
+    realtime start_time;
+    realtime done_time;
+    string where;
+
+    where = $sformatf("reset_start, BIST start and rst_n low over %0d edges %.2f ns after Update-DR", edges,
+                      delay_ns);
+    last_update = update_dr_time;
+    fork
+      begin
+        tap_ir(IR_BIST_CTRL);
+        tap_dr(1, 32'b1, data);
+        tap_ir(IR_BIST_STATUS);
+      end
+      begin
+        wait (update_dr_time != last_update);
+        start_time = update_dr_time;
+        #(delay_ns);
+        short_core_reset(edges);
+      end
+    join
+    expected_sticky[CORE_RESET] = 1'b1;
+    wait_status(CORE_RESET, 1'b1, 40, where, status);
+    apb_write(REG_STATUS, sticky_word(5'b10000));
+    expected_sticky[CORE_RESET] = 1'b0;
+
+    tap_request(SCAN_POLL, int'((done_delay + 1000.0) / (5 * TCK_NS)), '0, data);
+    delivered = data[0];
+    if (delivered) begin
+      done_time = poll_capture_time - start_time;
+      if (done_time < done_delay - 5 * TCK_NS)
+        fail($sformatf("%s: done %.0f ns after Update-DR, a full run takes %.0f ns", where, done_time, done_delay));
+      for (int i = 0; i < 4; i++) begin
+        tap_dr(1, 32'h0, data);
+        if (!data[0])
+          fail($sformatf("%s: done fell after it had risen", where));
+      end
+      read_bist_status(bist_status);
+      if (bist_status != 21'b1)
+        fail($sformatf("%s: BIST_STATUS %b after a delivered start", where, bist_status));
+      $display("%s: delivered, done %.0f ns after Update-DR (%.0f ns in a clean run)", where, done_time,
+               done_delay);
+    end else begin
+      read_bist_status(bist_status);
+      if (bist_status != 21'b0)
+        fail($sformatf("%s: BIST_STATUS %b after a dropped start", where, bist_status));
+      $display("%s: dropped", where);
+    end
+  endtask
+
+  task automatic test_reset_start();
+    int unsigned bist_edges[11] = '{2, 3, 2, 2, 3, 2, 2, 3, 2, 3, 2};
+    real bist_delays[11] = '{2.0, 10.5, 11.5, 11.75, 30.0, 75.5, 76.0, 80.5, 82.5, 83.5, 90.0};
+    rwb_frame_cfg_t cfg;
+    bit [31:0] data;
+    bit [20:0] bist_status;
+    realtime start_time;
+    realtime done_delay;
+    longint unsigned bist_cycles;
+    bit delivered;
+    int unsigned count;
+    rwb_frame_record record;
+
+    // START: every pair with edges + delay up to 9
+    cfg = make_cfg(16, 8, 2'd0, 1'b0);
+    program_frame(cfg);
+    pixel_watch = 1'b1;
+    count = 0;
+    for (int edges = 2; edges <= 7; edges++) begin
+      for (int delay = 0; edges + delay <= 9; delay++) begin
+        start_across_core_reset(edges, delay, cfg);
+        count++;
+      end
+    end
+    pixel_watch = 1'b0;
+    $display("reset_start: %0d pending STARTs across short core resets", count);
+
+    // BIST start, with a clean run for its length
+    tap_reset();
+    tap_ir(IR_TEST_CTRL);
+    tap_dr(4, 32'b0010, data);
+    start_bist_run(start_time);
+    tap_request(SCAN_POLL, 200, '0, data);
+    if (!data[0]) begin
+      fail("reset_start: BIST not done after 200 polls");
+      return;
+    end
+    done_delay = poll_capture_time - start_time;
+    read_bist_status(bist_status);
+    if (bist_status != 21'b1)
+      fail($sformatf("reset_start: BIST_STATUS %b after a clean run", bist_status));
+    $display("reset_start: clean BIST run, done read %.0f ns after Update-DR", done_delay);
+    count = 0;
+    foreach (bist_delays[i]) begin
+      bist_start_across_core_reset(bist_edges[i], bist_delays[i], done_delay, delivered);
+      count += delivered;
+    end
+    $display("reset_start: %0d of %0d BIST starts delivered across a short core reset, the rest dropped", count,
+             $size(bist_delays));
+
+    // Clean run and a frame after the sweep
+    run_bist(bist_status, bist_cycles);
+    if (bist_status != 21'b1)
+      fail($sformatf("reset_start: BIST_STATUS %b in the run after the sweep", bist_status));
+    leave_bist_mode();
+    run_frame(make_cfg(64, 16, 2'd2, 1'b1), plain_plan(CONTENT_SMOOTH), record);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
 
   // Each run is its own process, which keeps the simulator's code for each one small
@@ -2060,10 +2570,34 @@ module rwb_tb;
   bit running = 1'b0;
   bit run_done = 1'b0;
 
+  function automatic void split_tests(string list, ref string names[$]);
+    int start = 0;
+    names.delete();
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // A run is a comma-separated list of tests, taken in order (+test=reset_core,reset_ports).
+  string tests[$];
+  int current_position = -1;
+
+  function automatic int test_position(string name);
+    foreach (tests[i])
+      if (tests[i] == name)
+        return i;
+    return -1;
+  endfunction
+
   `define RWB_RUN(NAME, BODY) \
     initial begin \
+      int position; \
       wait (running); \
-      if (test == NAME) begin \
+      position = test_position(NAME); \
+      if (position >= 0) begin \
+        wait (current_position == position); \
         BODY; \
         run_done = 1'b1; \
       end \
@@ -2081,6 +2615,10 @@ module rwb_tb;
   `RWB_RUN("reset_tap", test_reset_tap())
   `RWB_RUN("bist", test_bist(1'b0))
   `RWB_RUN("bist_fault", test_bist(1'b1))
+  `RWB_RUN("apb_offsets", test_apb_offsets())
+  `RWB_RUN("apb_strobes", test_apb_strobes())
+  `RWB_RUN("reset_ports", test_reset_ports())
+  `RWB_RUN("reset_start", test_reset_start())
 
   // The design's assertions are off until every reset has been asserted, because its
   // registers start unknown, or random in gate-level runs, and nothing holds before then.
@@ -2093,22 +2631,36 @@ module rwb_tb;
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    case (test)
-      "workload", "w1080", "w720", "rotations", "geometry", "axi_errors", "reset_core", "reset_apb":
-        watchdog_cycles = 120000;
-      "reset_tap", "bist", "bist_fault":
-        watchdog_cycles = 150000;
-      "stalls":
-        watchdog_cycles = 250000;
-      default: begin
-        fail($sformatf("unknown test %s", test));
-        finish_bench();
-      end
-    endcase
+    split_tests(test, tests);
+
+    // The watchdog allows for every test of the run.
+    watchdog_cycles = 0;
+    foreach (tests[i])
+      case (tests[i])
+        "workload", "w1080", "w720", "rotations", "geometry", "axi_errors", "reset_core", "reset_apb":
+          watchdog_cycles += 120000;
+        "reset_tap", "bist", "bist_fault":
+          watchdog_cycles += 150000;
+        "apb_offsets", "apb_strobes", "reset_ports":
+          watchdog_cycles += 120000;
+        "reset_start":
+          watchdog_cycles += 300000;
+        "stalls":
+          watchdog_cycles += 250000;
+        default: begin
+          fail($sformatf("unknown test %s", tests[i]));
+          finish_bench();
+        end
+      endcase
 
     power_up();
     running = 1'b1;
-    wait (run_done);
+    foreach (tests[i]) begin
+      current_position = i;
+      wait (run_done);
+      run_done = 1'b0;
+    end
+    current_position = -1;
 
     wait_cycles(50);
     if (u_axi.outstanding != 0 || u_axi.aw_count != u_axi.burst_count)

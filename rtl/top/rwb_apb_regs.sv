@@ -48,6 +48,7 @@ module rwb_apb_regs (
   localparam logic [23:0] ID_BASE = 24'h5257_01;
   localparam logic [7:0] ID_REVISION = 8'h00;
 
+  logic [11:0]      address;
   logic             access;
   logic             write;
   logic             mapped;
@@ -74,18 +75,19 @@ module rwb_apb_regs (
   logic [6:0]       counter_clear;
   logic [6:0][15:0] counters;
 
+  // The byte offset paddr[1:0] is not decoded.
+  assign address = {paddr[11:2], 2'b00};
   assign access = psel && penable;
   assign write = access && pwrite;
 
   // address decode
-  assign config_address = (paddr == ADDR_WIDTH) || (paddr == ADDR_HEIGHT) ||
-                          (paddr == ADDR_FORMAT) || (paddr == ADDR_OUT_BASE_LO) ||
-                          (paddr == ADDR_OUT_BASE_HI) || (paddr == ADDR_OUT_PITCH) ||
-                          (paddr == ADDR_HDR_BASE_LO) || (paddr == ADDR_HDR_BASE_HI) ||
-                          (paddr == ADDR_HDR_PITCH);
-  assign counter_address = (paddr[11:5] == ADDR_COUNTERS[11:5]) && (paddr[1:0] == 2'b00) &&
-                           (paddr[4:2] != 3'd7);
-  assign counter_index = paddr[4:2];
+  assign config_address = (address == ADDR_WIDTH) || (address == ADDR_HEIGHT) ||
+                          (address == ADDR_FORMAT) || (address == ADDR_OUT_BASE_LO) ||
+                          (address == ADDR_OUT_BASE_HI) || (address == ADDR_OUT_PITCH) ||
+                          (address == ADDR_HDR_BASE_LO) || (address == ADDR_HDR_BASE_HI) ||
+                          (address == ADDR_HDR_PITCH);
+  assign counter_address = (address[11:5] == ADDR_COUNTERS[11:5]) && (address[4:2] != 3'd7);
+  assign counter_index = address[4:2];
 
   // revision byte of the ID, from the metal-programmable tie cells
   rwb_revision #(.VALUE(ID_REVISION)) u_revision (.revision(revision));
@@ -99,7 +101,7 @@ module rwb_apb_regs (
   always_comb begin
     mapped = 1'b1;
     read_value = '0;
-    case (paddr)
+    case (address)
       ADDR_ID:          read_value = {ID_BASE, revision};
       ADDR_CTRL:        read_value = '0;
       ADDR_STATUS:      read_value = {19'd0, sticky, 6'd0, busy, start_pending};
@@ -126,7 +128,7 @@ module rwb_apb_regs (
   // write checks
   assign bad_geometry = (width[1:0] != 2'd0) || (width < 12'd8) || (width > 12'd2048) ||
                         (height == 14'd0);
-  assign start_write = write && (paddr == ADDR_CTRL) && pwdata[0];
+  assign start_write = write && (address == ADDR_CTRL) && pwdata[0] && pstrb[0];
   assign start_request = start_write && !start_pending && !bad_geometry;
   assign bad_config_set = start_write && !start_pending && bad_geometry;
   assign config_write = write && config_address && !start_pending;
@@ -150,7 +152,7 @@ module rwb_apb_regs (
       hdr_base <= '0;
       hdr_pitch <= '0;
     end else if (config_write) begin
-      case (paddr)
+      case (address)
         ADDR_WIDTH:       width <= merged[11:0];
         ADDR_HEIGHT:      height <= merged[13:0];
         ADDR_FORMAT: begin
@@ -172,7 +174,7 @@ module rwb_apb_regs (
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       irq_enable <= '0;
-    end else if (write && paddr == ADDR_IRQ_EN) begin
+    end else if (write && address == ADDR_IRQ_EN) begin
       irq_enable <= merged[12:8];
     end
   end
@@ -183,7 +185,7 @@ module rwb_apb_regs (
   assign sticky_set[2] = status_arrived && (status_counts[6:2] != '0);
   assign sticky_set[3] = bad_config_set;
   assign sticky_set[4] = status_arrived && status_core_reset;
-  assign sticky_clear = (write && paddr == ADDR_STATUS) ? pwdata[12:8] : 5'd0;
+  assign sticky_clear = (write && address == ADDR_STATUS && pstrb[1]) ? pwdata[12:8] : 5'd0;
 
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin

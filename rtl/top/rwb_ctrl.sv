@@ -73,7 +73,7 @@ module rwb_ctrl (
   logic [18:0]     bist_fail_tck;
 
   // resets
-  rwb_reset_sync u_core_reset (
+  rwb_core_reset u_core_reset (
     .clk(clk),
     .arst_n(rst_n),
     .test_mode(test_mode),

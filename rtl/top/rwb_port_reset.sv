@@ -6,14 +6,20 @@ module rwb_port_reset (
   output logic rst_n
 );
 
-  // unit_rst_n is the registered core reset of the unit behind the port. It rises at least
-  // three cycles after arst_n, so this flop always leaves its asynchronous reset with a low
-  // D and needs no second stage.
+  logic unit_seen;
+
+  // unit_rst_n is the registered core reset of the unit behind the port, some flops down the
+  // core's delay line. A short rst_n can end before that reset has reached the unit, so the
+  // port opens only once unit_rst_n has been seen low since rst_n fell and then rises. The
+  // port flop leaves its asynchronous reset with a low D (unit_seen is 0), and unit_seen,
+  // which may leave it while unit_rst_n is already low, loads 1 again on the next edge.
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
+      unit_seen <= 1'b0;
       rst_n <= 1'b0;
     end else begin
-      rst_n <= unit_rst_n;
+      unit_seen <= unit_seen || !unit_rst_n;
+      rst_n <= unit_seen && unit_rst_n;
     end
   end
 
