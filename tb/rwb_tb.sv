@@ -1074,10 +1074,11 @@ module rwb_tb;
     core_reset_end = $realtime;
   endtask
 
-  // The first status transfer after a core reset waits out the hold-off, so CORE_RESET, and irq
-  // with it, can follow no sooner than the reset release, the hold-off and two pclk edges for the
-  // request's synchronizer and STATUS. Call it just after the reset, with irq low and CORE_RESET
-  // enabled.
+  // The core reset is released two clk edges after rst_n rises and then held for 64 more cycles.
+  // The first status transfer after it waits out the hold-off, so CORE_RESET, and irq with it, can
+  // follow no sooner than the release, the hold-off and two pclk edges for the request's
+  // synchronizer and STATUS. Call it just after the reset, with irq low and CORE_RESET enabled.
+  localparam int CORE_RESET_HOLD_CYCLES = 64;
   localparam int STATUS_HOLDOFF_CYCLES = 128;
   localparam real PCLK_NS = 10.0;
 
@@ -1091,7 +1092,7 @@ module rwb_tb;
     realtime earliest;
     longint unsigned limit;
     released = core_reset_end;
-    earliest = released + (2 + STATUS_HOLDOFF_CYCLES) * clk_period + 2 * PCLK_NS;
+    earliest = released + (2 + CORE_RESET_HOLD_CYCLES + STATUS_HOLDOFF_CYCLES) * clk_period + 2 * PCLK_NS;
     if (irq) begin
       fail($sformatf("%s: irq already high as the core reset ends", where));
       return;
@@ -1920,10 +1921,11 @@ module rwb_tb;
     tap_ir(IR_BIST_STATUS);
   endtask
 
-  // A clean BIST whose done reaches TCK while rst_n is pulsed. The first run finds the TCK edge at
-  // which done is first read, to within the five edges of one poll, and each of the next five
-  // puts the pulse just before one of those edges and reads BIST_STATUS at the edge after it.
-  // The core reset abandons the result, so a read may show done or not, but never a fail bit.
+  // A clean BIST whose done reaches TCK while the core is in reset. The first run finds the TCK
+  // edge at which done is first read, to within the five edges of one poll, and each of the next
+  // five ends the core reset just before one of those edges and reads BIST_STATUS at the edge
+  // after it. The core reset abandons the result, so a read may show done or not, but never a
+  // fail bit.
   task automatic bist_done_across_core_reset();
     bit [31:0] data;
     bit [31:0] status;
@@ -1931,6 +1933,7 @@ module rwb_tb;
     realtime start_time;
     realtime done_delay;
     realtime edge_time;
+    realtime rise_time;
 
     tap_ir(IR_TEST_CTRL);
     tap_dr(4, 32'b0010, data);
@@ -1950,12 +1953,14 @@ module rwb_tb;
         return;
       end
 
-      // The pulse ends 5.8 ns before the edge, so the core leaves reset a few cycles ahead of it
-      // while the slices, whose resets follow down the spine, are still leaving theirs. A scan
-      // requested just after a rising edge captures on the third rising edge after it.
+      // rst_n rises the core reset hold plus 5.84 ns before the edge, so the core leaves reset a
+      // few cycles ahead of it while the slices, whose resets follow down the spine, are still
+      // leaving theirs. A scan requested just after a rising edge captures on the third rising
+      // edge after it.
+      rise_time = edge_time - CORE_RESET_HOLD_CYCLES * clk_period - 5.84;
       fork
         begin
-          #(edge_time - 13.84 - $realtime);
+          #(rise_time - 8.0 - $realtime);
           rst_n = 1'b0;
           #8.0;
           rst_n = 1'b1;
