@@ -459,7 +459,7 @@ clock is one tree from the clk pin, built in three parts:
   middle of each pair, then to each pin. Stages are up to 150 um apart, which
   a wide wire drives in about the time of the buffer itself. The trunk is
   routed and extracted ahead of every other net, so the balance below is set
-  on its real wires. Its wires keep 0.128 um from any other wire, four times
+  on its real wires. Its wires keep 0.096 um from any other wire, three times
   the least spacing and above the 0.072 um that the LEF asks beside wires this
   wide. The signals routed later still load it: the net after the slices'
   balancing stages grows from 28 fF on the trunk's extraction to about 48 fF

@@ -31,14 +31,16 @@ foreach inst [$block getInsts] {
 puts "trunk: [llength $trunk_nets] nets"
 
 # Five times the least width, the next one that M6 and M7 allow. Only these nets are routed here,
-# so they may take M6 and M7 whatever their loads. At 0.064 um of spacing (under the LEF's 0.072 um
-# for wires this wide) the routed signals beside the trunk broke the spacing rule 101 times on the
-# third routed top. At 0.192 um the global router stopped (GRT-0228, edge usage 1005 against 800
-# where the trunk's nets meet at the centre), so 0.128 um. The wider spacing did not keep the
-# trunk's load from growing in detailed routing: the net after the slices' delay stages went from
-# 28 fF on this extraction to 47 fF on the third routed top and 49 fF on the fourth (less coupling
-# to neighbours, more ground from the wires crossing above and below), about 27 ps at the slices.
-create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.128 M7 0.128}
+# so they may take M6 and M7 whatever their loads. The spacing must stay above the LEF's 0.072 um
+# for wires this wide: at 0.064 um the routed signals beside the trunk broke the spacing rule 101
+# times on the third routed top. The global router stops (GRT-0228) when one edge's usage reaches
+# 40 times its capacity, and where the five stacked buffers of the centre's delay chain meet the
+# trunk that edge holds few tracks: 1005 of 800 at 0.192 um, and 808 at 0.128 um once the
+# buffers were legalised a little apart, so 0.096 um. Wider spacing did not keep the trunk's load
+# from growing in detailed routing anyway: the net after the slices' delay stages went from 28 fF
+# on this extraction to 47 fF on the third routed top and 49 fF on the fourth (less coupling to
+# neighbours, more ground from the wires crossing above and below), about 27 ps at the slices.
+create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.096 M7 0.096}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
