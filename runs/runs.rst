@@ -379,6 +379,16 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - -
      - 0 router markers after each full route and after each ECO; DRC and LVS pass
      - 42,298 and 22,696 placed cells (1,176 and 299 spares and ties); engine 133,082
+   * - *APB decode and strobes, and short core resets: mend and top*
+     - 7996be8
+     - both
+     - RTL of the top mended, bench tests added; slice rebuilt from an empty build: SIGNOFF PASS (29 checks, record 19 of 19); top from synthesis: trunk stage stopped on GRT-0228 at 0.128 um of trunk spacing, second run at 0.096 um in detailed routing at the commit of its record
+     - top after global-route repair: +17.8 (flow's view, all modes at once)
+     - 0
+     - top after global-route repair: +3.7 at FF
+     - 0 after the global route
+     - -
+     - top placed 71% (flow's report after repair)
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL* and *Bench and mutants,
 survivors on the frozen RTL*.

@@ -13,6 +13,22 @@ controls. Nineteen SRAMs sit behind our own wrappers.
 
 The routed clock nets of the top, the trunk on M6 and M7 in red and blue: `runs/rwb_top_clock.png`.
 
+Main mends four defects of release 1.4 against *Onida-RWB interface* in the RTL of `rwb_top`
+(`48c8069`). Registers are decoded on `apb_paddr[11:2]` alone, START needs `apb_pstrb[0]` and the
+W1C bits of STATUS need `apb_pstrb[1]`, the core reset is held for 64 clk cycles after its
+two-flop release so that a START pending at a short core reset is dropped, and the pixel and AXI
+ports open only after the reset of the unit behind them has been seen low. `axi_bready` now rises
+at the 71st clk edge after `rst_n` rises. Each defect has a bench test that fails on release 1.4
+and passes on main, and sign-off's bench, coverage and mutant checks pass at both levels
+(*APB decode and strobes, and short core resets: mend and top*). The slice's RTL is unchanged,
+and its layout, rebuilt from an empty build folder, signs off as before (SIGNOFF PASS, 29
+checks, its 19 recorded figures equal). **The top of main is not laid out or signed off yet.** Its
+back end, rebuilt from synthesis, first stopped in the trunk stage on a global-routing limit
+(GRT-0228), which the trunk's spacing of 0.096 um mends (`7996be8`), and the second run was in
+detailed routing when this commit was made. The top's layout figures below are therefore release
+1.4's, whose APB decode and reset behaviour main has changed, and `make signoff` has not been run
+on main.
+
 Release 1.4 (tag `v1.4`, commit `d1f05ed`) is **signed off** at both levels.
 It adds spare cells and a metal-programmable revision field to the base layers of both levels of
 release 1.3, with the function unchanged. Both levels carry clusters of twelve LVT spares (NAND2,
@@ -44,7 +60,9 @@ built from a clean checkout of `1783816`. Each stays buildable from its commit.
 ## Targets and measured results
 
 Figures name the commit and the run (record in `runs/`) that made them. "Open" means not yet
-measured or not yet met. Unless another source is named, the figures are those of release 1.4's
+measured or not yet met. On main, the bench, coverage and mutant figures below are unchanged
+(`cb3d9bc`), the slice's sign-off figures are equal, and the top's layout and gate-level
+figures are not yet measured. Unless another source is named, the figures are those of release 1.4's
 `make signoff` in a clean clone of `c49edc5` (*Sign-off from a clean checkout, release 1.4*). Its
 slice is the slice of *Spare cells and the metal revision, first build* (`ea862c8`): every
 sign-off figure equal to that record.
