@@ -167,10 +167,17 @@ the global-route repair read::
 (the setup figure is the path from the TAP's ``bist_mode`` into ``u_slice3``, which the flow times
 in every mode at once and sign-off holds constant in each).
 
+Detailed routing ended with 0 router markers after 8,477 s at 12 threads (16,586 violations
+after the first pass, then 1,755, 827, 24, 3 and 3, and 0 after the stubborn tiles)::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 511666 um.
+    Total number of vias = 480008.
+
 Not run
 =======
 
-The top's detailed routing had not finished when this record was committed, so its ECO, GDS,
+The top's hold ECO had not finished when this record was committed, so its GDS,
 ``signoff run``, flat timing, clock targets, the gate-level reset, BIST, scan shift, capture and
 at-speed runs and ``make check-targets`` have not been run on main, nor ``make signoff`` from a
 clean checkout or ``make handoff``. Until they pass, main's top is not signed off; release 1.4

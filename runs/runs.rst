@@ -382,12 +382,12 @@ clocks and placement parasitics. A dash means the stage was not reached.
    * - *APB decode and strobes, and short core resets: mend and top*
      - 7996be8
      - both
-     - RTL of the top mended, bench tests added; slice rebuilt from an empty build: SIGNOFF PASS (29 checks, record 19 of 19); top from synthesis: trunk stage stopped on GRT-0228 at 0.128 um of trunk spacing, second run at 0.096 um in detailed routing at the commit of its record
+     - RTL of the top mended, bench tests added; slice rebuilt from an empty build: SIGNOFF PASS (29 checks, record 19 of 19); top from synthesis: trunk stage stopped on GRT-0228 at 0.128 um of trunk spacing, second run at 0.096 um routed with 0 markers, its ECO not finished
      - top after global-route repair: +17.8 (flow's view, all modes at once)
      - 0
      - top after global-route repair: +3.7 at FF
      - 0 after the global route
-     - -
+     - top: 0 router markers after detailed routing (8,477 s, 511,666 um of wire)
      - top placed 71% (flow's report after repair)
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL* and *Bench and mutants,

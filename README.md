@@ -24,8 +24,9 @@ and passes on main, and sign-off's bench, coverage and mutant checks pass at bot
 and its layout, rebuilt from an empty build folder, signs off as before (SIGNOFF PASS, 29
 checks, its 19 recorded figures equal). **The top of main is not laid out or signed off yet.** Its
 back end, rebuilt from synthesis, first stopped in the trunk stage on a global-routing limit
-(GRT-0228), which the trunk's spacing of 0.096 um mends (`7996be8`), and the second run was in
-detailed routing when this commit was made. The top's layout figures below are therefore release
+(GRT-0228), which the trunk's spacing of 0.096 um mends (`7996be8`). The second run routed the
+top with 0 router markers (511,666 um of wire, detailed routing 8,477 s at 12 threads), and its
+hold ECO had not finished when this commit was made. The top's layout figures below are therefore release
 1.4's, whose APB decode and reset behaviour main has changed, and `make signoff` has not been run
 on main.
 
