@@ -63,6 +63,11 @@ what = "unread_input"
 names = ["axi_bid*"]
 reason = "every burst goes out with ID 0, so the response ID carries nothing (interface, AXI write port)"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are decoded on apb_paddr[11:2], and apb_paddr[1:0] is ignored (interface, APB)"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"
@@ -94,7 +99,8 @@ reason = "in scan the tester drives the reset pin straight through the reset cha
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ctrl.u_bist.done_core", "u_ctrl.u_bist.u_dst.ack", "u_ctrl.u_bist.u_src.req", "u_ctrl.u_start.u_dst.ack", "u_ctrl.u_start.u_src.req", "u_ctrl.u_status.u_dst.ack", "u_ctrl.u_status.u_src.req"]
-reason = "request and acknowledge levels of the start, status and BIST handshakes, and the BIST done level, each into a two-flop synchroniser"
+gated_by = ["u_ctrl.u_core_reset.released"]
+reason = "request and acknowledge levels of the start, status and BIST handshakes, and the BIST done level, each into a two-flop synchroniser; the clk-side synchronisers are cleared by the core reset, which leaves the hold count's flop (released) on clk and is listed in gated_by"
 
 [[crossing]]
 scheme = "qualified"
