@@ -210,7 +210,7 @@ endef
 
 # Stages of a level: $(1) level folder, $(2) placed database, $(3) tree script, $(4) SDC,
 # $(5) settings, $(6) threads, $(7) further files of the keys from the tree on, $(8) database
-# that repair starts from
+# that repair starts from, $(9) database that fill starts from
 define backend_level
 $(eval $(call backend_stage,$(1),4_1_scan,scan_stitch.tcl,$(2),,$(5),$(6)))
 $(eval $(call backend_stage,$(1),4_2_cts,$(3),$(1)/4_1_scan.odb,$(4) $(7),$(5),$(6)))
@@ -218,7 +218,7 @@ $(eval $(call backend_stage,$(1),4_3_repair,repair.tcl,$(8),$(4) $(7),$(5),$(6))
 $(eval $(call backend_stage,$(1),5_1_global_route,route_global.tcl,$(1)/4_3_repair.odb,$(4) $(7),$(5),$(6)))
 $(eval $(call backend_stage,$(1),5_2_detail_route,route_detail.tcl,$(1)/5_1_global_route.odb,,$(5),$(6)))
 $(eval $(call backend_stage,$(1),5_3_eco,eco.tcl,$(1)/5_2_detail_route.odb,flow/scripts/extract.tcl flow/scripts/route_violations.tcl $(4) $(7),$(5),$(6)))
-$(eval $(call backend_stage,$(1),5_4_fill,fill.tcl,$(1)/5_3_eco.odb,,$(5),$(6)))
+$(eval $(call backend_stage,$(1),5_4_fill,fill.tcl,$(9),,$(5),$(6)))
 $(eval $(call backend_stage,$(1),final,final.tcl,$(1)/5_4_fill.odb,$(4) $(7),$(5),$(6)))
 
 # The chains are traced again on the stitched database before the tree is built on it.
@@ -231,8 +231,12 @@ $(1)/4_1_scan.ok: $(1)/4_1_scan.odb flow/scripts/scan_report.tcl
 	@touch $$@
 endef
 
-$(eval $(call backend_level,$(BACKEND_SLICE),$(SLICE_DIR)/3_2_detail_place.odb,cts.tcl,flow/sdc/rwb_slice.sdc,$(BACKEND_ENV),$(BACKEND_THREADS),,$(BACKEND_SLICE)/4_2_tree.odb))
-$(eval $(call backend_level,$(BACKEND_TOP),$(TOP_DIR)/3_2_detail_place.odb,cts.tcl,flow/sdc/rwb_top.sdc,$(TOP_BACKEND_ENV),$(TOP_BACKEND_THREADS),$(TOP_TRUNK_FILES),$(BACKEND_TOP)/4_2_trunk.odb))
+$(eval $(call backend_level,$(BACKEND_SLICE),$(SLICE_DIR)/3_2_detail_place.odb,cts.tcl,flow/sdc/rwb_slice.sdc,$(BACKEND_ENV),$(BACKEND_THREADS),,$(BACKEND_SLICE)/4_2_tree.odb,$(BACKEND_SLICE)/5_3_eco.odb))
+$(eval $(call backend_level,$(BACKEND_TOP),$(TOP_DIR)/3_2_detail_place.odb,cts.tcl,flow/sdc/rwb_top.sdc,$(TOP_BACKEND_ENV),$(TOP_BACKEND_THREADS),$(TOP_TRUNK_FILES),$(BACKEND_TOP)/4_2_trunk.odb,$(BACKEND_TOP)/5_3_spacing.odb))
+
+# The top's signals beside the trunk's wide wires are measured against the LEF's spacing after the
+# ECO, and any that come too close are routed again (wide_spacing.tcl).
+$(eval $(call backend_stage,$(BACKEND_TOP),5_3_spacing,wide_spacing.tcl,$(BACKEND_TOP)/5_3_eco.odb,flow/scripts/route_violations.tcl,$(TOP_BACKEND_ENV),$(TOP_BACKEND_THREADS)))
 
 # The slice's tree above its leaves is routed and extracted between the tree and repair, and so is
 # the top's trunk.
