@@ -174,11 +174,169 @@ after the first pass, then 1,755, 827, 24, 3 and 3, and 0 after the stubborn til
     Total wire length = 511666 um.
     Total number of vias = 480008.
 
+Hold ECO
+========
+
+The ECO stage (``eco.tcl``) read the routed top's own extraction::
+
+    routed slow: setup wns 32.9 tns 0.0, hold wns 20.4 tns 0.0
+    routed fast: setup wns 111.0 tns 0.0, hold wns -1.5 tns -1.5
+
+and put in 7 hold buffers (1,500 HB4xp67 and 3 BUFx2 hold cells in the level after it), rerouted
+the 14 nets that they touch with 0 router markers, and moved none of the other 42,834 nets (176
+rewritten with the same shapes); 4,196 s at 12 threads. The flow's final report then read
+setup +28.0 ps at SS and hold +0.6 ps at FF.
+
+First sign-off of the top
+=========================
+
+``signoff run signoff/rwb_top.toml --record -j 10`` at ``90972ab`` (with the scan definition
+written again, ``556d597``) on that top ended in ``SIGNOFF FAIL rwb_top: 26 passed; failed:
+structure, crossings, routing``. Slack, clocks, IR drop, DRC (3,872 s), LVS, equivalence,
+gate-level simulation and mutants passed; setup +30.0 ps at SS, hold +4.2 ps at FF, 175.84 mW
+on the workload, 42,570 placed cells. The three failures::
+
+    fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": apb_paddr[0], apb_paddr[1]
+    fail synchroniser/u_ctrl.u_bist.done_core: ... logic between stage 1 (u_ctrl.u_start.u_dst.u_req_sync.meta)
+         and u_ctrl.u_start.u_dst.u_req_sync.q takes u_ctrl.u_core_reset.released (a clear or an enable goes under gated_by) ...
+    fail rules/Metal_Spacing/M6: 106 ... _01420_ and slice_trunk_spine_2_3_1_net at 481.428 49.392 um ...
+    fail rules/Metal_Spacing/M7: 1 ... slice_trunk_spine_2_3_1_net and u_ring.g_macro[0].u_sram.macro_wdata[209] ...
+
+* ``apb_paddr[1:0]`` are unread since the mend, as the interface asks (APB: "apb_paddr[1:0] is
+  ignored"); they are listed under ``[[allow]]`` with that reason (``fe6a92f``).
+* The clk-side synchronisers of the start, BIST and status handshakes are cleared by the core
+  reset, which now comes from the hold count's flop ``u_core_reset.released`` on clk and no
+  longer from a plain two-flop reset synchroniser that sign-off traces to ``rst_n``. The flop is
+  listed in the synchroniser entry's ``gated_by`` with that reason (``fe6a92f``). With both
+  entries, ``signoff run --only structure,crossings`` passed 7 of 7 and 17 of 17.
+* The 107 spacing misses are below.
+
+Spacing beside the trunk
+========================
+
+Each miss lies between a signal wire and one of the trunk's 0.16 um wires on M6 or M7, 0.032 um
+apart: the signal sits on the second track from the trunk's centre line, where the LEF asks
+0.072 um beside a wire wider than 0.033 um. The trunk's rule asks 0.096 um. The detailed router
+keeps a rule's spacing from a routed rule wire as if that wire had the layer's width (0.016 +
+0.096 + 0.016 = 0.128 um between centre lines is the second track), and its checker reports
+nothing: in a scratch session, ``drt::check_drc`` on a 4 x 2 um box of the routed database
+around one miss found no marker, as loaded, with the rule's spacing raised to 0.4 um, and with the
+rule taken off the trunk's nets, while sign-off's script on the same box, which reads the wires
+back from DEF, found the miss. The 101 misses of the third routed top at 0.064 um, whose record
+put them down to the rule being under the LEF's 0.072 um, fit the same account (not measured
+again); at 0.128 um (release 1.4) the router's nearest track is the third, 0.096 um from the edge. So 0.096 um, chosen to get the trunk through the global router, is not
+enough for the detailed router, and the trunk stage's comment and the ECO's spacing raise, which
+assume that the router keeps the rule from the true edge, are out of date; neither was changed
+here, since a change to either would rebuild both levels.
+
+A new top-only stage, ``5_3_spacing`` (``flow/scripts/wide_spacing.tcl``, ``811d824``), runs
+between the ECO and fill. It measures every M6 and M7 shape of every other net, vias included,
+against the shapes of the rule wires in the database, by distance against the LEF's spacing for
+the rule's width; frees the nets that come closer; raises the rule's spacing by half its extra
+width for the router (0.072 + 0.064 = 0.136 um); routes those nets again; and stops on any router
+marker or any miss that is left. On the ECO's top (``RWB_WIDE_SPACING_MEASURE=1``, measure only)
+it failed::
+
+    wide spacing before: 221 shapes of 60 nets closer than the LEF's spacing
+
+the same 60 nets as sign-off's 107 markers. In the stage::
+
+    wide spacing: rules raised for the router (dbu): clock_trunk M6 96 to 136, clock_trunk M7 96 to 136
+    wide spacing: 60 nets rerouted
+    [INFO DRT-0199]   Number of violations = 662.    (0th iteration)
+    [INFO DRT-0199]   Number of violations = 28.
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 0.
+    wide spacing after: 0 shapes of 0 nets closer than the LEF's spacing
+
+5,009 s at 12 threads. The cells and the netlist did not change (``final.v`` of both levels
+byte for byte as before). The flow's final report: setup +27.1 ps at SS, hold +0.6 ps at FF.
+
+Sign-off of the top
+===================
+
+``signoff run signoff/rwb_top.toml --record -j 10`` on the top with the spacing stage (working
+tree at ``811d824``), with the own checks on the same netlists and parasitics beside it; DRC, its
+last check, ended 3,249 s after the start::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    17 of 17 items passed
+    PASS  slack        96 of 96 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       44 of 44 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed   (the deck on 231 of the die's 1,155 windows)
+    PASS  lvs          7 of 7 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS rwb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The record was renewed (``runs/signoff.csv``: 18 figures of the top; the slice's are unchanged).
+The project's own checks on the routed netlists of both levels, all passed:
+
+* ``make flat-timing``: setup +25.0 ps at SS in func, bist and capture (``axi_wready`` to
+  ``u_axi.g_fifo[1].u_gate.u_icg/ENA``), +272.8 ps in shift; hold +4.1 ps at FF and +20.9 ps
+  at SS in all four modes.
+* ``make clock-targets``: insertion 560.4 ps at SS (457.3 TT, 402.6 FF), engine skew 70.3 ps at
+  SS (62.9 TT, 61.2 FF), each slice 52.1 ps at SS; clock-pin slew 47.8 ps top, 26.7 ps slices at
+  TT.
+* ``make gate-reset`` (9 of 9 control outputs known), ``make gate-bist`` (19 macros pass in 5,480
+  core cycles, stuck bits in macros 6 and 17 reported as 6 and 17), ``make scandef-check-top`` and
+  ``make gate-scan-shift`` (20 of 20 chains, 29,631 scan flops), ``make gate-capture`` (0 of
+  29,631 scan flops capture an unknown), ``make gate-atspeed`` (0 of 29,631 unloaded bits off
+  the reference).
+* ``make check-targets``: SLVT 11.3% at both levels, 133,354 placed cells in the engine (+7.5%
+  against about 124,000; 130,969 and +5.6% without the 2,385 spares and ties), top spares 1,096
+  and 93 ties, furthest function cell 23.25 um from a spare of a type (slice 23.81 um), revision
+  cells 16 of 16, IR sum (1.757 + 0.348)% x 1.25 = 2.631%.
+* ``make handoff`` and ``make picture``, ``make clock-picture`` (``runs/``).
+
+Against release 1.4
+-------------------
+
+Release 1.4's figures are those of its ``make signoff`` from a clean checkout (*Sign-off from a
+clean checkout, release 1.4*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Main
+   * - top setup, worst of all modes, SS
+     - +33.7 ps
+     - +28.9 ps (``axi_wready`` to ``u_axi.g_fifo[1].u_gate.u_icg/ENA``)
+   * - top hold, worst of all modes, FF
+     - +4.1 ps
+     - +2.2 ps (``axi_awready`` to ``u_axi.aw_ptr_q[0]``); +6.6 ps at TT, +16.5 ps at SS
+   * - flat engine setup and hold
+     - +29.4 ps at SS, +4.0 ps at FF
+     - +25.0 ps at SS, +4.1 ps at FF
+   * - clock insertion, engine skew at SS
+     - 558.5 ps, 70.0 ps
+     - 560.4 ps, 70.3 ps
+   * - port skew of ``clk`` at SS (limit 50 ps)
+     - 17.0 ps
+     - 22.0 ps
+   * - top placed cells
+     - 42,298
+     - 42,570 (1,189 spares and ties)
+   * - top hold cells
+     - 1,321
+     - 1,503 (1,500 HB4xp67, 3 BUFx2)
+   * - IR drop of the top, VDD and VSS
+     - 1.745% and 1.757%
+     - 1.745% and 1.757%
+   * - workload power at TT, top's own clock
+     - 175.84 mW, 5.285 mW
+     - 175.84 mW, 5.291 mW
+
+The top's hold at FF is 2.2 ps on the AXI write address pointer (1.9 ps less than release 1.4).
+The ECO repairs only below its floor of 0 ps on the flow's own extraction, where the flow read
++0.6 ps after the spacing stage. The top's wire is 511,701 um with 480,329 vias.
+
 Not run
 =======
 
-The top's hold ECO had not finished when this record was committed, so its GDS,
-``signoff run``, flat timing, clock targets, the gate-level reset, BIST, scan shift, capture and
-at-speed runs and ``make check-targets`` have not been run on main, nor ``make signoff`` from a
-clean checkout or ``make handoff``. Until they pass, main's top is not signed off; release 1.4
-stays the signed-off release.
+``make signoff`` from a clean checkout has not been run on main, and no release was made from it;
+release 1.4 stays the last release.

@@ -380,15 +380,15 @@ clocks and placement parasitics. A dash means the stage was not reached.
      - 0 router markers after each full route and after each ECO; DRC and LVS pass
      - 42,298 and 22,696 placed cells (1,176 and 299 spares and ties); engine 133,082
    * - *APB decode and strobes, and short core resets: mend and top*
-     - 7996be8
+     - 811d824
      - both
-     - RTL of the top mended, bench tests added; slice rebuilt from an empty build: SIGNOFF PASS (29 checks, record 19 of 19); top from synthesis: trunk stage stopped on GRT-0228 at 0.128 um of trunk spacing, second run at 0.096 um routed with 0 markers, its ECO not finished
-     - top after global-route repair: +17.8 (flow's view, all modes at once)
+     - RTL of the top mended, bench tests added; slice rebuilt from an empty build: SIGNOFF PASS (29 checks, record 19 of 19); top from synthesis with the trunk at 0.096 um, hold ECO (7 buffers), first sign-off FAIL (structure, crossings, 107 spacing misses beside the trunk), configuration entries and a spacing stage (60 nets rerouted): SIGNOFF PASS (29 checks, recorded); every own check passes
+     - top +28.9 (signoff, all modes); flat engine +25.0
      - 0
-     - top after global-route repair: +3.7 at FF
+     - top +2.2 at FF; flat engine +4.1 at FF
      - 0 after the global route
-     - top: 0 router markers after detailed routing (8,477 s, 511,666 um of wire)
-     - top placed 71% (flow's report after repair)
+     - top: 0 router markers after detailed routing, the ECO and the spacing stage; DRC and LVS pass
+     - top 42,570 placed cells, 70.7%; engine 133,354
 
 Bench and mutant runs on the RTL are recorded in *Bench and mutants, RTL* and *Bench and mutants,
 survivors on the frozen RTL*.
