@@ -101,12 +101,12 @@ foreach entry $swapped {
   puts "  swapped $entry"
 }
 
-# Wires wider than 0.033 um need 0.072 um of spacing on M6 and M7 by the LEF, and a non-default
-# rule below that is what the router keeps. The trunk's rule of 0.064 um left 101 spacing misses
-# beside the third routed top's trunk, which the router had not reported. A rule under the LEF's
-# spacing for its width is raised here, and the router then repairs the routed level. A layer whose
-# spacing a rule leaves at 0 takes the LEF's own (the trunk's rule sets only M6 and M7), so it is
-# left alone: raising it started a detailed route of the whole fourth top for nothing.
+# Wires wider than 0.033 um need 0.072 um of spacing on M6 and M7 by the LEF. A rule under the
+# LEF's spacing for its width is raised here to it. That does not mend wires already routed too
+# close to a rule wire: the router's checker does not see them, and the top's spacing stage
+# (wide_spacing.tcl) measures and reroutes them. A layer whose spacing a rule leaves at 0 takes
+# the LEF's own (the trunk's rule sets only M6 and M7), so it is left alone: raising it started a
+# detailed route of the whole fourth top for nothing.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set respaced {}

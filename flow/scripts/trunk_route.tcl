@@ -31,9 +31,11 @@ foreach inst [$block getInsts] {
 puts "trunk: [llength $trunk_nets] nets"
 
 # Five times the least width, the next one that M6 and M7 allow. Only these nets are routed here,
-# so they may take M6 and M7 whatever their loads. The spacing must stay above the LEF's 0.072 um
-# for wires this wide: at 0.064 um the routed signals beside the trunk broke the spacing rule 101
-# times on the third routed top. The global router stops (GRT-0228) when one edge's usage reaches
+# so they may take M6 and M7 whatever their loads. The detailed router keeps this spacing from a
+# trunk wire as if the wire had the layer's own width: at 0.096 um it put signals on the second
+# track from the trunk's centre line, 0.032 um from its edge, where the LEF asks 0.072 um, and at
+# 0.128 um on the third. The top's spacing stage after the ECO (wide_spacing.tcl) routes such
+# signals again. The global router stops (GRT-0228) when one edge's usage reaches
 # 40 times its capacity, and where the five stacked buffers of the centre's delay chain meet the
 # trunk that edge holds few tracks: 1005 of 800 at 0.192 um, and 808 at 0.128 um once the
 # buffers were legalised a little apart, so 0.096 um. Wider spacing did not keep the trunk's load
