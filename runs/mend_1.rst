@@ -225,9 +225,12 @@ rule taken off the trunk's nets, while sign-off's script on the same box, which 
 back from DEF, found the miss. The 101 misses of the third routed top at 0.064 um, whose record
 put them down to the rule being under the LEF's 0.072 um, fit the same account (not measured
 again); at 0.128 um (release 1.4) the router's nearest track is the third, 0.096 um from the edge. So 0.096 um, chosen to get the trunk through the global router, is not
-enough for the detailed router, and the trunk stage's comment and the ECO's spacing raise, which
-assume that the router keeps the rule from the true edge, are out of date; neither was changed
-here, since a change to either would rebuild both levels.
+enough for the detailed router. The comments of the trunk stage and of the ECO's spacing raise,
+which assumed that the router keeps the rule from the true edge, were corrected after the
+layouts were built (``ab2d2d5``, comments only). Both files are hashed by stage keys (both
+levels' ECO, the top from the trunk stage on), so the next ``make`` redoes those stages from
+these scripts; at the pinned thread counts it should give the same layouts, which has not been
+run.
 
 A new top-only stage, ``5_3_spacing`` (``flow/scripts/wide_spacing.tcl``, ``811d824``), runs
 between the ECO and fill. It measures every M6 and M7 shape of every other net, vias included,

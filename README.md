@@ -68,7 +68,9 @@ measured or not yet met. Unless another source is named, the figures are those o
 of both levels, built at `7996be8` (the top's spacing stage at `811d824`) on the working build,
 signed off with `signoff run` and measured by the own checks (*APB decode and strobes, and short
 core resets: mend and top*). The slice's sign-off figures equal those of release 1.4's slice.
-Release 1.4's figures are in *Sign-off from a clean checkout, release 1.4*.
+Release 1.4's figures are in *Sign-off from a clean checkout, release 1.4*. Two flow scripts
+had their comments corrected after these layouts were built (`ab2d2d5`, no code changed), so the
+next `make` redoes both levels' ECO and the top from its trunk stage; that has not been run.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
