@@ -158,7 +158,8 @@ the slices with no delay stage::
     clock balance: 0 delay stages (0 before), slices later than the spine by -19.6 ps, tolerance 12.0 ps
 
 (routing has moved the slices about 27 ps later against the spine on earlier tops, which would
-put them about 7 ps behind it here; not yet measured). Repair and global routing ended with no overflow, and the flow's views after
+put them about 7 ps behind it here; not measured on its own, and the routed engine's skew is
+70.3 ps at SS, below). Repair and global routing ended with no overflow, and the flow's views after
 the global-route repair read::
 
     after repair slow: setup wns 17.8 tns 0.0, hold wns 22.2 tns 0.0
