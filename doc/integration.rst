@@ -218,8 +218,10 @@ Resets
 
 Each reset is asserted asynchronously and released inside the engine through a
 two-flop synchronizer of its own clock, and the core reset is then held for 64
-more ``clk`` cycles. Each may be asserted and released at
-any time, alone or together. Hold it low for at least two cycles of its own
+more ``clk`` cycles. Each may be asserted and released at any time, alone or
+together, except that outside test mode ``rst_n``, once it has risen, must
+stay high for at least 71 ``clk`` cycles (until ``axi_bready`` has risen)
+before it is asserted again. Hold it low for at least two cycles of its own
 clock with that clock running, so that the logic behind it sees the reset.
 What a reset of one domain alone does is given in *Onida-RWB specification*,
 section Resets.
